@@ -1,0 +1,74 @@
+// Single-port 512x64 SRAM with registered inputs and a registered read port
+module fde_sram_1p (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        en,
+    input  logic        we,
+    input  logic [8:0]  addr,
+    input  logic [63:0] wdata,
+    input  logic [1:0]  wmask,
+    output logic [63:0] rdata
+);
+
+    logic        en_q;
+    logic        we_q;
+    logic        rd_q;
+    logic [8:0]  addr_q;
+    logic [63:0] wdata_q;
+    logic [63:0] bm_q;
+    logic [63:0] dout;
+    logic        macro_en;
+
+    // access registers beside the macro pins
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            en_q <= 1'b0;
+            we_q <= 1'b0;
+            rd_q <= 1'b0;
+        end else begin
+            en_q <= en;
+            we_q <= en & we;
+            rd_q <= en_q & ~we_q;
+        end
+    end
+
+    // Address, data and mask have no reset, so an asserted reset never moves them under an enabled access.
+    always_ff @(posedge clk) begin
+        if (en) begin
+            addr_q  <= addr;
+            wdata_q <= wdata;
+            bm_q    <= {{32{wmask[1]}}, {32{wmask[0]}}};
+        end
+    end
+
+    assign macro_en = en_q & ~test_mode;
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_en),
+        .A_WEN       (we_q),
+        .A_REN       (~we_q),
+        .A_ADDR      (addr_q),
+        .A_DIN       (wdata_q),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        (bm_q),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // read register at the macro pins
+    always_ff @(posedge clk) begin
+        if (rd_q) begin
+            rdata <= dout;
+        end
+    end
+
+endmodule
