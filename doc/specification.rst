@@ -34,6 +34,9 @@ A block passes through the following steps, one after the other.
 The sequencer starts the next block's fill once the canceller has issued its last
 bank read.
 
+The samples arrive with the pilot already removed by the front end, so the slicer's
+levels are symmetric about zero.
+
 Positions, windows and blocks
 -----------------------------
 
@@ -60,11 +63,16 @@ sample at position ``p`` lies in word ``p[9:1]``, in bits 31:0 when ``p[0]`` is 
 in bits 63:32 otherwise, with the 12-bit I in bits 11:0 and the 12-bit Q in bits
 23:12 of the half. Bits 31:24 of a half are written as zero.
 
-The ring has one port. A sample write takes the port in the cycle after the
-transfer, and a fill read waits that cycle. A sample is accepted only while its
-position is below the accept limit, which the sequencer sets to the oldest position
-still to be copied plus 1,024. The ring therefore never loses a sample, and
-``s_axis_tready`` falls only when the engine has fallen behind the source.
+The ring has one port. A sample write takes the port and a fill read waits that
+cycle. ``u_input`` holds up to two accepted samples and writes a sample to the rings
+only while its position is below the accept limit, which the sequencer sets to the
+end of the window being filled plus the points that both fills have read of it, and
+never beyond the end of the next window. The position of a sample and its mark are
+counted when it is written to the ring. ``s_axis_tready`` falls only when both held
+samples wait for the limit, which happens only when the engine has fallen behind the
+source, so the ring never loses a sample. At each window end the limit stays for a
+few cycles until the fill has read the oldest ring word, and the two held samples
+cover that time at the symbol rate.
 
 Bank groups and the point mapping
 ---------------------------------
@@ -333,8 +341,13 @@ the next block has
     m     = 768 - min(32, delta)
 
 new samples. Each block thus comes 32 samples nearer the target until the window end
-meets it. A field sync 260,416 symbols after the last one (339 blocks and 64 symbols)
-needs two shortened blocks.
+meets it. A field sync 260,416 symbols after the last one is 339 blocks and 64 symbols
+away, so the grid must lose 704 samples, which takes the last 22 blocks before the sync.
+
+At a window end the sequencer first decides whether the block is a training block,
+which may set a new expectation, and then computes the next block's length from the
+expectation in force. ``TRAIN.OFFSET`` should not exceed ``1024 - L``; it is used as
+written.
 
 Schedule and throughput
 -----------------------
