@@ -24,8 +24,8 @@ m_axis_tready                    in    clk_dsp east  symbol taken
 m_axis_tdata[15:0]               out   clk_dsp east  soft 11:0, decision 14:12, training 15
 m_axis_tlast                     out   clk_dsp east  last symbol of a block
 m_axis_tuser                     out   clk_dsp east  first symbol of a block
-hsel, haddr[15:0], htrans[1:0],  in    hclk    north AHB-Lite address phase
-hwrite, hsize[2:0], hready
+hsel, haddr[15:0], htrans[1:0]   in    hclk    north AHB-Lite address phase
+hwrite, hsize[2:0], hready       in    hclk    north AHB-Lite address phase
 hwdata[31:0]                     in    hclk    north AHB-Lite write data
 hreadyout, hresp, hrdata[31:0]   out   hclk    north AHB-Lite response
 irq                              out   hclk    north interrupt, active high level
@@ -79,3 +79,201 @@ Address        Window         Contents
 ============== ============== ==========================================
 
 Any other address reads 0 and ignores writes, with an OKAY response.
+
+AHB-Lite transfers
+------------------
+
+The port is an AHB-Lite subordinate clocked by ``hclk``. It takes a transfer when
+``hsel``, ``htrans[1]`` and ``hready`` are all high, so NONSEQ and SEQ transfers are
+treated alike and each one stands alone. IDLE and BUSY transfers get a zero-wait OKAY
+response. The port decodes all of ``haddr[15:0]``, so it needs a 64 KiB region.
+
+A word transfer to an aligned address is carried to the ``clk_dsp`` domain while the
+port holds ``hreadyout`` low. For a write, ``hwdata`` is taken during the wait states
+of the data phase. The data phase ends OKAY once the register file has answered, with
+the read data on ``hrdata``. A transfer of any other size (``hsize`` other than 2) or
+with ``haddr[1:0]`` not zero gets the two-cycle ERROR response at once and makes no
+access. The only other case of an ERROR response is an access to the ``clk_dsp``
+domain while it is in reset, described under Resets. ``hrdata`` has no defined value
+after a write or an ERROR response.
+
+Every transfer crosses to the ``clk_dsp`` domain and back. Each crossing takes two to
+three cycles of the receiving clock, or one more when its first synchronizer stage
+resolves late, and the port and the bridge add a few register stages on each side.
+With the engine idle this gives the wait states in the table, measured in simulation
+over all phases of the two clocks, with transfers issued both singly and back to back.
+
+================================== =========================== =============
+Access                             ``clk_dsp`` cycles in the   Wait states
+                                   register file
+================================== =========================== =============
+register or unmapped address       1                           6 to 9
+REF, EMEM or WMEM write            5                           8 to 9
+REF, EMEM or WMEM read             8                           9 to 10
+TAPS write                         5                           8 to 9
+TAPS read                          6                           8 to 10
+================================== =========================== =============
+
+A memory window access also waits while the engine uses that memory, as described
+under Requests that meet.
+
+Stream ports
+------------
+
+Both stream ports transfer in a ``clk_dsp`` cycle in which valid and ready are both
+high.
+
+Each transfer on ``s_axis`` carries one sample of each branch. The block holds
+``s_axis_tready`` low during the initialization pass that follows a ``clk_dsp`` reset,
+and when the engine has fallen behind the source so that the rings have no room for
+further samples. The source may hold ``s_axis_tvalid`` low at any time, and a block
+simply ends when its last new sample has been taken.
+
+``m_axis`` sends each block as a burst of its new symbols, normally 768 and at least
+736 for a shortened block, with ``m_axis_tuser`` on the first and ``m_axis_tlast`` on
+the last. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and the sink may lower
+``m_axis_tready`` in any cycle without loss of a symbol.
+
+The sink must take every block's symbols within 1,800 ``clk_dsp`` cycles of the first
+one offered, which is one symbol every 2.3 cycles on average. At that rate the worst
+block ends within 8,560 cycles of its window completing, inside the block period of
+8,563 cycles at 120 MHz. A slower sink delays the next block's fill, the rings fill up,
+and ``s_axis_tready`` falls, so the source has to wait.
+
+Requests that meet
+------------------
+
+Memory windows and the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An AHB access to a memory window waits, with wait states on the bus, while a pass of
+the engine uses that memory. From the cycle the access reaches the register file until
+it has been made, the sequencer starts no estimator, bin, canceller or initialization
+pass, so the access waits at most for the pass already running, which is never
+stopped. A pass that was starting in the cycle the access arrived goes first. Each
+pass therefore sees its memories unchanged from its start to its end, and the access
+sees the memory as the pass left it.
+
+============== ======================================= ==============================
+Window         Waits while                             Longest wait
+============== ======================================= ==============================
+REF            estimator pass                          about 1,070 ``clk_dsp`` cycles
+EMEM0, EMEM1   estimator or initialization pass        about 1,070 cycles
+WMEM0, WMEM1   estimator, bin or initialization pass   about 1,070 cycles
+TAPS           canceller pass                          the block's burst
+============== ======================================= ==============================
+
+The canceller pass lasts about 775 cycles when the sink is always ready and up to 1,800
+at the slowest sink allowed. Note that a TAPS access waits as long as the sink stalls.
+A register access never waits for the engine. While a window access waits, the engine
+can start no new pass, so software should keep window traffic to configuration time
+or accept that each access may push the schedule back by about ten cycles.
+
+Register writes during a block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write is in effect from the ``clk_dsp`` cycle after it reaches the register
+file, and each value is read by the unit that uses it when it next uses it. Where a
+write and a use fall in the same cycle, the order is free.
+
+================================= ==============================================================
+Field                             Taken
+================================= ==============================================================
+``CTRL.EST_ENABLE``               when the sequencer reaches the estimator pass of a training block
+``CTRL.DFE_ADAPT``, ``LEVEL``     by the canceller in every cycle, so also within a block
+``TRAIN``, ``TRAIN_PERIOD``       by the sequencer at each window end
+``DELAY``, ``SIGMA2``, ``EST``    by the estimator when its pass starts
+``IRQ_ENABLE``                    at once, ``irq`` follows within three ``hclk`` cycles
+================================= ==============================================================
+
+A write to ``DELAY``, ``SIGMA2`` or ``EST`` during an estimator pass therefore applies
+from the next pass. A write to ``CTRL`` with ``EST_ENABLE`` = 0 clears the bit at once
+but gets its OKAY response only after a running estimator pass has ended. After that
+response no pass reads REF until the bit is set again, which is how software reloads
+the reference.
+
+::
+
+    write CTRL, EST_ENABLE = 0     (OKAY once no estimator pass is running)
+    write REF bins 0 to 1023
+    write CTRL, EST_ENABLE = 1
+
+An event that sets an ``IRQ_STATUS`` bit in the same cycle as a write that clears it
+wins, so the bit stays set and no event is lost.
+
+Training marks
+~~~~~~~~~~~~~~
+
+``s_axis_tuser`` travels with its sample and is recorded whatever the engine is
+processing. A mark that arrives while a training block is being processed is kept for
+the windows still to come, by the rule in the specification, section Training.
+
+Stalls
+~~~~~~
+
+A sink stall holds the symbol on ``m_axis`` and stops the canceller's pipeline. A
+source stall only delays the end of the window being filled. The two are independent,
+and when both happen the order is free.
+
+Accesses to a domain in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer to the ``clk_dsp`` domain while it is in reset ends with the ERROR response
+and makes no access. While ``hresetn`` is low the port takes no transfer and keeps
+``hreadyout`` high and ``hresp`` low.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one leaves the other running. An access
+caught by a reset of either side may or may not take place, but no other access ever
+does. It takes place at most once, and never after any transfer that follows it.
+
+=============================== ======================================= ======================================
+                                ``dsp_rst_n`` alone                     ``hresetn`` alone
+=============================== ======================================= ======================================
+``clk_dsp`` domain              registers to their reset values,        keeps running, registers and memories
+                                engine stopped, initialization pass     unchanged
+                                after the release, REF kept
+``hclk`` domain                 keeps running                           port and bridge idle
+transfer in progress            OKAY if it was answered before the      dropped from the bus, and may still be
+                                reset, otherwise ERROR, and then it may made by the ``clk_dsp`` side
+                                or may not have been made
+``irq``                         low within three ``hclk`` cycles, since low during the reset, follows the
+                                ``IRQ_STATUS`` is cleared               register file within three ``hclk``
+                                                                        cycles after the release
+first transfer after release    served if its address phase comes four  taken in the first cycle
+                                or more ``hclk`` cycles after
+                                ``dsp_rst_n`` rises, earlier ones may
+                                end with ERROR
+=============================== ======================================= ======================================
+
+After a ``clk_dsp`` reset the initialization pass runs for about 512 cycles, so EMEM
+and WMEM accesses wait for it while registers, REF and TAPS are served at once. After
+an ``hresetn`` the ``clk_dsp`` side may still be completing the caught access, for
+example one that waits for a busy memory, and the first new transfer then waits behind
+it.
+
+Each reset must last at least as long as the table gives, so that the other side sees
+it through its synchronizer and the handshake is idle when the reset ends. Both clocks
+must run during a reset. When both resets are asserted, each must meet its own length,
+and they may be released in either order.
+
+================== =============================== ===========================================
+Reset              Minimum length                  Reason
+================== =============================== ===========================================
+``dsp_rst_n``      16 ``clk_dsp`` cycles and       The reset synchronizer and the engine's
+                   4 ``hclk`` cycles               pipelines must clear, and the ``hclk`` side
+                                                   must see the reset and drop a pending
+                                                   request before the domain leaves reset, so
+                                                   that the request is not served after it.
+``hresetn``        4 ``hclk`` cycles and           The ``clk_dsp`` side must see the request
+                   4 ``clk_dsp`` cycles            fall and drop its acknowledge before the
+                                                   ``hclk`` side leaves reset.
+================== =============================== ===========================================
+
+``irq`` is a level, high while a bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+and passes a two-flop synchronizer into ``hclk``. It follows the register file within
+three ``hclk`` cycles. When a write to ``IRQ_STATUS`` clears the last enabled bit,
+``irq`` is already low at the end of that write's data phase, unless a new event has
+set a bit again, so an interrupt handler can return without reading the status back.

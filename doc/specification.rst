@@ -235,7 +235,7 @@ For each bin ``k`` from 0 to 1023 and each branch ``b``:
 ::
 
     phi  = (k * (o + D)) mod 1024
-    P_b  = sat16(rnd(Y_b[k] * R[k], RS))               RS = REF_SHIFT.REF
+    P_b  = sat16(rnd(Y_b[k] * R[k], RS))               RS = EST.REF
     H_b  = sat16(rnd(P_b * conj(tw(phi)), 14))
     E_b  = H_b                                          on the first estimator pass after reset
     E_b  = sat16(E_old + rnd(H_b - E_old, S))           otherwise, S = EST.SMOOTH, in each part
@@ -397,19 +397,8 @@ A reset of one domain alone leaves the other running. An access to the ``clk_dsp
 domain while it is in reset ends with an ERROR response. An access caught by a reset
 of either side may or may not take place, but no other access ever does, because the
 bridge's held address, data, write flag and read data have no reset and load only in
-the handshake. The interface specification gives the minimum length of each reset.
-
-================== ===================================================================
-Reset              Minimum length
-================== ===================================================================
-``dsp_rst_n``      16 ``clk_dsp`` cycles and 4 ``hclk`` cycles, with ``clk_dsp`` running
-``hresetn``        4 ``hclk`` cycles and 4 ``clk_dsp`` cycles
-================== ===================================================================
-
-``dsp_rst_n`` must clear the two synchronizer stages, every pipeline of the engine
-and the ``clk_dsp`` half of the bridge, and must last long enough for the ``hclk``
-side to see it through its own two-flop synchronizer and end a pending access.
-``hresetn`` must last until the ``clk_dsp`` side has seen the request fall.
+the handshake. The minimum length of each reset, and what it must clear, are given in
+the interface specification, section Resets.
 
 Clocks and modes
 ----------------

@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements
+and the plan, and a second set of cases was worked through the plan later. Each row
+gives the failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Runs are those of the top-level testbench (``+test=NAME``) and of
+the layout flow.
+
+First review
+------------
+
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| No. | Severity | Failing case                       | Fix                                | Covered by                 |
++=====+==========+====================================+====================================+============================+
+| R1  | high     | After reset the first training     | The initialization pass also       | ``resets`` (case           |
+|     |          | block averaged uninitialized       | clears both estimate memories and  | first_train), four-state   |
+|     |          | estimate words, the first window   | both rings, the first estimator    | check after reset,         |
+|     |          | read unwritten ring words, and the | pass stores the raw estimate, and  | gate-level runs from       |
+|     |          | estimator could run on an empty    | the estimator enable resets to     | random starts              |
+|     |          | reference.                         | off.                               |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R2  | high     | ``hresetn`` falls after a write    | The bridge's held address, data,   | ``resets`` (each reset in  |
+|     |          | request has crossed, clears the    | write flag and read data have no   | each cycle of a transfer,  |
+|     |          | held address and data, and the     | reset and load only in the         | every register read back)  |
+|     |          | ``clk_dsp`` side writes address 0. | handshake.                         |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R3  | high     | The canceller read the banks only  | The canceller advances whenever    | ``stalls``                 |
+|     |          | while ``m_axis_tready`` was high,  | its output register is empty or    |                            |
+|     |          | so a sink waiting for valid hung   | being taken.                       |                            |
+|     |          | the block and stalls lost symbols. |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R4  | high     | A pre-echo of 0.3 at 20 symbols    | The programmed delay ``D`` is      | ``bounds`` (cases pre_echo |
+|     |          | gave inverse taps that wrapped     | added to the rotation, so the      | and long_echo)             |
+|     |          | around the window, so outputs      | response may span ``D`` symbols    |                            |
+|     |          | 1004 to 1023 used stale samples.   | before the main path.              |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R5  | high     | Scan flops and buffering took the  | The die is planned for 2.4 mm2 of  | floorplan check on every   |
+|     |          | placed cells to 72 to 78% of the   | placed cells and set at RTL freeze | placed run                 |
+|     |          | first die.                         | from the measured area.            |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R6  | medium   | Sample writes and the fill meet on | The sample write takes the port    | ``workload``               |
+|     |          | the ring's single port about 47    | and the fill waits, within the     |                            |
+|     |          | times a fill.                      | 570-cycle budget.                  |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R7  | medium   | Segments straddled windows, a      | Blocks are shortened ahead of an   | ``training`` (cases        |
+|     |          | segment in the overlap was used    | expected segment, each segment is  | straddle, two_marks,       |
+|     |          | twice, and two marks in a window   | used once in the first window that | overlap)                   |
+|     |          | had no rule.                       | holds it, and the earliest mark    |                            |
+|     |          |                                    | that can still fit is kept.        |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R8  | medium   | With ``SIGMA2`` at 0 a weight      | ``SIGMA2`` has a floor of 2^20 in  | ``bounds`` (cases          |
+|     |          | overflowed and an all-zero         | use and ``Z`` saturates.           | sigma_floor, sigma_max,    |
+|     |          | estimate divided by zero.          |                                    | zero_input, single_bin)    |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R9  | medium   | One lane cannot reach group 1      | The floorplan is for two lanes.    | first placement's          |
+|     |          | through the 100 um channel of the  | One lane would need its own.       | congestion map             |
+|     |          | middle rows.                       |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R10 | low      | With one lane a sink at the symbol | The sink must take a block within  | ``workload`` (sink         |
+|     |          | rate lets the backlog grow.        | 1,800 cycles of its first symbol.  | throttled to that rate)    |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| R11 | low      | Rows had no halos and row 5        | 10 um halos and a wider spine.     | floorplan check            |
+|     |          | narrowed the spine.                |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+
+Second review
+-------------
+
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| No. | Severity | Failing case                       | Fix                                | Covered by                 |
++=====+==========+====================================+====================================+============================+
+| S1  | high     | The raw estimate is formed from    | None yet. A segment-only transform | open, listed in            |
+|     |          | the whole window, so the data      | pair needs a second copy of the    | signoff/pending            |
+|     |          | symbols around the segment add an  | window, and the ring of 1,024      |                            |
+|     |          | error only a few dB below the      | samples has no slack to keep one   |                            |
+|     |          | channel, and more for short        | while the first is processed. The  |                            |
+|     |          | segments.                          | specification states the error.    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| S2  | high     | An asynchronous ``dsp_rst_n``      | The ``clk_dsp`` reset is asserted  | ``resets`` (reference read |
+|     |          | assertion clears the registers at  | on a clock edge too, and the       | back after a reset during  |
+|     |          | the ``u_ref`` pins at different    | address and data registers at the  | an estimator pass and a    |
+|     |          | times inside its hold window and   | SRAM pins have no reset, so every  | REF write), recovery and   |
+|     |          | can corrupt the reference.         | macro input changes on a timed     | removal timing             |
+|     |          |                                    | edge.                              |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| S3  | medium   | A window starting on an odd        | The fill always writes aligned     | ``training`` (case         |
+|     |          | position paired points 63 and 64,  | pairs and keeps the odd half word  | odd_start)                 |
+|     |          | which lie in one bank.             | in a register.                     |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| S4  | medium   | The first AHB transfer after       | ``hresetn`` is released on         | ``resets`` (an access in   |
+|     |          | ``hresetn`` was lost behind the    | ``hclk`` and resets the ``hclk``   | the first cycle after each |
+|     |          | reset synchronizer.                | domain directly, timed from the    | reset)                     |
+|     |          |                                    | port.                              |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| S5  | medium   | Clearing the estimator enable      | The enable is sampled when a pass  | ``regs``                   |
+|     |          | during a pass let a reference      | starts, and a write that clears it |                            |
+|     |          | reload meet the running pass.      | is acknowledged only after a       |                            |
+|     |          |                                    | running pass has ended.            |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+

@@ -1,0 +1,100 @@
+Hamadan-FDE integration notes
+=============================
+
+``hamadan_fde`` is delivered as one hard block with its own clock tree and power grid.
+It takes samples from the front end on the west edge, hands symbols to the trellis
+decoder on the east edge and is configured over AHB-Lite from the north. These notes
+give what the chip has to provide around it. The behaviour at the ports is in the
+interface specification.
+
+Clocks
+------
+
+``clk_dsp`` runs at 120 MHz in the current stepping and at 125 MHz in the next one.
+``hclk`` runs at 50 MHz and has no phase or frequency relation to ``clk_dsp``. Every
+path between the two stays inside the block, through its register bridge and two-flop
+synchronizers, so the chip declares the two clocks asynchronous and times nothing
+between them. In scan shift both clocks run at 25 MHz on their own ports.
+
+The stream ports have no retiming registers. The front end and the trellis decoder
+must therefore be clocked from the same point of the ``clk_dsp`` tree as the block and
+balanced to the block's mean clock arrival. Inside the block the insertion delay is at
+most 3.0 ns and the skew at most 0.6 ns. The measured insertion delay comes with the
+block's timing views.
+
+Resets
+------
+
+``hresetn`` may be asserted at any time and must be released synchronously to
+``hclk``, as AHB-Lite requires. The block has no synchronizer on it, so its recovery
+and removal are timed from the port.
+
+``dsp_rst_n`` may be asserted and released at any time. The block takes both edges
+through a two-flop synchronizer, and ``clk_dsp`` must keep running while it is low.
+
+Either reset may be used alone, and the other domain keeps working. Both have minimum
+lengths, given in the interface specification, section Resets. After a ``dsp_rst_n``
+release the block runs an initialization pass of about 512 cycles, during which
+``s_axis_tready`` stays low.
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's registers. An input
+budget is the share of the period that the chip may use before the pin, and an output
+budget the share that it needs after the pin. The block is timed with sg13g2_buf_2
+driving every input and 10 fF on every output, so a larger load needs a buffer on the
+chip side.
+
+========================================== ======== ==================== ======== ========
+Ports                                      Clock    Budget               120 MHz  125 MHz
+========================================== ======== ==================== ======== ========
+``s_axis`` inputs and ``m_axis_tready``    clk_dsp  input, 40%           3.33 ns  3.20 ns
+``m_axis`` outputs and ``s_axis_tready``   clk_dsp  output, 45%          3.75 ns  3.60 ns
+AHB-Lite inputs                            hclk     input                10 ns    10 ns
+AHB-Lite outputs and ``irq``               hclk     output               10 ns    10 ns
+``scan_in``, ``scan_en``, ``test_mode``    both     input, 40% of 40 ns  16 ns    16 ns
+``scan_out``                               both     output, 40% of 40 ns 16 ns    16 ns
+========================================== ======== ==================== ======== ========
+
+Front end and trellis decoder
+-----------------------------
+
+The front end must hold a sample while ``s_axis_tready`` is low. That happens during the
+initialization pass and when the block has fallen behind, which in normal operation
+only a slow sink can cause.
+
+The trellis decoder may stall ``m_axis`` at any time, but on average it must keep up.
+It must take each block's symbols within 1,800 ``clk_dsp`` cycles of the first one
+offered, which is one symbol every 2.3 cycles. A block arrives as a burst, and the
+block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``.
+
+AHB-Lite and interrupt
+----------------------
+
+The block needs a 64 KiB region and answers word transfers only. Other sizes get an
+ERROR response. A transfer takes several wait states because it crosses into the
+``clk_dsp`` domain. ``irq`` is an active-high level in the ``hclk`` domain and is
+connected to a level-sensitive input of the interrupt controller.
+
+Scan
+----
+
+There are 16 scan chains, 15 on ``clk_dsp`` and one on ``hclk``, balanced within each
+domain. No chain crosses between the domains. ``scan_en`` and ``test_mode`` are both
+high in scan shift and both low in functional use. In test mode every clock gate is
+open, the ``clk_dsp`` reset comes straight from ``dsp_rst_n`` and the SRAMs are held
+disabled. Chain lengths and order come with the netlist.
+
+Pins and power
+--------------
+
+Samples enter on the west edge and symbols leave on the east. AHB-Lite, the clocks and
+the resets are on the north edge, and the scan ports on the south. Signals use Metal1
+to Metal5.
+
+The supply pins are TopMetal1 straps running north to south over the whole core.
+TopMetal2 is left free, and the chip's grid connects to the straps from there. The
+block holds its own static IR drop to 3% of each rail, measured from its TopMetal1
+pins. The chip's drop up to those pins adds to it, so the chip must budget its own
+share on top.
