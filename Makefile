@@ -1,0 +1,93 @@
+# Hamadan-FDE build
+
+LANES ?= 2
+BUILD := build
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PDN_DIR := $(BUILD)/pdn
+PLACE_DIR := $(BUILD)/place
+EARLY_DIR := $(BUILD)/signoff_early
+
+NETLIST := $(SYNTH_DIR)/hamadan_fde.v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
+PDN_DB := $(PDN_DIR)/pdn.odb
+PLACE_DB := $(PLACE_DIR)/place.odb
+PLACE_DEF := $(PLACE_DIR)/place.def
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl constraints/func.sdc tools/flow.mk
+
+.PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-damaged FORCE
+.DELETE_ON_ERROR:
+
+all: place check-floorplan
+
+include tools/flow.mk
+-include tb/bench.mk
+-include tools/sim.mk
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+
+# A stage is redone when the content of its inputs changes, not their dates. Its
+# inputs.sha256 holds the sums of its files and settings, and is rewritten only when
+# they differ from the last run.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo '$3'; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL) tools/synth.tcl constraints/func.sdc tools/flow.mk,LANES=$(LANES))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTHESIS) tools/synth.tcl $(LANES) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
+	NETLIST=$(NETLIST) OUT_DIR=$(FLOORPLAN_DIR) $(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; false; }
+
+$(PDN_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$@,$(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON))
+
+$(PDN_DB): $(PDN_DIR)/inputs.sha256
+	IN_DB=$(FLOORPLAN_DB) OUT_DIR=$(PDN_DIR) $(LAYOUT) flow/pdn.tcl > $(PDN_DIR)/pdn.log 2>&1 \
+	    || { tail -20 $(PDN_DIR)/pdn.log; false; }
+
+$(PLACE_DIR)/inputs.sha256: $(PDN_DB) FORCE
+	$(call stamp,$@,$(PDN_DB) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha256
+	IN_DB=$(PDN_DB) OUT_DIR=$(PLACE_DIR) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/place.log; false; }
+
+# constraints and placement against the sign-off limits, before routing
+early: $(PLACE_DEF)
+	signoff run signoff/hamadan_fde.toml --early $(PLACE_DEF) --out $(EARLY_DIR)
+
+# floorplan and scan rules on the placed design, and once on a damaged copy that must fail
+check-floorplan: $(PLACE_DEF)
+	python3 scripts/check_floorplan.py $(PLACE_DEF)
+
+check-floorplan-damaged: $(PLACE_DEF)
+	sed -E '/^ +- u_ring0\.u_macro /s/\) (N|FS) ;/) E ;/' $(PLACE_DEF) > $(BUILD)/damaged.def
+	if python3 scripts/check_floorplan.py $(BUILD)/damaged.def > $(BUILD)/damaged.log; then \
+	    echo "the damaged layout passed the floorplan check"; false; fi
+	grep 'u_ring0.u_macro is placed E' $(BUILD)/damaged.log
+
+# layout picture of the placed design
+picture: $(PLACE_DIR)/place.png
+
+$(PLACE_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) IMAGE=$@ openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/picture.log; false; }
+
+FORCE:

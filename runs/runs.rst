@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run goes from the RTL to the placed design with ``make place``, at the slow corner
+with ideal clocks, 8 threads and ``LANES = 2``. Slacks are setup and hold at 8.333 ns
+from the placement's wire estimate. Overflow counts the gcell edges that global routing
+leaves overfull. Area is all placed cells, macros included, and utilization is that of
+the plan (standard cells over the core area outside the macros). No run has been routed
+yet, so there is no DRC count.
+
+===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
+Run   Stage reached WNS   TNS   Hold  Overflow DRC Area  Util. Time Record
+                    (ns)  (ns)  (ns)               (mm2)       (s)
+===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
+synth synthesis     +0.29 --    --    --       --  3.886 --    14   synth_lanes.rst
+A     placement     +0.23 0.00  --    22       --  4.185 60.4% 50   place_a.rst
+B     placement     -0.27 -4.25 --    28       --  4.178 60.3% 61   place_b.rst
+C     placement     +0.17 0.00  -0.71 0        --  4.178 60.3% 48   place_c.rst
+D     placement     +0.31 0.00  -0.71 4        --  4.184 60.4% 45   place_d.rst
+E     placement     +0.25 0.00  -0.71 0        --  4.188 60.5% 30   place_e.rst
+===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
+
+The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
+the units were still being committed, so each of them also took a newer RTL, and run D
+is the first on a committed RTL (6fbaa9c). Run E took 30 s because synthesis and the
+floorplan were reused. ``place_e.png`` shows run E.
