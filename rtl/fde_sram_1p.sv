@@ -13,10 +13,9 @@ module fde_sram_1p (
 
     logic        en_q;
     logic        we_q;
-    logic        rd_q;
     logic [8:0]  addr_q;
     logic [63:0] wdata_q;
-    logic [63:0] bm_q;
+    logic [1:0]  wmask_q;
     logic [63:0] dout;
     logic        macro_en;
 
@@ -25,11 +24,9 @@ module fde_sram_1p (
         if (!rst_n) begin
             en_q <= 1'b0;
             we_q <= 1'b0;
-            rd_q <= 1'b0;
         end else begin
             en_q <= en;
             we_q <= en & we;
-            rd_q <= en_q & ~we_q;
         end
     end
 
@@ -38,7 +35,7 @@ module fde_sram_1p (
         if (en) begin
             addr_q  <= addr;
             wdata_q <= wdata;
-            bm_q    <= {{32{wmask[1]}}, {32{wmask[0]}}};
+            wmask_q <= wmask;
         end
     end
 
@@ -53,7 +50,7 @@ module fde_sram_1p (
         .A_DIN       (wdata_q),
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
-        .A_BM        (bm_q),
+        .A_BM        ({{32{wmask_q[1]}}, {32{wmask_q[0]}}}),
         .A_BIST_CLK  (1'b0),
         .A_BIST_EN   (1'b0),
         .A_BIST_MEN  (1'b0),
@@ -64,11 +61,10 @@ module fde_sram_1p (
         .A_BIST_BM   (64'd0)
     );
 
-    // read register at the macro pins
+    // The read register loads every cycle, because the macro holds its output between
+    // reads and an enable would add a multiplexer to the slowest path of the block.
     always_ff @(posedge clk) begin
-        if (rd_q) begin
-            rdata <= dout;
-        end
+        rdata <= dout;
     end
 
 endmodule

@@ -12,7 +12,6 @@ module fde_sram_2p (
 );
 
     logic        rd_en_q;
-    logic        rd_valid_q;
     logic        wr_en_q;
     logic [7:0]  rd_addr_q;
     logic [7:0]  wr_addr_q;
@@ -24,13 +23,11 @@ module fde_sram_2p (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_en_q    <= 1'b0;
-            rd_valid_q <= 1'b0;
-            wr_en_q    <= 1'b0;
+            rd_en_q <= 1'b0;
+            wr_en_q <= 1'b0;
         end else begin
-            rd_en_q    <= rd_en;
-            rd_valid_q <= rd_en_q;
-            wr_en_q    <= wr_en;
+            rd_en_q <= rd_en;
+            wr_en_q <= wr_en;
         end
     end
 
@@ -84,10 +81,9 @@ module fde_sram_2p (
         .B_BIST_BM   (32'd0)
     );
 
+    // read register loads every cycle, the macro holds its output between reads
     always_ff @(posedge clk) begin
-        if (rd_valid_q) begin
-            rd_data <= a_dout;
-        end
+        rd_data <= a_dout;
     end
 
 endmodule
