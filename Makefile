@@ -2,11 +2,15 @@
 
 LANES ?= 2
 BUILD := build
+PYTHON_EXE ?= python3
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PDN_DIR := $(BUILD)/pdn
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINISH_DIR := $(BUILD)/finish
 EARLY_DIR := $(BUILD)/signoff_early
 
 NETLIST := $(SYNTH_DIR)/hamadan_fde.v
@@ -14,11 +18,16 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PDN_DB := $(PDN_DIR)/pdn.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
+CTS_DB := $(CTS_DIR)/cts.odb
+ROUTE_DB := $(ROUTE_DIR)/route.odb
+FINAL_DB := $(FINISH_DIR)/final.odb
+FINAL_DEF := $(FINISH_DIR)/final.def
+FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc tools/flow.mk
 
-.PHONY: all synth floorplan pdn place early picture check-floorplan check-floorplan-damaged FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds early picture check-floorplan check-floorplan-damaged FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -31,6 +40,10 @@ synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
 # A stage is redone when the content of its inputs changes, not their dates. Its
 # inputs.sha256 holds the sums of its files and settings, and is rewritten only when
@@ -68,6 +81,32 @@ $(PLACE_DIR)/inputs.sha256: $(PDN_DB) FORCE
 $(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha256
 	IN_DB=$(PDN_DB) OUT_DIR=$(PLACE_DIR) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/place.log; false; }
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) FORCE
+	$(call stamp,$@,$(PLACE_DB) flow/cts.tcl $(FLOW_COMMON))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	IN_DB=$(PLACE_DB) OUT_DIR=$(CTS_DIR) $(LAYOUT) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(CTS_DIR)/cts.log; false; }
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	IN_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/route.log; false; }
+
+$(FINISH_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DB) flow/finish.tcl $(FLOW_COMMON))
+
+$(FINAL_DB) $(FINAL_DEF) &: $(FINISH_DIR)/inputs.sha256
+	IN_DB=$(ROUTE_DB) OUT_DIR=$(FINISH_DIR) $(LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(FINISH_DIR)/finish.log; false; }
+
+# the routed DEF streamed with the cells' and the SRAMs' own layouts
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DEF) $@ > $(FINISH_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINISH_DIR)/gds.log; false; }
 
 # constraints and placement against the sign-off limits, before routing
 early: $(PLACE_DEF)

@@ -17,6 +17,10 @@ set slow_libraries [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib]
+set fast_libraries [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_1p}_fast_1p32V_m55C.lib \
+    $kit/sg13g2_sram/lib/${sram_2p}_fast_1p32V_m55C.lib]
 set scan_flop sg13g2_sdfrbp_1
 set scan_flop_sizes sg13g2_sdfrbp_*
 set clock_gate sg13g2_slgcp_1
@@ -25,6 +29,17 @@ set clock_gate sg13g2_slgcp_1
 proc read_timing_libraries {} {
     foreach library $::slow_libraries {
         read_liberty $library
+    }
+}
+
+# From the clock tree on, setup is repaired at the slow corner and hold at both.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach library $::slow_libraries {
+        read_liberty -corner slow $library
+    }
+    foreach library $::fast_libraries {
+        read_liberty -corner fast $library
     }
 }
 
@@ -63,3 +78,31 @@ set macro_strap_pitch 40.0
 # placement
 set place_density 0.72
 set scan_chains_dsp 15
+
+# clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
+# room for routing under the specification's 0.6 ns
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_size 8
+set clock_leaf_diameter 60
+set clock_buffer_distance 600
+set clock_max_skew 0.25
+set clock_trunk_layers Metal4-Metal5
+
+# The SRAM inputs want up to 1.05 ns of hold at the slow corner and 0.40 ns at the fast
+# one. A margin of 0.1 ns covers the step from estimated to extracted wires there.
+set hold_margin 0.1
+
+# global route
+set route_adjustments {Metal2 0.2}
+set route_setup_floor -0.3
+
+# extraction, as sign-off does it
+set extraction_rules $platform/rcx_patterns.rules
+
+# antennas
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# finish: decap cells break the Metal1 spacing rule M1.b, so rows get plain fill alone
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

@@ -3,7 +3,13 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hamadan_fde.v"
-def = "build/place/place.def"
+def = "build/finish/final.def"
+gds = "build/finish/hamadan_fde.gds"
+
+# The extra rules run on one core and would take over an hour on this 5.9 mm2 die; a
+# release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
