@@ -236,8 +236,9 @@ module fde_regs (
     logic        window_finish;
     logic [31:0] window_data;
 
-    // wait_for: estimator, initialization, bin pass, canceller
-    assign blocked      = |(wait_for & {dfe_busy, bin_busy, init_busy, est_busy});
+    // The estimator is busy in the initialization pass too, which never reads REF, so
+    // only its normal pass holds a REF access.
+    assign blocked      = |(wait_for & {dfe_busy, bin_busy, init_busy, est_busy & ~init_busy});
     assign window_start = (state == SETTLE) && (settle == 2'd0) && !blocked && (target != 6'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
