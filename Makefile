@@ -27,7 +27,7 @@ FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/settings.tcl constraints/func.sdc tools/flow.mk
 
-.PHONY: all synth floorplan pdn place cts route finish gds early picture check-floorplan check-floorplan-damaged FORCE
+.PHONY: all check signoff synth floorplan pdn place cts route finish gds early picture check-floorplan check-floorplan-damaged FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -35,6 +35,8 @@ all: place check-floorplan
 include tools/flow.mk
 -include tb/bench.mk
 -include tools/sim.mk
+include tools/checks.mk
+include tools/eqcheck.mk
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -128,5 +130,14 @@ picture: $(PLACE_DIR)/place.png
 $(PLACE_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) IMAGE=$@ openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/picture.log; false; }
+
+# every check that CI runs, with the misses that signoff/pending lists
+check:
+	scripts/check_all.sh
+
+# the whole sign-off of the routed block and the project's own checks beside it
+signoff: gds
+	signoff run signoff/hamadan_fde.toml --out $(BUILD)/signoff_full
+	$(MAKE) scan-shift xcheck-rtl xcheck-netlist clock-report eqcheck
 
 FORCE:

@@ -69,9 +69,11 @@ set_input_delay {*}$hclk_edge -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$hclk_edge -max 8.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_edge -min 0.0 [get_ports {scan_out[15]}]
 
-# dsp_rst_n is asynchronous. It reaches only the first stage of u_dsp_reset_sync, so its
-# delay is bounded like a crossing and its hold is not timed.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports dsp_rst_n]
+# dsp_rst_n is asynchronous and, with test_mode low, reaches only the first stage of
+# u_dsp_reset_sync, so its delay is bounded like a crossing and its hold is not timed.
+# The bound names that flop, because the layout leaves test_mode free and would
+# otherwise hold the pin's path through the test multiplexer to every reset pin to 8 ns.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports dsp_rst_n] -to [get_cells {u_dsp_reset_sync.meta*}]
 set_false_path -hold -from [get_ports dsp_rst_n]
 
 # The register bridge holds address and data stable while its request and acknowledge

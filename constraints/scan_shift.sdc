@@ -43,3 +43,11 @@ set_input_delay {*}$hclk_edge -max 16.0 $hclk_inputs
 set_input_delay {*}$hclk_edge -min 0.0 $hclk_inputs
 set_output_delay {*}$hclk_edge -max 16.0 $hclk_outputs
 set_output_delay {*}$hclk_edge -min 0.0 $hclk_outputs
+
+# No chain crosses between the clocks, so only the functional crossings of the register
+# bridge join them, and in shift their capture is blocked by the scan enable. They keep
+# the functional mode's bound, with their hold untimed as there.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dsp]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks hclk]

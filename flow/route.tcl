@@ -13,7 +13,7 @@ file mkdir $reports
 
 # Metal2 carries the pin access of every cell and of the SRAMs, and crowding it slows
 # detailed routing, so global routing keeps part of it back. At 0.3 and more the
-# channel of rows 2 and 3 overflowed.
+# channel of rows 2 and 3 went over its adjusted capacity on hundreds of edges.
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
