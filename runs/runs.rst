@@ -5,8 +5,8 @@ Each run goes from the RTL to the placed design with ``make place``, at the slow
 with ideal clocks, 8 threads and ``LANES = 2``. Slacks are setup and hold at 8.333 ns
 from the placement's wire estimate. Overflow counts the gcell edges that global routing
 leaves overfull. Area is all placed cells, macros included, and utilization is that of
-the plan (standard cells over the core area outside the macros). No run has been routed
-yet, so there is no DRC count.
+the plan (standard cells over the core area outside the macros). Run F is routed, and its figures are
+the flow's own extraction. Its DRC count is the router's, since the deck has not run.
 
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 Run   Stage reached WNS   TNS   Hold  Overflow DRC Area  Util. Time Record
@@ -18,6 +18,8 @@ B     placement     -0.27 -4.25 --    28       --  4.178 60.3% 61   place_b.rst
 C     placement     +0.17 0.00  -0.71 0        --  4.178 60.3% 48   place_c.rst
 D     placement     +0.31 0.00  -0.71 4        --  4.184 60.4% 45   place_d.rst
 E     placement     +0.25 0.00  -0.71 0        --  4.188 60.5% 30   place_e.rst
+F     finish, GDS   +0.04 0.00  +0.10 0        0   4.225 61.5% 540  route_f.rst
+G     global route  -1.32 --    +0.10 0        --  --    --    300  route_g.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
