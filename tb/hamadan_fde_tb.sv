@@ -880,6 +880,31 @@ module hamadan_fde_tb;
         end
     endtask
 
+    // REF reads back to back through a whole case, so that accesses meet pass starts
+    task automatic reference_traffic(input string name);
+        logic aborted;
+        dsp_reset(0.0);
+        load_case(name);
+        write_reference();
+        write_case_registers();
+        wait_init_done();
+        stream_start(READY_ALWAYS, 0, 1'b0);
+        for (int bin = 0; u_sink.taken < symbol_count && u_sink.comparing; bin = (bin + 64) % BINS) begin
+            u_ahb.clear();
+            for (int index = 0; index < 64; index++) begin
+                u_ahb.add_read(BASE_REF + 16'(4 * (bin + index)));
+            end
+            u_ahb.run(aborted);
+            check_queue("REF reads in traffic", aborted);
+            for (int index = 0; index < 64; index++) begin
+                if (u_ahb.response_rdata[index] !== reference[bin + index]) begin
+                    fail($sformatf("REF word %0d read in traffic is 0x%08h", bin + index, u_ahb.response_rdata[index]));
+                end
+            end
+        end
+        stream_finish();
+    endtask
+
     task automatic test_collisions(input string name);
         logic [31:0] status;
         logic [31:0] rdata;
@@ -943,25 +968,7 @@ module hamadan_fde_tb;
                            collision_est, collision_bin, collision_dfe));
         end
 
-        // REF reads back to back through a whole case, so that accesses meet every pass start
-        dsp_reset(0.0);
-        write_case_registers();
-        wait_init_done();
-        stream_start(READY_ALWAYS, 0, 1'b0);
-        for (int bin = 0; u_sink.taken < symbol_count && u_sink.comparing; bin = (bin + 64) % BINS) begin
-            u_ahb.clear();
-            for (int index = 0; index < 64; index++) begin
-                u_ahb.add_read(BASE_REF + 16'(4 * (bin + index)));
-            end
-            u_ahb.run(aborted);
-            check_queue("REF reads in traffic", aborted);
-            for (int index = 0; index < 64; index++) begin
-                if (u_ahb.response_rdata[index] !== reference[bin + index]) begin
-                    fail($sformatf("REF word %0d read in traffic is 0x%08h", bin + index, u_ahb.response_rdata[index]));
-                end
-            end
-        end
-        stream_finish();
+        reference_traffic(name);
         u_ahb.read(ADDR_IRQ_STATUS, rdata);
         if (rdata[IRQ_BLOCK_DONE] !== 1'b1 || rdata[IRQ_TRAIN_DONE] !== case_ctrl[0]) begin
             fail($sformatf("IRQ_STATUS 0x%08h after the case", rdata));
@@ -1297,6 +1304,9 @@ module hamadan_fde_tb;
                 test_windows();
                 test_transfer_kinds();
                 test_collisions("first_train");
+                reference_traffic("workload");
+                check_case_status();
+                check_case_memories();
             end
             "resets": begin
                 test_resets();
