@@ -55,6 +55,6 @@ module fde_canceller_skid (
     end
 
     // at most four reads are outstanding, one per advance that found no data
-    assert property (@(posedge clk) disable iff (!rst_n) !(push & ~pop & (count == 3'd4)));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & ~pop & (count == 3'd4)));
 
 endmodule
