@@ -25,9 +25,9 @@ FINAL_DEF := $(FINISH_DIR)/final.def
 FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON := flow/settings.tcl constraints/func.sdc tools/flow.mk
+FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
-.PHONY: all check signoff synth floorplan pdn place cts route finish gds early picture check-floorplan check-floorplan-damaged FORCE
+.PHONY: all check signoff power-sources synth floorplan pdn place cts route finish gds early picture check-floorplan check-floorplan-damaged FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -78,7 +78,7 @@ $(PDN_DB): $(PDN_DIR)/inputs.sha256
 	    || { tail -20 $(PDN_DIR)/pdn.log; false; }
 
 $(PLACE_DIR)/inputs.sha256: $(PDN_DB) FORCE
-	$(call stamp,$@,$(PDN_DB) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(PDN_DB) flow/place.tcl flow/scan_stitch.tcl flow/buffer_trees.tcl $(FLOW_COMMON))
 
 $(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha256
 	IN_DB=$(PDN_DB) OUT_DIR=$(PLACE_DIR) $(LAYOUT) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
@@ -110,6 +110,10 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DEF) $@ > $(FINISH_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FINISH_DIR)/gds.log; false; }
 
+# supply feed points of the IR drop analysis, from the routed straps
+power-sources: $(FINAL_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/hamadan_fde.power.toml
+
 # constraints and placement against the sign-off limits, before routing
 early: $(PLACE_DEF)
 	signoff run signoff/hamadan_fde.toml --early $(PLACE_DEF) --out $(EARLY_DIR)
@@ -136,7 +140,7 @@ check:
 	scripts/check_all.sh
 
 # the whole sign-off of the routed block and the project's own checks beside it
-signoff: gds
+signoff: gds power-sources
 	signoff run signoff/hamadan_fde.toml --out $(BUILD)/signoff_full
 	$(MAKE) scan-shift xcheck-rtl xcheck-netlist clock-report eqcheck
 

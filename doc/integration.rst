@@ -93,8 +93,12 @@ Samples enter on the west edge and symbols leave on the east. AHB-Lite, the cloc
 the resets are on the north edge, and the scan ports on the south. Signals use Metal1
 to Metal5.
 
-The supply pins are TopMetal1 straps running north to south over the whole core.
-TopMetal2 is left free, and the chip's grid connects to the straps from there. The
-block holds its own static IR drop to 3% of each rail, measured from its TopMetal1
-pins. The chip's drop up to those pins adds to it, so the chip must budget its own
-share on top.
+The supply pins are TopMetal1 straps running north to south over the whole core,
+2.2 um wide, with VDD and VSS alternating every 37.8 um. TopMetal2 is left free, and
+the chip's grid connects to the straps from there. The block's IR drop is computed
+for a chip grid whose TopMetal2 straps cross the block east to west, VDD and VSS
+alternating every 151.2 um (VDD at 75.6 um from the block's south edge, VSS at
+226.8 um), each joining every TopMetal1 strap of its own net where the two cross. A
+chip grid at that pitch or finer keeps the block within its own budget of 3% static
+drop on each rail, measured from those crossings. The chip's drop up to the crossings
+adds to it, so the chip must budget its own share on top.

@@ -106,8 +106,8 @@ set_propagated_clock [all_clocks]
 
 # setup at the slow corner, then hold at both
 estimate_parasitics -placement
-repair_design
-repair_timing -setup
+repair_design -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -21,7 +21,7 @@ write_verilog $env(OUT_DIR)/final.v
 
 # router checks and extracted timing
 detailed_route -check_only -output_drc $reports/drc.rpt
-check_wiring > $reports/wiring.txt
+source $env(HOOKS)/wiring_check.tcl
 check_antennas -report_file $reports/antennas.txt
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_clock_skew > $reports/skew.txt

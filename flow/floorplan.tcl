@@ -106,6 +106,16 @@ block_channel u_group0.u_bank2.* u_group0.u_bank3.* $row2_bottom $row3_top
 block_channel u_ring1.* u_group1.u_bank2.* $row4_bottom [expr {$row4_bottom + $macro_height}]
 set row5_channel [block_channel u_emem0.* u_emem1.* $row5_bottom $core_top]
 
+# Rows 2 and 3 stand back to back with their pin edges facing away, so the gap between
+# them serves no macro pin. Filled with logic, it overflowed on about 200 gcell edges at
+# placement (route record H), nearly all of them east of the channel, so it keeps three
+# quarters of its area for the wires that run along it.
+set gap_bottom [expr {double([[[find_macro u_group0.u_bank3.*] getBBox] yMax]) / $units + $macro_halo}]
+set gap_top [expr {double([[[find_macro u_group1.u_bank1.*] getBBox] yMin]) / $units - $macro_halo}]
+set gap_east [expr {double([[[find_macro u_wmem0.*] getBBox] xMin]) / $units - $macro_halo}]
+create_blockage -region [list $core_left $gap_bottom $gap_east $gap_top] -max_density 25
+puts "gap of rows 2 and 3: [format %.1f $gap_bottom]-[format %.1f $gap_top] um up, west of [format %.1f $gap_east] um"
+
 # The spine starts east of the longest row of each edge.
 set row1_east [expr {double([[[find_macro u_group0.u_bank1.*] getBBox] xMax]) / $units + $macro_halo}]
 set row5_east [expr {double([[[find_macro u_ref.*] getBBox] xMax]) / $units + $macro_halo}]

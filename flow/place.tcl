@@ -17,15 +17,26 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 
 buffer_ports
+source flow/buffer_trees.tcl
 
-# slew, capacitance and fanout, scan_en and the resets included
+# slew, capacitance and fanout; on the two trees only repeaters on long wires
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $cap_margin
 detailed_placement
+
+# The trees' own buffers and nets stay as built from here on, so that setup and hold
+# repair cannot turn their branches into chains. Repeaters that design repair put on
+# the long branches stay free.
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
 
 # setup, with clocks still ideal
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

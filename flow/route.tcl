@@ -22,8 +22,8 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # setup and hold on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -46,10 +46,8 @@ check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# Setup, hold and the slew and load limits once more on extracted wires, since the
-# estimate from global routes missed a few long nets by up to 0.35 ns.
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $reports/route_drc.rpt]
+# setup, hold, slew and load on extracted wires
+source $env(HOOKS)/route_repair.tcl
 check_antennas -report_file $reports/antennas.txt
 
 write_db $env(OUT_DIR)/route.odb

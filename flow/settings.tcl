@@ -79,6 +79,11 @@ set macro_strap_pitch 40.0
 set place_density 0.72
 set scan_chains_dsp 15
 
+# buffer trees of scan_en and the clk_dsp reset: groups of 8 at the Liberty fanout
+# limit, small buffers at the leaves and larger ones where the wires grow longer
+set tree_fanout 8
+set tree_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
 # room for routing under the specification's 0.6 ns
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -89,9 +94,19 @@ set clock_buffer_distance 600
 set clock_max_skew 0.25
 set clock_trunk_layers Metal4-Metal5
 
+# Sign-off's extraction read the routed design of run F 0.27 ns slower on the worst
+# setup path than the flow's own, and six loads 6% heavier (route record F), so every
+# repair aims at 0.3 ns of setup slack and keeps 10% of each capacitance limit in hand.
+set setup_margin 0.3
+set cap_margin 10
+
 # The SRAM inputs want up to 1.05 ns of hold at the slow corner and 0.40 ns at the fast
 # one. A margin of 0.1 ns covers the step from estimated to extracted wires there.
 set hold_margin 0.1
+
+# Sign-off's extraction read one scan path's hold 0.11 ns worse at the fast corner than
+# the routed repair's own (run H), so the last repair keeps 0.15 ns.
+set routed_hold_margin 0.15
 
 # global route
 set route_adjustments {Metal2 0.2}

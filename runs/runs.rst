@@ -20,6 +20,7 @@ D     placement     +0.31 0.00  -0.71 4        --  4.184 60.4% 45   place_d.rst
 E     placement     +0.25 0.00  -0.71 0        --  4.188 60.5% 30   place_e.rst
 F     finish, GDS   +0.04 0.00  +0.10 0        0   4.225 61.5% 540  route_f.rst
 G     global route  -1.32 --    +0.10 0        --  --    --    300  route_g.rst
+H     finish, GDS   +0.32 0.00  +0.11 1        0   4.275 --    610  route_h.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while

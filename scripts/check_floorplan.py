@@ -343,8 +343,9 @@ class Checker:
                     break
                 seen.add(inst)
                 if chain and FIRST_STAGE.search(chain[-1]):
-                    d_net = self.pin_net.get((inst, "D"))
-                    if self.pin_net.get((chain[-1], "Q")) != d_net:
+                    # hold repair may put buffers between the two stages
+                    stage_loads = self.reach(self.pin_net.get((chain[-1], "Q")))
+                    if (inst, "D", 0) not in stage_loads:
                         self.fault(f"chain {index}: first stage {chain[-1]} is not followed by the stage it feeds")
                 chain.append(inst)
                 root, inverted = self.clock_root(inst)

@@ -1,4 +1,4 @@
-include = "signoff/hamadan_fde.limits.toml"
+include = ["signoff/hamadan_fde.limits.toml", "signoff/hamadan_fde.power.toml"]
 design = "design.json"
 
 [files]
@@ -18,6 +18,13 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+
+# Power takes the workload run's activity while both branches stream. The feed points
+# stand in the included file, one at each crossing of the chip's TopMetal2 straps with
+# the block's TopMetal1 straps of the same net, as the integration notes give them.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 
 # hresetn is released on hclk and timed like the bus; in the functional mode the scan
 # ports follow the clock of their chain

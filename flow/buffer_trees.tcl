@@ -1,0 +1,178 @@
+# Buffer trees for scan_en and the clk_dsp reset
+#
+# Left to design repair, the reset became chains of up to 40 small buffers across the
+# die (route record G). Each net gets a tree instead: loads in groups of tree_fanout,
+# found by halving along the longer side, a buffer at each group's mean position, and
+# the same again on the buffers up to one root.
+
+proc pin_location {pin} {
+    set box [[$pin getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Splits a list of {pin x y} items into groups of at most size items, halving along the
+# wider extent so that each group stays compact.
+proc split_groups {items size} {
+    set count [llength $items]
+    if {$count <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set groups [expr {($count + $size - 1) / $size}]
+    set first [expr {int(round(double($count) * (($groups + 1) / 2) / $groups))}]
+    concat [split_groups [lrange $sorted 0 $first-1] $size] \
+        [split_groups [lrange $sorted $first end] $size]
+}
+
+proc centre {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+    }
+    set count [llength $items]
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Timing-driven placement has already buffered both nets for fanout, with buffers and
+# pairs of inverters. Those cells go, and their loads return to the net, before the
+# tree is built. A load behind an odd number of inverters would need the complement,
+# which neither net feeds anywhere.
+proc remove_net_buffers {net} {
+    set loads {}
+    set cells {}
+    set nets [list $net 0]
+    while {[llength $nets]} {
+        set nets [lassign $nets current inverted]
+        foreach pin [$current getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend cells $inst
+                lappend nets [[$inst findITerm X] getNet] $inverted
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend cells $inst
+                lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {$inverted} {
+                error "[$inst getName] takes the complement of [$net getName]"
+            } else {
+                lappend loads $pin
+            }
+        }
+    }
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $net
+    }
+    foreach inst $cells {
+        set output [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "[$net getName]: [llength $cells] buffers and inverters removed"
+}
+
+# Buffers the loads of net, level by level from the leaves, and returns the buffers.
+proc build_tree {net prefix} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set items {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend items [list $pin {*}[pin_location $pin]]
+        }
+    }
+    puts "$prefix: [llength $items] loads on [$net getName]"
+    set buffers {}
+    set level 0
+    while {1} {
+        set groups [split_groups $items $::tree_fanout]
+        set top [expr {[llength $groups] == 1}]
+        set size [expr {min($level, [llength $::tree_buffer_sizes] - 1)}]
+        set master [$db findMaster [lindex $::tree_buffer_sizes $size]]
+        set next {}
+        set index 0
+        foreach group $groups {
+            set name ${prefix}_l${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            lassign [centre $group] x y
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            foreach item $group {
+                set pin [lindex $item 0]
+                $pin disconnect
+                $pin connect $output
+            }
+            [$buffer findITerm X] connect $output
+            lappend next [list [$buffer findITerm A] $x $y]
+            lappend buffers $buffer
+            incr index
+        }
+        puts "$prefix: level $level, [llength $groups] [$master getName]"
+        set items $next
+        incr level
+        if {$top} {
+            break
+        }
+    }
+    [lindex $items 0 0] connect $net
+    return $buffers
+}
+
+# The net behind a port, past the port buffer if there is one.
+proc port_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
+    return $net
+}
+
+# The reset of clk_dsp leaves the synchronizer through the test multiplexer, the one
+# load of its second stage that is not a scan input.
+proc reset_net {} {
+    set sync [[ord::get_db_block] findInst {u_dsp_reset_sync.sync$_DFF_P_}]
+    if {$sync eq "NULL"} {
+        error "no second stage of u_dsp_reset_sync"
+    }
+    set found {}
+    foreach pin [[[$sync findITerm Q] getNet] getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD"} {
+            lappend found $pin
+        }
+    }
+    if {[llength $found] != 1} {
+        error "the reset synchronizer drives [llength $found] loads besides scan"
+    }
+    set mux [[lindex $found 0] getInst]
+    return [[$mux findITerm X] getNet]
+}
+
+set tree_cells {}
+set tree_nets {}
+foreach {prefix net} [list scan_en_tree [port_net scan_en] dsp_reset_tree [reset_net]] {
+    remove_net_buffers $net
+    set buffers [build_tree $net $prefix]
+    lappend tree_cells {*}$buffers
+    lappend tree_nets $net {*}[lmap inst $buffers {[$inst findITerm X] getNet}]
+}
+global_connect
