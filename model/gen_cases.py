@@ -20,6 +20,12 @@ SINGLE_BIN = 37
 # with two equal branches and SIGMA2 at its floor, |E| = 2^19.5 gives the largest weight
 LARGEST_WEIGHT_ESTIMATE = 724
 
+# estimate parts of the reciprocal case, which keep the denominator within 2^20 to 2^21
+STEPPED_PART_LOW = 256
+STEPPED_PART_SPAN = 640
+STEPPED_PART_CHUNK = 8
+OTHER_PART_LIMIT = 512
+
 ADDRESS = {"ctrl": 0x04, "train": 0x0C, "period": 0x10, "delay": 0x14,
            "sigma2": 0x18, "est": 0x1C, "level": 0x20}
 
@@ -72,6 +78,7 @@ class Case:
     reference: str = "segment"
     branch_copy: bool = False
     bursts: tuple = ()
+    impulse: int = None
     seed: int = 0
 
 
@@ -159,6 +166,16 @@ CASES = [
          registers={"length": 300}, segment="mobile",
          channels=({0: 1.0, 196: 0.25}, {0: 0.7 - 0.3j, 2: 0.1, 203: 0.2 + 0.1j}),
          seed=112),
+    Case("reciprocal",
+         "Branch 0 holds a single sample of 2047 + 0j at position 512, which is window point 0 "
+         "of training block 1, so Y0 = 256 in every bin there. Branch 1 is silent. With EST.REF "
+         "8 and DELAY 0 the raw estimate is then R itself. R is chosen bin by bin, with "
+         "denominators from 2^20 to 2^21 whose division leaves a remainder within 2^16 of zero "
+         "in even bins and of the denominator in odd bins. W0 would change there with a "
+         "reciprocal one count lower or higher.",
+         blocks=2, marks=[512], training={1: 0},
+         registers={"delay": 0, "ref_shift": 8}, segment="mobile", reference="reciprocal",
+         channels=(None, None), noise=0.0, impulse=512, seed=114),
     Case("stall_data",
          "Plain traffic for the stall and reset runs: the estimator is off, so W0 = 1 and "
          "W1 = 0 throughout, and block 1 carries the training flag.",
@@ -277,6 +294,49 @@ def reference_for_estimate(spectrum, phase, ref_shift, target):
             model.sat16(np.floor(ideal.imag + 0.5).astype(np.int64)))
 
 
+def edge_estimate(start, turn, odd, floor):
+    """First estimate from the given real part up whose reciprocal is at the edge of a count.
+
+    The imaginary parts are tried in a turned order, so that neighbouring bins differ.
+    """
+    other_parts = np.roll(np.arange(-OTHER_PART_LIMIT, OTHER_PART_LIMIT + 1), turn)
+    for low in range(start, 32768 - STEPPED_PART_CHUNK, STEPPED_PART_CHUNK):
+        real = np.repeat(np.arange(low, low + STEPPED_PART_CHUNK), len(other_parts))
+        imag = np.tile(other_parts, STEPPED_PART_CHUNK)
+        denominator = real * real + imag * imag + floor
+        reciprocal = (1 << 46) // denominator
+        remainder = (1 << 46) - reciprocal * denominator
+        if odd:
+            edge = remainder >= denominator - (1 << 16)
+            neighbour = reciprocal + 1
+        else:
+            edge = remainder < 1 << 16
+            neighbour = reciprocal - 1
+        changes = np.zeros(len(real), dtype=bool)
+        for part in (real, -imag):
+            weight = model.sat16(model.rnd(part * reciprocal, 20))
+            changes |= (np.abs(weight) < 32767) & (weight != model.sat16(model.rnd(part * neighbour, 20)))
+        found = np.flatnonzero(edge & changes)
+        if found.size:
+            return real[found[0]], imag[found[0]]
+    raise ValueError(f"no estimate from {start}")
+
+
+def reciprocal_reference(sigma2):
+    """Estimates whose reciprocal lies at the edge of a count, where the weight shows it.
+
+    In even bins the division leaves a remainder below 2^16, so the reciprocal is only just
+    reached, and W0 would change with a reciprocal one count lower. In odd bins the remainder
+    lies within 2^16 of the denominator, and W0 would change with one count higher.
+    """
+    floor = max(sigma2, model.SIGMA2_FLOOR)
+    reference = (np.zeros(model.POINTS, dtype=np.int64), np.zeros(model.POINTS, dtype=np.int64))
+    for k in range(model.POINTS):
+        start = STEPPED_PART_LOW + k * STEPPED_PART_SPAN // model.POINTS
+        reference[0][k], reference[1][k] = edge_estimate(start, 97 * k, k % 2, floor)
+    return reference
+
+
 def single_bin_reference(spectrum, phase, ref_shift, k, target):
     """Zero but for bin k, searched so that the raw estimate there is exactly target + 0j."""
     ideal = reference_for_estimate(spectrum, phase, ref_shift, target)
@@ -342,8 +402,12 @@ def build(case, root):
                               for channel in case.channels], axis=1)
     if case.branch_copy:
         samples[:, 2:] = samples[:, :2]
+    if case.impulse is not None:
+        samples[case.impulse, 0] = 2047
     if case.reference == "segment":
         reference = reference_from_spectrum(spectrum, config.ref_shift)
+    elif case.reference == "reciprocal":
+        reference = reciprocal_reference(config.sigma2)
     else:
         tuned = training_spectrum(case, config, samples, blocks)
         if case.reference == "single_bin":
@@ -364,6 +428,8 @@ def build(case, root):
         assert [b.length for b in result.blocks] == case.lengths, case.name
     if case.reference == "single_bin":
         assert result.weights[0][SINGLE_BIN] & 0xFFFF == 0x7FFF, case.name
+    if case.reference == "reciprocal":
+        assert result.estimates[0] == reference_words, case.name
 
     # files
     folder = root / case.name

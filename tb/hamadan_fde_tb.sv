@@ -1325,6 +1325,7 @@ module hamadan_fde_tb;
                 run_case("sigma_max", READY_ALWAYS);
                 run_case("zero_input", READY_ALWAYS);
                 run_case("single_bin", READY_ALWAYS);
+                run_case("reciprocal", READY_ALWAYS);
             end
             "echoes": begin
                 run_case("pre_echo", READY_ALWAYS);
