@@ -25,8 +25,9 @@ def listing(items):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--reference", required=True)
-parser.add_argument("--hints", required=True)
+parser.add_argument("--reference", help="RTL reference from gatesyn ref")
+parser.add_argument("--golden-netlist", help="a proved netlist in place of the RTL reference")
+parser.add_argument("--hints")
 parser.add_argument("--work", required=True)
 parser.add_argument("--top", default="hamadan_fde")
 parser.add_argument("--lib", action="append", default=[])
@@ -36,6 +37,8 @@ parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--budget", type=int, default=3600)
 args = parser.parse_args()
+if bool(args.reference) == bool(args.golden_netlist):
+    parser.error("give either --reference or --golden-netlist")
 
 # eqcheck refuses links and inputs beside the job, so the copies go one folder down
 # in the real path
@@ -44,35 +47,46 @@ inputs = os.path.join(work, "in")
 shutil.rmtree(work, ignore_errors=True)
 os.makedirs(inputs)
 
-shutil.copy(args.reference, os.path.join(inputs, "ref.v"))
-shutil.copy(args.reference + ".boxes", os.path.join(inputs, "ref.v.boxes"))
 with open(args.netlist) as source, open(os.path.join(inputs, "net.v"), "w") as copy:
     copy.write(drop_ports(source.read(), args.remove_port))
-shutil.copytree(args.hints, os.path.join(inputs, "hints"))
+if args.reference:
+    shutil.copy(args.reference, os.path.join(inputs, "ref.v"))
+    shutil.copy(args.reference + ".boxes", os.path.join(inputs, "ref.v.boxes"))
+    shutil.copytree(args.hints, os.path.join(inputs, "hints"))
+else:
+    with open(args.golden_netlist) as source, open(os.path.join(inputs, "golden.v"), "w") as copy:
+        copy.write(drop_ports(source.read(), args.remove_port))
 libraries = []
 for library in args.lib:
     shutil.copy(library, inputs)
     libraries.append("in/" + os.path.basename(library))
 
 constants = ", ".join(item.replace("=", ": ") for item in args.constant)
-job = f"""input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '{args.top}'
+common = f"""verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: {listing(libraries)}
-mode: replace
-coarse_cells: true
-golden_x: dont_care
 clock: {listing(args.clock)}
 control_rule: off
 constants: {{{constants}}}
-hints: ['in/hints']
 threads: {args.threads}
 budget_wall_s: {args.budget}
 report_json: report.json
 log_file: eqcheck.log
 """
+if args.reference:
+    job = f"""input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+mode: replace
+coarse_cells: true
+golden_x: dont_care
+hints: ['in/hints']
+""" + common
+else:
+    # The layout keeps the synthesized registers, so they are paired one to one.
+    job = f"""input_paths: ['in/golden.v', 'in/net.v']
+registers: paired
+""" + common
 with open(os.path.join(work, "job.yaml"), "w") as handle:
     handle.write(job)
 print(work)
