@@ -10,6 +10,7 @@ PDN_DIR := $(BUILD)/pdn
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
 FINISH_DIR := $(BUILD)/finish
 EARLY_DIR := $(BUILD)/signoff_early
 
@@ -20,6 +21,7 @@ PLACE_DB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
 CTS_DB := $(CTS_DIR)/cts.odb
 ROUTE_DB := $(ROUTE_DIR)/route.odb
+ECO_DB := $(ECO_DIR)/eco.odb
 FINAL_DB := $(FINISH_DIR)/final.odb
 FINAL_DEF := $(FINISH_DIR)/final.def
 FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
@@ -27,7 +29,7 @@ FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
-.PHONY: all check signoff power-sources synth floorplan pdn place cts route finish gds early picture check-floorplan check-floorplan-damaged FORCE
+.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -44,6 +46,7 @@ pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -98,11 +101,19 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	IN_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
 	    || { tail -20 $(ROUTE_DIR)/route.log; false; }
 
-$(FINISH_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(ROUTE_DB) flow/finish.tcl $(FLOW_COMMON))
+# the last hold misses, mended on the routed database
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DB) flow/eco.tcl $(FLOW_COMMON))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	IN_DB=$(ROUTE_DB) OUT_DIR=$(ECO_DIR) $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco.log; false; }
+
+$(FINISH_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$@,$(ECO_DB) flow/finish.tcl $(FLOW_COMMON))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(FINISH_DIR)/inputs.sha256
-	IN_DB=$(ROUTE_DB) OUT_DIR=$(FINISH_DIR) $(LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 \
+	IN_DB=$(ECO_DB) OUT_DIR=$(FINISH_DIR) $(LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 \
 	    || { tail -20 $(FINISH_DIR)/finish.log; false; }
 
 # the routed DEF streamed with the cells' and the SRAMs' own layouts

@@ -1,7 +1,8 @@
 Route H: buffer trees for the reset and scan_en, and timing sign-off with setup met
 ==================================================================================
 
-Run H takes the RTL of run G (commit 0a64b61) through ``make route finish gds`` with
+Run H takes the RTL of commit fce8d02, which differs from run G's only in an assertion
+of the canceller's skid buffer, through ``make route finish gds`` with
 four changes to the flow. It is the first routed run since F, and its timing sign-off
 meets setup in both modes at all three corners.
 

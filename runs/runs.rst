@@ -5,8 +5,10 @@ Each run goes from the RTL to the placed design with ``make place``, at the slow
 with ideal clocks, 8 threads and ``LANES = 2``. Slacks are setup and hold at 8.333 ns
 from the placement's wire estimate. Overflow counts the gcell edges that global routing
 leaves overfull. Area is all placed cells, macros included, and utilization is that of
-the plan (standard cells over the core area outside the macros). Run F is routed, and its figures are
-the flow's own extraction. Its DRC count is the router's, since the deck has not run.
+the plan (standard cells over the core area outside the macros). For the routed runs F
+to M the figures are the flow's own extraction after the last repair, the overflow is
+that of placement, the DRC count is the router's, and the sign-off results stand in
+their records.
 
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 Run   Stage reached WNS   TNS   Hold  Overflow DRC Area  Util. Time Record
@@ -21,6 +23,10 @@ E     placement     +0.25 0.00  -0.71 0        --  4.188 60.5% 30   place_e.rst
 F     finish, GDS   +0.04 0.00  +0.10 0        0   4.225 61.5% 540  route_f.rst
 G     global route  -1.32 --    +0.10 0        --  --    --    300  route_g.rst
 H     finish, GDS   +0.32 0.00  +0.11 1        0   4.275 --    610  route_h.rst
+I     finish, GDS   +0.31 0.00  +0.15 1        0   4.295 63.3% 650  route_i.rst
+J     global route  -2.04 --    --    1        --  --    --    180  route_i.rst
+K     global route  -1.50 --    --    0        --  --    --    180  route_i.rst
+L     ECO, GDS      +0.33 0.00  +0.20 1        0   4.356 64.8% 100  route_i.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while

@@ -47,7 +47,7 @@ step scan-shift make scan-shift scan-shift-broken
 step xcheck make xcheck-rtl xcheck-netlist xcheck-broken
 step clock-report make clock-report clock-report-tight
 step eqcheck-synth make eqcheck-synth
-step eqcheck-layout make eqcheck-layout EQ_BUDGET_S=1200 EQ_THREADS=8
+step eqcheck-layout make eqcheck-layout eqcheck-layout-broken EQ_BUDGET_S=1200 EQ_THREADS=8
 
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
