@@ -101,3 +101,12 @@ corner, and the static drop 1.21 mV (0.10%) on VDD from the 259 feed points. Clo
 latency at sign-off is 3.04 ns mean at the slow corner with 0.34 ns of skew; the
 project's clock report on run L reads 3.248 ns insertion (0.371 ns skew) and 64.8%
 utilization, both over their targets.
+
+Passing a 15% capacitance margin to the ECO's design repair changed nothing, since the
+routed repair calls design repair only for loads over the limit itself; its whole
+sign-off (24 minutes) repeated run L's figures exactly. A further ECO round for that
+load, with a 260 fF limit set in the ECO session alone,
+found 513 pins at or over it in the flow's extraction, resized 741 cells, added 1,353
+buffers and 9,910 hold buffers, and was undone by the routed repair itself at -1.51 ns
+of setup. It was stopped there, and the 300.9 fF load stays listed. The driver is a
+``buf_1`` on a single input across a long wire of the register file's read-back.
