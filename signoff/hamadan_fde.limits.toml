@@ -76,3 +76,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 8560
+
+# outline at RTL freeze: 62% utilization outside the macros, 1.4:1 (2,913 by 2,081 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6062000
