@@ -70,12 +70,12 @@ Second review
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | No. | Severity | Failing case                       | Fix                                | Covered by                 |
 +=====+==========+====================================+====================================+============================+
-| S1  | high     | The raw estimate is formed from    | None yet. A segment-only transform | open, listed in            |
-|     |          | the whole window, so the data      | pair needs a second copy of the    | signoff/pending            |
-|     |          | symbols around the segment add an  | window, and the ring of 1,024      |                            |
-|     |          | error only a few dB below the      | samples has no slack to keep one   |                            |
-|     |          | channel, and more for short        | while the first is processed. The  |                            |
-|     |          | segments.                          | specification states the error.    |                            |
+| S1  | high     | The raw estimate is formed from    | An estimation job before the       | model tests of the         |
+|     |          | the whole window, so the data      | training window completes copies   | estimate error and the     |
+|     |          | symbols around the segment add an  | the segment with its guards from   | miss rates, bench runs     |
+|     |          | error only a few dB below the      | the rings, zeros the rest, and     | ``training`` and           |
+|     |          | channel, and more for short        | transforms it for the estimator    | ``echoes``                 |
+|     |          | segments.                          | (amendment below).                 |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | S2  | high     | An asynchronous ``dsp_rst_n``      | The ``clk_dsp`` reset is asserted  | ``resets`` (reference read |
 |     |          | assertion clears the registers at  | on a clock edge too, and the       | back after a reset during  |
@@ -97,4 +97,36 @@ Second review
 |     |          | during a pass let a reference      | starts, and a write that clears it |                            |
 |     |          | reload meet the running pass.      | is acknowledged only after a       |                            |
 |     |          |                                    | running pass has ended.            |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+
+Review of the amendment
+-----------------------
+
+The estimation job of case S1 changed the architecture after RTL freeze, and its plan
+was reviewed in the same way, with the requirements, the plan and the specification
+of the frozen design.
+
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| No. | Severity | Failing case                       | Fix                                | Covered by                 |
++=====+==========+====================================+====================================+============================+
+| A1  | high     | With ``TRAIN`` at its old reset    | ``TRAIN`` and ``DELAY`` are        | case reset_values          |
+|     |          | values (OFFSET 256, LEN 578) a     | bounded together (OFFSET >= D,     |                            |
+|     |          | field sync ends at window point    | OFFSET + LEN + GUARD <= 748), a    |                            |
+|     |          | 833, too late for its job, so no   | write stores the nearest bound,    |                            |
+|     |          | sync is ever estimated.            | and the reset values (OFFSET 64,   |                            |
+|     |          |                                    | LEN 578, D 32, GUARD 64) meet it.  |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| A2  | high     | Clearing the estimator enable      | The enable is sampled again when   | bench cases that clear the |
+|     |          | during a job's fill is answered at | the job reaches its estimator      | enable in each phase of a  |
+|     |          | once, and the job's estimator pass | pass, which is dropped and counted | job and then reload REF    |
+|     |          | then reads a half-reloaded         | in ``SKIP_COUNT`` if the bit is    | and write weights          |
+|     |          | reference or overwrites weights    | clear.                             |                            |
+|     |          | that software has written.         |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| A3  | high     | Zeroing every point after the      | The job copies a guarded span, D   | model test of the estimate |
+|     |          | segment cuts off the echo of its   | points before the segment and      | error, case guard_echo     |
+|     |          | end, an error that is the same in  | ``DELAY.GUARD`` after it, and the  |                            |
+|     |          | every estimate and that smoothing  | sink's rate is tightened to a      |                            |
+|     |          | keeps.                             | block in 1,500 cycles to leave the |                            |
+|     |          |                                    | job its time.                      |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+

@@ -65,9 +65,31 @@ initialization pass and when the block has fallen behind, which in normal operat
 only a slow sink can cause.
 
 The trellis decoder may stall ``m_axis`` at any time, but on average it must keep up.
-It must take each block's symbols within 1,800 ``clk_dsp`` cycles of the first one
-offered, which is one symbol every 2.3 cycles. A block arrives as a burst, and the
-block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``.
+It must take each block's symbols within 1,500 ``clk_dsp`` cycles of the first one
+offered, which is one symbol every 1.95 cycles. A block arrives as a burst, and the
+block never waits for ``m_axis_tready`` before it raises ``m_axis_tvalid``. The rate is
+tighter than the symbol rate alone would need, because the estimation job of each
+training window runs in the time that the decoder leaves between bursts. A decoder that
+is slower than this does not lose symbols, but the jobs are then skipped
+(``STATUS.SKIP_COUNT`` rises) and the weights stop following the channel.
+
+Training and the guard
+----------------------
+
+The estimate is formed from the training segment and two guards around it, ``D``
+symbols before and ``DELAY.GUARD`` symbols after it. The guard after it should cover
+the longest postcursor echo expected, because an echo beyond it leaves an error in
+every estimate that smoothing does not remove, while a longer guard lets more data
+into each estimate, which smoothing does remove. The specification, section Estimate
+errors, gives both errors for echoes of 20 to 200 symbols. The registers ``TRAIN`` and
+``DELAY`` are bounded together so that an expected segment ends, with its guard, by
+window point 747. Software programs them in the order that the interface specification
+gives (``DELAY`` as 0, then ``TRAIN``, then ``DELAY``) and reads them back to see what
+was stored. For a field sync (``TRAIN.LEN`` 578) and ``D`` = 32 the longest guard is
+138 symbols, with ``TRAIN.OFFSET`` at 32.
+
+The block is built with two butterfly lanes only. One lane cannot serve the estimation
+job within the block period.
 
 AHB-Lite and interrupt
 ----------------------

@@ -46,10 +46,11 @@ Address Name           Type  Reset          Fields
 0x0000  ID             RO    0x46444531     identification
 0x0004  CTRL           RW    0              EST_ENABLE 0, DFE_ADAPT 1
 0x0008  STATUS         RO    0              INIT_BUSY 0, EST_BUSY 1, BIN_BUSY 2,
-                                            DFE_BUSY 3, BLOCK_COUNT 31:16
-0x000C  TRAIN          RW    0x0100_0242    LEN 9:0 (578), OFFSET 25:16 (256)
+                                            DFE_BUSY 3, JOB_BUSY 4, SKIP_COUNT 15:8,
+                                            BLOCK_COUNT 31:16
+0x000C  TRAIN          RW    0x0040_0242    LEN 9:0 (578), OFFSET 25:16 (64)
 0x0010  TRAIN_PERIOD   RW    0              PERIOD 23:0, in samples, 0 for none
-0x0014  DELAY          RW    32             D 7:0
+0x0014  DELAY          RW    0x0040_0020    D 7:0 (32), GUARD 24:16 (64)
 0x0018  SIGMA2         RW    0x0010_0000    noise variance, 32 bits, floor 2^20 in use
 0x001C  EST            RW    0x0000_0D04    SMOOTH 2:0 (4), REF 11:8 (13)
 0x0020  LEVEL          RW    0x0000_0406    SHIFT 3:0 (6), STEP 15:8 (4)
@@ -57,9 +58,54 @@ Address Name           Type  Reset          Fields
 0x0028  IRQ_ENABLE     RW    0              same bits as IRQ_STATUS
 ======= ============== ===== ============== ===========================================
 
-A write of ``TRAIN.LEN`` outside 64 to 578 stores the nearest bound, and a write of
-``LEVEL.SHIFT`` outside 4 to 9 likewise. ``irq`` is high while any bit is set in both
-``IRQ_STATUS`` and ``IRQ_ENABLE``.
+A write of ``LEVEL.SHIFT`` outside 4 to 9 stores the nearest bound. ``irq`` is high
+while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+``JOB_BUSY`` is high from the start of an estimation job's fill until the job ends,
+with its estimator pass or where that pass is dropped. ``SKIP_COUNT`` counts, modulo
+256, the estimation jobs that did not produce an estimate although ``EST_ENABLE`` was
+set: jobs not started because too little of the training window remained, and jobs
+dropped because ``EST_ENABLE`` was clear when they reached their estimator pass. The
+specification gives both rules in section Estimation job. ``BLOCK_COUNT`` and
+``SKIP_COUNT`` return to 0 with ``dsp_rst_n`` and wrap. ``IRQ_STATUS.TRAIN_DONE`` is
+set when a job's estimator pass ends and ``BLOCK_DONE`` when a block's canceller pass
+ends. A job that ran can be seen from outside by ``JOB_BUSY`` and ``EST_BUSY``, by
+``TRAIN_DONE``, and by the estimates and weights read through the EMEM and WMEM
+windows, and a job that was skipped by ``SKIP_COUNT``.
+
+Training bounds
+~~~~~~~~~~~~~~~
+
+The fields of ``TRAIN`` and ``DELAY`` are bounded together, so that the guarded span
+of an expected segment ends early enough in its window for the estimation job to run:
+
+::
+
+    64 <= LEN <= 578
+    D <= OFFSET
+    OFFSET + LEN + GUARD <= 748
+    GUARD <= 256 - D
+
+A write stores each of its fields at the nearest value inside these bounds, with the
+other register's fields as they stand, and is answered OKAY. A write of ``TRAIN``
+first bounds ``LEN`` to 64 up to ``min(578, 748 - D - GUARD)`` and then ``OFFSET`` to
+``D`` up to ``748 - LEN - GUARD``. A write of ``DELAY`` first bounds ``D`` to at most
+``OFFSET`` and then ``GUARD`` to at most ``min(256 - D, 748 - OFFSET - LEN)``. The reset
+values meet the bounds, so every stored setting does. The values read back are the
+stored ones.
+
+======================================= ========================= =========================
+Write, from the reset values            Stored                    Bound that applies
+======================================= ========================= =========================
+``TRAIN`` LEN 578, OFFSET 256           LEN 578, OFFSET 106       OFFSET + LEN + GUARD
+``TRAIN`` LEN 10, OFFSET 0              LEN 64, OFFSET 32         LEN and D <= OFFSET
+``DELAY`` D 80, GUARD 64                D 64, GUARD 64            D <= OFFSET
+``DELAY`` D 32, GUARD 300               D 32, GUARD 106           OFFSET + LEN + GUARD
+======================================= ========================= =========================
+
+Because each write is bounded by the other register, the order of writes matters when
+both change. Writing ``DELAY`` as 0 first, then ``TRAIN`` and then ``DELAY`` reaches
+every setting inside the bounds.
 
 Memory windows
 --------------
@@ -134,11 +180,14 @@ simply ends when its last new sample has been taken.
 the last. ``m_axis_tvalid`` never waits for ``m_axis_tready``, and the sink may lower
 ``m_axis_tready`` in any cycle without loss of a symbol.
 
-The sink must take every block's symbols within 1,800 ``clk_dsp`` cycles of the first
-one offered, which is one symbol every 2.3 cycles on average. At that rate the worst
-block ends within 8,560 cycles of its window completing, inside the block period of
-8,563 cycles at 120 MHz. A slower sink delays the next block's fill, the rings fill up,
-and ``s_axis_tready`` falls, so the source has to wait.
+The sink must take every block's symbols within 1,500 ``clk_dsp`` cycles of the first
+one offered, which is one symbol every 1.95 cycles on average. At that rate the bank
+groups are free early enough in each training window for its estimation job, and the
+engine is free for the next window within 8,560 cycles of a window completing, inside
+the block period of 8,563 cycles at 120 MHz. A slower sink delays the next block's fill
+and the estimation jobs. Jobs are then skipped and counted in ``STATUS.SKIP_COUNT``,
+and once the engine has fallen behind the rings fill up and ``s_axis_tready`` falls,
+so the source has to wait.
 
 Requests that meet
 ------------------
@@ -157,14 +206,16 @@ sees the memory as the pass left it.
 ============== ======================================= ==============================
 Window         Waits while                             Longest wait
 ============== ======================================= ==============================
-REF            estimator pass                          about 1,070 ``clk_dsp`` cycles
-EMEM0, EMEM1   estimator or initialization pass        about 1,070 cycles
-WMEM0, WMEM1   estimator, bin or initialization pass   about 1,070 cycles
+REF            estimator pass                          about 1,050 ``clk_dsp`` cycles
+EMEM0, EMEM1   estimator or initialization pass        about 1,050 cycles
+WMEM0, WMEM1   estimator, bin or initialization pass   about 1,050 cycles
 TAPS           canceller pass                          the block's burst
 ============== ======================================= ==============================
 
-The canceller pass lasts about 775 cycles when the sink is always ready and up to 1,800
-at the slowest sink allowed. Note that a TAPS access waits as long as the sink stalls.
+The estimator pass runs only as the last pass of an estimation job. The job's fill and
+forward transforms use no memory behind a window, so they neither wait for a window
+access nor hold one. The canceller pass lasts about 775 cycles when the sink is always
+ready and up to 1,500 at the slowest sink allowed. Note that a TAPS access waits as long as the sink stalls.
 A register access never waits for the engine. While a window access waits, the engine
 can start no new pass, so software should keep window traffic to configuration time
 or accept that each access may push the schedule back by about ten cycles.
@@ -179,18 +230,28 @@ write and a use fall in the same cycle, the order is free.
 ================================= ==============================================================
 Field                             Taken
 ================================= ==============================================================
-``CTRL.EST_ENABLE``               when the sequencer reaches the estimator pass of a training block
+``CTRL.EST_ENABLE``               by the sequencer while it checks a job's start, and again when
+                                  the job reaches its estimator pass
 ``CTRL.DFE_ADAPT``, ``LEVEL``     by the canceller in every cycle, so also within a block
-``TRAIN``, ``TRAIN_PERIOD``       by the sequencer at each window end
-``DELAY``, ``SIGMA2``, ``EST``    by the estimator when its pass starts
+``TRAIN``, ``TRAIN_PERIOD``       by the sequencer at each window end, and ``TRAIN`` also while
+                                  it checks a job's start
+``DELAY``                         ``D`` and ``GUARD`` by the sequencer while it checks a job's
+                                  start, for the span, and ``D`` by the estimator when its pass
+                                  starts, for the rotation
+``SIGMA2``, ``EST``               by the estimator when its pass starts
 ``IRQ_ENABLE``                    at once, ``irq`` follows within three ``hclk`` cycles
 ================================= ==============================================================
 
 A write to ``DELAY``, ``SIGMA2`` or ``EST`` during an estimator pass therefore applies
-from the next pass. A write to ``CTRL`` with ``EST_ENABLE`` = 0 clears the bit at once
-but gets its OKAY response only after a running estimator pass has ended. After that
-response no pass reads REF until the bit is set again, which is how software reloads
-the reference.
+from the next pass. Software should change ``TRAIN`` and ``DELAY`` only while
+``STATUS.JOB_BUSY`` is clear and no segment is pending, because a job and the window
+end that follows it would otherwise use different values. A write to ``CTRL`` with
+``EST_ENABLE`` = 0 clears the bit at once but gets its OKAY response only after a
+running estimator pass has ended. A job that is in its fill or its forward transforms
+when the bit is cleared samples it again before its estimator pass, finds it clear and
+ends without reading REF or writing a memory, and ``SKIP_COUNT`` counts it. After the
+OKAY response, therefore, no pass reads REF or writes EMEM or WMEM until the bit is set
+again, which is how software reloads the reference or writes weights of its own.
 
 ::
 
@@ -247,6 +308,9 @@ first transfer after release    served if its address phase comes four  taken in
                                 ``dsp_rst_n`` rises, earlier ones may
                                 end with ERROR
 =============================== ======================================= ======================================
+
+A reset that meets an estimation job is described in the specification, section
+Initialization and resets.
 
 After a ``clk_dsp`` reset the initialization pass runs for about 512 cycles, so EMEM
 and WMEM accesses wait for it while registers, REF and TAPS are served at once. After

@@ -24,15 +24,21 @@ A block passes through the following steps, one after the other.
    1,024 samples) is complete. ``u_fill0`` and ``u_fill1`` copy the two rings into
    bank groups 0 and 1.
 3. ``u_lane0`` and ``u_lane1`` transform both groups forward, in place.
-4. On a training block with the estimator enabled, ``u_est`` forms the channel
-   estimate and the new weights.
-5. ``u_bin`` weights both spectra and writes their sum over group 0.
-6. ``u_lane0`` transforms group 0 back.
-7. ``u_dfe`` reads the block's outputs in time order, cancels the postcursor echoes
+4. ``u_bin`` weights both spectra and writes their sum over group 0.
+5. ``u_lane0`` transforms group 0 back.
+6. ``u_dfe`` reads the block's outputs in time order, cancels the postcursor echoes
    and sends the symbols on ``m_axis``.
 
 The sequencer starts the next block's fill once the canceller has issued its last
 bank read.
+
+The channel estimate is not formed inside a block. While a training window is still
+filling, the sequencer runs an estimation job in the idle time between two blocks. The
+fills copy the training segment with a guard on each side into the groups and write
+zeros at every other point, the lanes transform both groups forward, and ``u_est``
+forms the estimate and the new weights from these spectra. The job ends before the
+training window completes, so the training block's own bin pass already uses the new
+weights (see Estimation job).
 
 The samples arrive with the pilot already removed by the front end, so the slicer's
 levels are symmetric about zero.
@@ -119,8 +125,22 @@ A sample becomes a 32-bit bank word with ``I16 = I12 * 4`` and ``Q16 = Q12 * 4``
 both sign-extended.
 
 The fill reports the number of points copied so far, which the sequencer uses for the
-accept limit. A fill takes about 520 cycles when no samples arrive and about 570 at
-the symbol rate.
+accept limit. A block fill takes 518 cycles when no samples arrive and 568 at the
+symbol rate (bench runs workload and echoes on the RTL of commit c810c3f).
+
+For an estimation job the fill copies only the guarded span, window points ``f`` to
+``l``, and writes zero at every other point. The window is taken in quads of points
+``4q`` to ``4q + 3``, which lie at ``rev(4q) + 256 r`` for ``r`` = 0 to 3 and so in
+four different banks, at the same word of each. A zero needs no ring read, so a quad
+that holds no point of the span is written as four zeros in one cycle. The quads from
+``4 floor(f / 4)`` to ``4 ceil((l + 1) / 4) - 1`` are copied in pairs as in a block
+fill, reading the ring from the word that holds the first of them, and their points
+outside ``f`` to ``l`` are written as zero. The fill writes the zero quads first, from
+the quad after the span up to quad 255 and on from quad 0 to the quad before the span,
+and then the copied pairs. For ``C`` copied points the job's fill takes about
+``(1024 - C) / 4 + C / 2`` cycles, plus the ring cycles that sample writes take and a
+few cycles of pipeline. A block fill is the same fill with ``f = 0`` and ``l = 1023``,
+so it writes no zero quad.
 
 Number formats and rounding
 ---------------------------
@@ -202,9 +222,9 @@ A lane issues one butterfly a cycle. It reads its four operands on port A of the
 banks and writes the four results to the same locations on port B. Within a stage the
 butterflies are independent. Between stages the lane waits until the last write of the
 stage has reached the banks, because the banks do not resolve a read and a write of one
-word in one cycle. A transform takes about 1,330 cycles. With two lanes, lane 0
-transforms group 0 and lane 1 group 1 at the same time. With one lane, lane 0
-transforms group 0 and then group 1. The inverse transform always runs on lane 0.
+word in one cycle. A forward transform takes 1,322 cycles and the inverse 1,327 (bench
+run workload on the RTL of commit c810c3f). Lane 0 transforms group 0 and lane 1 group
+1 at the same time. The inverse transform always runs on lane 0.
 
 Bin pass
 --------
@@ -219,18 +239,15 @@ memories use the same layout. For each bin
 
     Z = sat16(rnd(W0 * Y0 + W1 * Y1, 13))      in each part, with the sum formed exactly
 
-and ``Z`` is written over ``Y0`` in group 0. The pass takes about 530 cycles.
+and ``Z`` is written over ``Y0`` in group 0. The pass takes 520 cycles.
 
 Estimator
 ---------
 
-A block is a training block when its window is the first to hold a marked training
-segment whole (see Training). Its offset ``o`` is the window point of the segment's
-first sample. If the estimator enable ``CTRL.EST_ENABLE`` is set when the sequencer
-reaches the estimator pass of a training block, the pass runs between the forward
-transforms and the bin pass. The enable is sampled only there.
-
-For each bin ``k`` from 0 to 1023 and each branch ``b``:
+The estimator pass is the last pass of an estimation job (see Estimation job). It takes
+the forward spectra ``Y_0`` and ``Y_1`` of the job's guarded span and the job's offset
+``o``, the window point of the segment's first sample. For each bin ``k`` from 0 to
+1023 and each branch ``b``:
 
 ::
 
@@ -250,7 +267,8 @@ The rotation ``conj(tw(phi))`` moves the segment from offset ``o`` back to 0 and
 advances the estimate by ``D`` symbols, so that the equalizer's response (precursors
 included) lies inside the points that overlap-save keeps and the output is delayed
 by ``D``. The response may span ``D`` symbols before the main path and ``256 - D``
-after it.
+after it. The job places the segment at its own window point ``o``, so the reference
+and the rotation are those of a whole-window estimate.
 
 The floor on ``SIGMA2`` bounds every weight. ``|W| <= |E| r / 2^20 <= 2^26 |E| /
 (|E|^2 + 2^20)``, which is at most 32768 and is met at ``|E| = 1024``, so the weight
@@ -258,13 +276,133 @@ saturates at worst by one count and the denominator is never zero.
 
 The pass writes ``E_b`` to ``u_emem0`` and ``u_emem1`` and ``W_b`` to ``u_wmem0`` and
 ``u_wmem1``. It reads each estimate word and writes it back, so the single-port
-memories take one bin a cycle and the pass takes about 1,070 cycles. The new weights
-take effect in the bin pass of the same block.
+memories take one bin a cycle and the pass takes 1,052 cycles (bench run workload on
+the RTL of commit c810c3f). The new weights take effect in the next bin pass, which
+is that of the training block.
 
-Note that the raw estimate is formed from the whole window, which holds data symbols
-beside the training segment. The data adds an error of about ``(1024 - L) / L`` times
-the data-to-sync power ratio per bin, which the smoothing over training blocks reduces.
-This is a known weakness of the plan, listed in the design review.
+Estimation job
+--------------
+
+A job serves the segment that the window now filling will hold whole. With that
+window ending at ``E`` (its start is ``E - 1024``), the job is due when the pending
+mark ``t`` gives ``o = t - (E - 1024)`` with ``0 <= o <= 1024 - L``, which by the rule
+of section Training makes the window a training block. The job's guarded span is
+window points ``f`` to ``l``:
+
+::
+
+    f = max(0, o - D)
+    l = o + L + G - 1             G = DELAY.GUARD
+
+The guard before the segment is the delay ``D``, so that the segment's precursor
+echoes stay in the span, and the guard ``G`` after it keeps its postcursor echoes.
+For an expected segment ``f = o - D``, because ``TRAIN.OFFSET >= D``. An unexpected
+segment can lie closer to the window start, and its span then begins at point 0.
+
+The job has three passes, which use both bank groups:
+
+1. Both fills copy the span from the rings, every point at its own window point, and
+   write zeros at every other point (see Fill).
+2. Both lanes transform their groups forward.
+3. The estimator pass of section Estimator runs with the offset ``o``.
+
+Start and skip
+~~~~~~~~~~~~~~
+
+The sequencer checks a due job in every cycle in which the bank groups are free, that
+is from the canceller's last bank read of the previous block (or from the end of the
+initialization pass) until the window completes. With ``p = S - (E - 1024)``, the
+window point of the next sample, where ``S`` counts the samples written to the rings,
+the job starts when all of the following hold:
+
+* ``p > l``, so the span's last point is in both rings,
+* ``CTRL.EST_ENABLE`` is set,
+* ``p <= 748``, so at least 276 samples of the window are still to come.
+
+When the first two hold and ``p`` is above 748, the job is skipped. This happens when
+the span ends after window point 747, which only an unexpected segment can do, or when
+the groups become free too late, because the sink is slower than its minimum rate or
+the source faster than the symbol rate. A job that is still due, with
+``EST_ENABLE`` set, when its window completes is skipped too. Each skip with ``EST_ENABLE`` set adds one to
+``STATUS.SKIP_COUNT``. While ``EST_ENABLE`` is clear a due job neither starts nor
+counts, and it starts later if the bit is set while ``p <= 748``. A job is started or
+skipped at most once for each mark. The mark itself is used at the window end by the
+rule of section Training whether its job ran or not, so the block carries the training
+flag and the segment sets the expectation of the next one.
+
+The limit of 748 comes from the job's length. The job's passes take at most about
+2,870 cycles (table in section Schedule and throughput), which is 258 samples at the
+symbol rate of 11.15 cycles a sample at 120 MHz, and 16 samples more cover the
+handshakes and the wait for a memory window access. So a job started at ``p = 748``
+ends before the window completes, and the training block's fill is never delayed at
+the symbol rate. The same limit gives the programmed bounds ``TRAIN.OFFSET >= D`` and
+``TRAIN.OFFSET + L + G <= 748`` that the interface specification states, which place
+an expected segment's span at points ``OFFSET - D`` to 747 at the latest.
+
+When the job's forward transforms end, the sequencer waits, as for every estimator
+pass, until no memory window access is held, and then samples ``CTRL.EST_ENABLE``
+again. If it is clear, the estimator pass does not run, the job ends there without
+reading ``u_ref`` or writing a memory, and ``SKIP_COUNT`` is incremented. Software
+that clears the bit to reload ``u_ref`` or to write its own weights is therefore
+never overtaken by a job already under way. A write that clears the bit while the
+estimator pass runs gets its response after the pass, as the interface specification
+states.
+
+A training block is never shortened. Block shortening meets its target one block
+early, so a block that holds an expected segment has 768 new samples, and its bin pass
+uses the weights that its job has just written. If the source runs faster than the
+symbol rate and the window completes while the job runs, the training block's fill
+starts when the job ends.
+
+Estimate errors
+~~~~~~~~~~~~~~~
+
+Two errors remain in the raw estimate of a job. Data symbols inside the guards leak
+into it, about ``(D + G) P_x / (L P_s)`` of the channel power per bin for data power
+``P_x`` and segment power ``P_s``, and more in the bins where the segment's spectrum is
+weak. The data differs from one segment to the next, so the smoothing averages this
+error down, by ``2^(S+1) - 1`` in power (15 dB at ``S = 4``). Echoes longer than the
+guard lose the end of the segment's own echo, and that error is the same in every
+estimate, because the segment is a known sequence, so smoothing does not remove it.
+The guard is therefore set from the longest echo expected.
+
+The tables give both errors of one raw estimate, ``10 log10`` of the mean over the
+bins of ``|H_0 - H|^2`` against the mean of ``|H|^2``, where ``H`` is the exact
+``8192 (1 + 0.5 e^(-j 2 pi k tau / 1024)) e^(j 2 pi k D / 1024)``. They are computed
+with ``estimate_error`` of the reference model for a noiseless channel
+``1 + 0.5 z^-tau`` (an echo of -6 dB), ``D = 32`` and ``OFFSET = 32``, with data
+symbols of the eight levels at 64 a level around a segment at level 5 (320). The
+segment of 578 symbols is the start of a field sync and the one of 64 symbols the start
+of PN511. The leak is the mean over 16 data sequences of the change that the data
+makes to the estimate, and the loss is the error of the estimate without data. Each
+length is given at the reset guard of 64 and at the largest guard that the bounds
+allow at ``OFFSET = 32`` (138 for ``L = 578``, 224 for ``L = 64``).
+
+=========== ========= ========== ========== ========== ==========
+Leak, dB    Guard     tau = 20   tau = 100  tau = 150  tau = 200
+=========== ========= ========== ========== ========== ==========
+L = 64      64        +4.6       +4.8       +5.1       +5.2
+L = 64      224       +7.1       +7.2       +7.4       +7.4
+L = 578     64        -4.7       -4.3       -3.8       -3.4
+L = 578     138       -2.7       -2.4       -2.3       -2.1
+=========== ========= ========== ========== ========== ==========
+
+=========== ========= ========== ========== ========== ==========
+Loss, dB    Guard     tau = 20   tau = 100  tau = 150  tau = 200
+=========== ========= ========== ========== ========== ==========
+L = 64      64        -33.4      -5.7       -7.0       -7.0
+L = 64      224       -33.4      -36.8      -33.1      -30.8
+L = 578     64        -34.0      -13.8      -11.4      -8.8
+L = 578     138       -34.0      -29.9      -18.6      -12.1
+=========== ========= ========== ========== ========== ==========
+
+For comparison, the whole-window estimate of the frozen design has a leak of about
++9.7 dB for ``L = 64`` and +1.0 dB for ``L = 578`` in the same setup. A loss near
+-34 dB is the rounding floor of the arithmetic. With ``L = 64`` and the reset guard,
+an echo of 100 symbols or more loses its whole tail and the loss stays near -6 dB
+however many segments are averaged, while the leak of +4.8 dB falls to about -10 dB
+at ``S = 4``. A guard of 224 brings the loss back to the floor at the price of 2.5 dB
+more leak.
 
 Canceller
 ---------
@@ -314,12 +452,17 @@ Training
 ``s_axis_tuser`` marks the first sample of a training segment. ``TRAIN.LEN`` (``L``, 64
 to 578) gives its length, ``TRAIN_PERIOD`` (``P``) the expected distance to the next
 segment and ``TRAIN.OFFSET`` (``O``) the window point at which the sequencer aims to
-place it.
+place it. ``DELAY.GUARD`` (``G``) is the guard after the segment that its estimation
+job copies. The interface specification bounds ``O``, ``L``, ``D`` and ``G`` together
+(``D <= O`` and ``O + L + G <= 748``), so that the job of an expected segment can
+always run.
 
 The sequencer keeps one pending mark. A new mark replaces the pending one only if
 there is none or if the pending one can no longer lie whole in a window, that is if
 its position is below the start of the window now being filled. So of several marks
-in one window, the earliest that can still fit is kept. At each window end ``E``:
+in one window, the earliest that can still fit is kept. While the window fills, the
+pending mark can make an estimation job due (see Estimation job). At each window end
+``E``:
 
 * If the pending mark ``t`` satisfies ``0 <= t - (E - 1024) <= 1024 - L``, the block
   is a training block with offset ``o = t - (E - 1024)``. The mark is used and
@@ -328,7 +471,8 @@ in one window, the earliest that can still fit is kept. At each window end ``E``
 * If ``t - (E - 1024) < 0``, the mark is dropped.
 * Otherwise the mark stays pending for a later window.
 
-A segment is therefore used once, in the first window that holds it.
+A segment is therefore used once, in the first window that holds it, and its job runs
+before that window completes.
 
 Block shortening places an expected segment at offset ``O``. With an expected
 position ``x``, the target end is ``E* = x - O + 1024`` and ``d = E* - E``. When
@@ -343,35 +487,63 @@ the next block has
 new samples. Each block thus comes 32 samples nearer the target until the window end
 meets it. A field sync 260,416 symbols after the last one is 339 blocks and 64 symbols
 away, so the grid must lose 704 samples, which takes the last 22 blocks before the sync.
+The last of them ends at ``E* - 768``, so the training block itself has 768 samples.
 
 At a window end the sequencer first decides whether the block is a training block,
 which may set a new expectation, and then computes the next block's length from the
-expectation in force. ``TRAIN.OFFSET`` should not exceed ``1024 - L``; it is used as
-written.
+expectation in force.
+
+With the reset values (``O`` = 64, ``L`` = 578, ``D`` = 32, ``G`` = 64) an expected
+field sync lies at window points 64 to 641 of its window, and its job copies points 32
+to 705. The bank groups become free at about window point 726 when the sink takes its
+symbols at the slowest allowed rate (section Schedule and throughput), so the job
+starts there, with 298 samples of the window still to come.
 
 Schedule and throughput
 -----------------------
 
 The block period is ``768 / 10.762 MHz``, which is 8,563 cycles at 120 MHz and 8,920 at
-125 MHz, so 120 MHz binds. The table gives the worst block, a training block, in cycles
-after its window completes, with the sink always ready and two lanes.
+125 MHz, so 120 MHz binds. Every block now runs the same passes, and a training
+window also needs an estimation job in the idle time before it completes. The table
+gives the passes in cycles with two lanes and samples at the symbol rate. The block
+passes were measured in the bench run workload on the RTL of commit c810c3f, and the
+job's fill is the estimate of section Fill for the largest span of 748 points.
 
-==================================== ========== ===========
-Pass                                 Two lanes  One lane
-==================================== ========== ===========
-Fill of both branches                570        570
-Forward transforms                   1,360      2,720
-Estimate and weights (training only) 1,070      1,070
-Bin pass                             530        530
-Inverse transform                    1,360      1,360
-Canceller burst                      775        775
-Total                                5,665      7,025
-==================================== ========== ===========
+==================================== ============= ======================================
+Pass                                 Cycles        Note
+==================================== ============= ======================================
+Block fill of both branches          568           518 with no sample arriving
+Forward transforms                   1,322
+Bin pass                             520
+Inverse transform                    1,327
+Canceller burst                      770 to 1,500  sink always ready, sink at its
+                                                   slowest allowed rate
+Block, window completion to the      3,740 +       5,240 at the slowest sink
+canceller's last read                burst
+Job fill, span of 748 points         about 490     676 points at the reset values,
+                                                   about 465
+Job forward transforms               1,322
+Job estimator pass                   1,052
+Job                                  about 2,870   258 samples at the symbol rate
+==================================== ============= ======================================
 
-The sink must take a block's symbols within 1,800 cycles of the first one offered,
-one every 2.3 cycles on average. At that rate a training block with two lanes takes
-about 6,700 cycles. The limit on the worst block from window completion to its last
-symbol taken is 8,560 cycles.
+The sink must take a block's symbols within 1,500 cycles of the first one offered, one
+every 1.95 cycles on average. The bank groups are then free 5,240 cycles, or 470
+samples, after a window completes, which is window point 726 of the next window. A job
+started there ends 2,870 cycles later, at window point 983, before that window
+completes.
+
+The figure that the workload run reports, ``FIGURE block_cycles``, is the worst time
+from a window's completion until the engine is free for the next window, which is when
+the block's last symbol has been taken or an estimation job started behind it has
+ended, whichever is later. Its limit is 8,560 cycles. The latest job start allowed is
+``p = 748``, 492 samples or 5,486 cycles after the previous window completed, so a job
+ends within 8,360 cycles of it, and a block's last symbol is taken within about 5,250.
+
+``LANES`` must be 2. A training period takes five transforms, two for the job and
+three for the block, and one lane would need about 2,560 cycles more, which leaves no
+room for the job at the symbol rate. Elaboration stops with an error for any other
+value.
 
 Initialization and resets
 -------------------------
@@ -399,6 +571,32 @@ of either side may or may not take place, but no other access ever does, because
 bridge's held address, data, write flag and read data have no reset and load only in
 the handshake. The minimum length of each reset, and what it must clear, are given in
 the interface specification, section Resets.
+
+A reset can meet an estimation job in any of its passes. A ``clk_dsp`` reset stops the
+job with the rest of the engine and clears the pending mark, the expectation and
+``SKIP_COUNT``. The job leaves nothing that is used afterwards: the bank groups are
+refilled by the next block, and the initialization pass writes the weights and
+estimates again, also over a reset in the estimator pass, which may have written part
+of them. ``u_ref`` is only read by a job, so it keeps its contents. An ``hresetn``
+alone leaves the job running. A ``CTRL`` write caught by that reset may or may not take
+place, and if it clears ``EST_ENABLE`` during the job's fill or forward transforms,
+the job is dropped at its estimator pass as usual.
+
+============================ ========================================= ======================
+Job pass when the reset      ``dsp_rst_n``                             ``hresetn`` alone
+comes
+============================ ========================================= ======================
+fill or forward transforms   job stopped, groups refilled by the next  job runs on
+                             block, weights and estimates reset by
+                             the initialization pass
+estimator pass               as above, the part of EMEM and WMEM       job runs on, a CTRL
+                             already written is overwritten by the     write waiting for the
+                             initialization pass                       pass may or may not
+                                                                       take place
+waiting for a memory window  as above                                  the caught access is
+access                                                                 made or not, the job
+                                                                       follows it
+============================ ========================================= ======================
 
 Clocks and modes
 ----------------
@@ -431,8 +629,8 @@ u_input        fde_input         ``s_axis`` handshake, ring writes and arbitrati
                                  marks, ring initialization
 u_ring0/1      fde_sram_1p       input rings
 u_seq          fde_sequencer     windows, pass order, training, shortening, accept
-                                 limit, initialization
-u_fill0/1      fde_fill          ring to bank group copy
+                                 limit, estimation jobs, initialization
+u_fill0/1      fde_fill          ring to bank group copy, guarded copy of a job
 u_group0/1     fde_bank_group    four banks each
 u_lane0/1      fde_lane          radix-4 butterfly, twiddles, bank addressing
 u_bin          fde_bin           per-bin weighting and branch sum
@@ -451,7 +649,7 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``fde_sram_1p``,
 ``fde_sram_2p``, ``fde_clock_gate`` (around sg13g2_slgcp_1), ``fde_sync`` and
 ``fde_reset_sync``. Every SRAM wrapper registers its inputs and its read data beside
 the macro, so a read presented in cycle ``c`` returns in cycle ``c + 3``. The lane
-count is the top parameter ``LANES``.
+count is the top parameter ``LANES``, which must be 2.
 
 Unit handshakes
 ~~~~~~~~~~~~~~~
