@@ -348,11 +348,17 @@ never overtaken by a job already under way. A write that clears the bit while th
 estimator pass runs gets its response after the pass, as the interface specification
 states.
 
-A training block is never shortened. Block shortening meets its target one block
-early, so a block that holds an expected segment has 768 new samples, and its bin pass
-uses the weights that its job has just written. If the source runs faster than the
-symbol rate and the window completes while the job runs, the training block's fill
-starts when the job ends.
+A training block's bin pass uses the weights that its job has just written. The
+training block has 768 new samples whenever block shortening has met its target one
+block early, which is the normal case (a field sync's target is met more than 300
+blocks early). Only when the training period leaves exactly enough blocks for the
+shortening does the last shortening fall on the training block itself, as in case
+straddle, whose training block 4 has 736 samples. Its window then starts up to 32
+samples earlier, and the bank groups become free up to 32 samples later in it, at
+about window point 758 at the slowest sink. The job still runs with a sink that keeps
+up with the symbols but is skipped at the slowest sink rate. If the source runs faster
+than the symbol rate and the window completes while the job runs, the training block's
+fill starts when the job ends.
 
 Estimate errors
 ~~~~~~~~~~~~~~~
@@ -381,10 +387,10 @@ allow at ``OFFSET = 32`` (138 for ``L = 578``, 224 for ``L = 64``).
 =========== ========= ========== ========== ========== ==========
 Leak, dB    Guard     tau = 20   tau = 100  tau = 150  tau = 200
 =========== ========= ========== ========== ========== ==========
-L = 64      64        +4.6       +4.8       +5.1       +5.2
-L = 64      224       +7.1       +7.2       +7.4       +7.4
-L = 578     64        -4.7       -4.3       -3.8       -3.4
-L = 578     138       -2.7       -2.4       -2.3       -2.1
+L = 64      64        +4.7       +5.0       +5.1       +5.2
+L = 64      224       +7.2       +7.3       +7.4       +7.4
+L = 578     64        -4.9       -4.3       -4.0       -3.6
+L = 578     138       -2.6       -2.3       -2.3       -2.1
 =========== ========= ========== ========== ========== ==========
 
 =========== ========= ========== ========== ========== ==========
@@ -396,13 +402,19 @@ L = 578     64        -34.0      -13.8      -11.4      -8.8
 L = 578     138       -34.0      -29.9      -18.6      -12.1
 =========== ========= ========== ========== ========== ==========
 
-For comparison, the whole-window estimate of the frozen design has a leak of about
-+9.7 dB for ``L = 64`` and +1.0 dB for ``L = 578`` in the same setup. A loss near
--34 dB is the rounding floor of the arithmetic. With ``L = 64`` and the reset guard,
-an echo of 100 symbols or more loses its whole tail and the loss stays near -6 dB
-however many segments are averaged, while the leak of +4.8 dB falls to about -10 dB
-at ``S = 4``. A guard of 224 brings the loss back to the floor at the price of 2.5 dB
-more leak.
+A loss near -34 dB is the rounding floor of the arithmetic. With ``L = 64`` and the
+reset guard, an echo of 100 symbols or more loses its whole tail and the loss stays
+near -6 dB however many segments are averaged, while the leak of +5.0 dB falls to
+about -10 dB at ``S = 4``. A guard of 224 brings the loss back to the floor at the
+price of 2.5 dB more leak.
+
+The leak is what limits the decisions of the testbench cases, which hold one to three
+segments each. The model's own test (``model/test_model.py``) reports the decision
+miss rate of every case with the estimator enabled and disabled. With the estimator
+disabled the canceller alone removes the cases' postcursor echoes. With it enabled,
+one to three raw or lightly smoothed estimates still carry most of their leak, and the
+miss rate is higher in every multipath case but pre_echo, whose precursor the
+canceller cannot remove. The test lists those cases with their figures.
 
 Canceller
 ---------
@@ -486,8 +498,9 @@ the next block has
 
 new samples. Each block thus comes 32 samples nearer the target until the window end
 meets it. A field sync 260,416 symbols after the last one is 339 blocks and 64 symbols
-away, so the grid must lose 704 samples, which takes the last 22 blocks before the sync.
-The last of them ends at ``E* - 768``, so the training block itself has 768 samples.
+away, so the grid must lose 704 samples, which takes the 22 blocks that follow the
+previous sync. The grid then meets the target long before the sync, and the training
+block itself has 768 samples.
 
 At a window end the sequencer first decides whether the block is a training block,
 which may set a new expectation, and then computes the next block's length from the

@@ -12,6 +12,11 @@ TAP_COUNT = 64
 POSITION_BITS = 24
 SIGMA2_FLOOR = 1 << 20
 
+# the last window point of the next sample at which an estimation job may start
+JOB_LAST_START = 748
+TRAIN_LENGTH_LOW = 64
+TRAIN_LENGTH_HIGH = 578
+
 
 def signed_position(value):
     value &= (1 << POSITION_BITS) - 1
@@ -63,9 +68,9 @@ def multiply_sat(a_real, a_imag, b_real, b_imag, shift):
 
 REGISTER_RESET = {
     0x04: 0x0000_0000,
-    0x0C: 0x0100_0242,
+    0x0C: 0x0040_0242,
     0x10: 0x0000_0000,
-    0x14: 0x0000_0020,
+    0x14: 0x0040_0020,
     0x18: 0x0010_0000,
     0x1C: 0x0000_0D04,
     0x20: 0x0000_0406,
@@ -81,9 +86,17 @@ class Configuration:
     registers: dict = field(default_factory=lambda: dict(REGISTER_RESET))
 
     def write(self, address, data):
+        # TRAIN and DELAY are bounded together, each write against the other as it stands
         if address == 0x0C:
-            length = clamp(data & 0x3FF, 64, 578)
-            data = (data & 0x03FF_0000) | length
+            high = min(TRAIN_LENGTH_HIGH, JOB_LAST_START - self.delay - self.guard)
+            length = clamp(data & 0x3FF, TRAIN_LENGTH_LOW, high)
+            offset = clamp((data >> 16) & 0x3FF, self.delay, JOB_LAST_START - length - self.guard)
+            data = offset << 16 | length
+        elif address == 0x14:
+            delay = min(data & 0xFF, self.train_offset)
+            high = min(256 - delay, JOB_LAST_START - self.train_offset - self.train_length)
+            guard = clamp((data >> 16) & 0x1FF, 0, high)
+            data = guard << 16 | delay
         elif address == 0x20:
             shift = clamp(data & 0xF, 4, 9)
             data = (data & 0xFF00) | shift
@@ -99,6 +112,7 @@ class Configuration:
     train_offset = property(lambda self: self.bits(0x0C, 16, 10))
     train_period = property(lambda self: self.bits(0x10, 0, 24))
     delay = property(lambda self: self.bits(0x14, 0, 8))
+    guard = property(lambda self: self.bits(0x14, 16, 9))
     sigma2 = property(lambda self: self.bits(0x18, 0, 32))
     smooth = property(lambda self: self.bits(0x1C, 0, 3))
     ref_shift = property(lambda self: self.bits(0x1C, 8, 4))
@@ -114,6 +128,8 @@ class Block:
     length: int
     training: bool = False
     offset: int = 0
+    job: str = ""
+    job_start: int = 0
 
 
 def schedule(config, marks, sample_count):
@@ -157,6 +173,73 @@ def schedule(config, marks, sample_count):
                 excess = -distance % BLOCK_LENGTH
                 length = BLOCK_LENGTH - min(SHORTENING_LIMIT, excess)
         yield block
+
+
+# estimation jobs
+
+# Engine timing in clk_dsp cycles with samples at the symbol rate, measured in the
+# testbench's workload run. Only the job decisions use it, and the case generator
+# refuses a case whose decisions lie near enough to the limit for it to matter.
+BLOCK_PASS_CYCLES = 3740
+JOB_PASS_CYCLES = 1322 + 1052 + 16
+READY_BURST_CYCLES = 770
+SLOWEST_BURST_CYCLES = 1500
+
+
+def job_span(config, offset):
+    """First and last window point that an estimation job copies."""
+    return max(0, offset - config.delay), offset + config.train_length + config.guard - 1
+
+
+def job_fill_cycles(config, offset, spacing):
+    first, last = job_span(config, offset)
+    low = first // 4 * 4
+    high = min(POINTS, (last + 4) // 4 * 4)
+    pairs = (high - low) // 2
+    waits = pairs / spacing if spacing else 0
+    return (POINTS - high + low) // 4 + pairs + waits + 8
+
+
+def plan_jobs(config, blocks, spacing, burst_cycles, shift=0):
+    """Marks the job of each training block as run or skipped.
+
+    Samples arrive every spacing cycles (0 for back to back) and each block's canceller
+    burst takes burst_cycles. The window point at which the bank groups become free is
+    moved by shift samples, so that a caller can see how near each decision lies.
+    """
+    free_cycle = 0.0
+    for index, block in enumerate(blocks):
+        start = block.end - POINTS
+        if index == 0:
+            free = POINTS - block.length
+        elif not spacing:
+            free = POINTS
+        else:
+            free = math.ceil(free_cycle / spacing) - start
+        block.job = ""
+        block.job_start = 0
+        if block.training and config.est_enable:
+            _, last = job_span(config, block.offset)
+            block.job_start = max(last + 1, free + shift)
+            block.job = "ran" if block.job_start <= JOB_LAST_START else "skipped"
+
+        # the block starts once its window is complete and its job has ended
+        begin = (block.end - 1) * spacing
+        if block.job == "ran" and spacing:
+            job_end = (start + block.job_start) * spacing + JOB_PASS_CYCLES
+            begin = max(begin, job_end + job_fill_cycles(config, block.offset, spacing))
+        free_cycle = begin + BLOCK_PASS_CYCLES + burst_cycles
+    return blocks
+
+
+def job_window(samples, end, config, offset):
+    """Window points of a job: the guarded span from the rings and zeros elsewhere."""
+    points = window(samples, end)
+    first, last = job_span(config, offset)
+    kept = np.zeros(POINTS, dtype=bool)
+    kept[first:last + 1] = True
+    points[~kept] = 0
+    return points
 
 
 # transforms
@@ -323,6 +406,7 @@ class Result:
     estimates: list
     weights: list
     taps: list
+    skips: int = 0
 
 
 class Equalizer:
@@ -349,11 +433,14 @@ class Equalizer:
         self.weights = mmse_weights(self.estimates, config.sigma2)
 
     def process(self, block, samples):
+        if block.job == "ran":
+            points = job_window(samples, block.end, self.config, block.offset)
+            spectra = [forward_transform(*fill(points[:, 2 * b], points[:, 2 * b + 1]))
+                       for b in range(2)]
+            self.estimate(spectra, block.offset)
         points = window(samples, block.end)
         spectra = [forward_transform(*fill(points[:, 2 * b], points[:, 2 * b + 1]))
                    for b in range(2)]
-        if block.training and self.config.est_enable:
-            self.estimate(spectra, block.offset)
         summed = bin_pass(spectra, self.weights)
         time_real, _ = inverse_transform(*summed)
         outputs = []
@@ -368,7 +455,8 @@ class Equalizer:
         return outputs
 
 
-def run(register_writes, reference_words, input_words):
+def run(register_writes, reference_words, input_words, spacing=0.0, burst_cycles=READY_BURST_CYCLES):
+    """Blocks, symbols and final memories for samples every spacing cycles (0 for back to back)."""
     config = Configuration()
     for address, data in register_writes:
         config.write(address, data)
@@ -376,7 +464,7 @@ def run(register_writes, reference_words, input_words):
         reference_words = [0] * POINTS
     samples, marks = decode_samples(input_words)
     equalizer = Equalizer(config, split_word(reference_words))
-    blocks = list(schedule(config, marks, len(samples)))
+    blocks = plan_jobs(config, list(schedule(config, marks, len(samples))), spacing, burst_cycles)
     outputs = []
     for block in blocks:
         outputs.extend(equalizer.process(block, samples))
@@ -386,4 +474,47 @@ def run(register_writes, reference_words, input_words):
         estimates=[join_word(*e) for e in equalizer.estimates],
         weights=[join_word(*w) for w in equalizer.weights],
         taps=[int(t) & 0xFFFF for t in equalizer.canceller.taps],
+        skips=sum(block.job == "skipped" for block in blocks),
     )
+
+
+# estimate error
+
+def estimate_error(segment, reference, ref_shift, echo_delay, guard, delay=32, offset=32,
+                   level_unit=64, sequences=16):
+    """Leak and loss of one raw job estimate in dB against the channel 1 + 0.5 z^-echo_delay.
+
+    The leak is the mean power of the change that random data symbols around the segment
+    make to the estimate, and the loss the power of the error of the estimate with no data
+    beside the segment, both over the mean power of the exact estimate.
+    """
+    config = Configuration()
+    config.write(0x14, 0)
+    config.write(0x0C, offset << 16 | len(segment))
+    config.write(0x14, guard << 16 | delay)
+    assert (config.train_offset, config.guard, config.delay) == (offset, guard, delay)
+    phase = (np.arange(POINTS) * (offset + delay)) % POINTS
+    bins = np.arange(POINTS)
+    exact = 8192 * (1 + 0.5 * np.exp(-2j * np.pi * bins * echo_delay / POINTS)) \
+        * np.exp(2j * np.pi * bins * delay / POINTS)
+
+    def estimate(symbols):
+        symbols = symbols.copy()
+        symbols[POINTS // 2 + offset:POINTS // 2 + offset + len(segment)] = segment
+        sent = symbols * level_unit
+        received = sent[POINTS // 2:] + 0.5 * sent[POINTS // 2 - echo_delay:-echo_delay]
+        samples = np.zeros((POINTS, 4), dtype=np.int64)
+        samples[:, 0] = np.clip(np.floor(received[:POINTS] + 0.5), -2048, 2047)
+        points = job_window(samples, POINTS, config, offset)
+        spectrum = forward_transform(*fill(points[:, 0], points[:, 1]))
+        real, imag = raw_estimate(spectrum, reference, phase, ref_shift)
+        return real + 1j * imag
+
+    length = POINTS + POINTS // 2
+    clean = estimate(np.zeros(length, dtype=np.int64))
+    rng = np.random.default_rng(1)
+    leak = np.mean([np.mean(np.abs(estimate(rng.integers(0, 8, length) * 2 - 7) - clean) ** 2)
+                    for _ in range(sequences)])
+    scale = np.mean(np.abs(exact) ** 2)
+    loss = np.mean(np.abs(clean - exact) ** 2)
+    return 10 * math.log10(leak / scale), 10 * math.log10(loss / scale)

@@ -2,6 +2,7 @@
 """Writes the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import copy
 import math
 import pathlib
 import shutil
@@ -73,8 +74,11 @@ class Case:
         {0: 0.6 + 0.5j, 5: -0.2, 40: 0.08 + 0.05j},
     )
     noise: float = 8.0
-    spacing: int = 0
+    spacing: int = None
     lengths: list = None
+    jobs: dict = None
+    level_unit: int = 64
+    slowest_sink: bool = False
     reference: str = "segment"
     branch_copy: bool = False
     bursts: tuple = ()
@@ -82,20 +86,30 @@ class Case:
     seed: int = 0
 
 
-DEFAULT_REGISTERS = {"est_enable": 1, "dfe_adapt": 1, "length": 578, "offset": 256,
-                     "period": 0, "delay": 32, "sigma2": 1 << 20, "smooth": 4,
+DEFAULT_REGISTERS = {"est_enable": 1, "dfe_adapt": 1, "length": 578, "offset": 64,
+                     "period": 0, "delay": 32, "guard": 64, "sigma2": 1 << 20, "smooth": 4,
                      "ref_shift": None, "level_shift": 8, "level_step": 4}
+
+# samples at the symbol rate at 120 MHz, in hundredths of a clk_dsp cycle
+SYMBOL_RATE_SPACING = 1115
+
+# samples by which the bank groups may become free earlier or later than the model's
+# engine timing says, without changing a job decision of a case
+JOB_MARGIN = 16
 
 CASES = [
     Case("workload",
          "Sustained workload at the symbol rate: both branches through echo channels with "
-         "noise, two field syncs with the estimator enabled, and a training period that "
-         "shortens blocks 2, 3 and 5.",
-         blocks=6, marks=[812, 3008], training={1: 300, 4: 256},
-         registers={"period": 2196, "smooth": 2, "sigma2": 1 << 22, "level_step": 8},
+         "noise and three field syncs with the estimator enabled, each estimated by a job "
+         "before its window completes. The training period shortens blocks 2, 3, 5 and 6 "
+         "so that the second and third syncs lie at TRAIN.OFFSET 64.",
+         blocks=8, marks=[576, 2816, 5056], training={1: 64, 4: 64, 7: 64},
+         jobs={1: "ran", 4: "ran", 7: "ran"},
+         registers={"period": 2240, "smooth": 2, "sigma2": 1 << 22, "level_step": 8},
          channels=({0: 1.0, 3: 0.3 - 0.2j, 17: -0.15 + 0.1j, 60: 0.1j},
                    {0: 0.8 + 0.3j, 5: -0.25, 33: 0.12 - 0.1j, 110: 0.08}),
-         noise=10.0, spacing=11, lengths=[768, 768, 736, 736, 768, 736], seed=101),
+         noise=10.0, lengths=[768, 768, 736, 736, 768, 736, 736, 768], slowest_sink=True,
+         seed=101),
     Case("first_train",
          "The first training block after reset is block 0, whose window still holds 256 "
          "cleared ring points. Its raw estimate is stored although the smoothing shift is 4.",
@@ -121,7 +135,7 @@ CASES = [
     Case("odd_start",
          "Shortening by 32 and then by 5 samples starts windows 3 and 4 on odd positions.",
          blocks=5, marks=[768, 3035], training={1: 256, 4: 256},
-         registers={"length": 400, "period": 2267}, segment="mobile",
+         registers={"length": 400, "offset": 256, "period": 2267}, segment="mobile",
          lengths=[768, 768, 736, 763, 768], seed=106),
     Case("sigma_floor",
          "SIGMA2 is 0, so the floor applies. Branch 1 carries a copy of branch 0, and the "
@@ -136,34 +150,35 @@ CASES = [
          "SIGMA2 is 0xFFFFFFFF, which makes every weight small. LEVEL.SHIFT is written as 2 "
          "and reads as 4. Block 1 holds a burst of 128 samples clipped at 2047 + 2047j on "
          "both branches, which saturates the forward transforms.",
-         blocks=2, marks=[300], training={0: 556}, bursts=[(1200, 128)],
+         blocks=2, marks=[100], training={0: 356}, bursts=[(1200, 128)],
          registers={"length": 300, "sigma2": 0xFFFF_FFFF, "level_shift": 2},
          segment="mobile", seed=108),
     Case("zero_input",
          "All samples are zero, with marks, the estimator and adaptation enabled. The "
          "denominator is the floor alone. LEVEL.SHIFT is written as 15 and reads as 9.",
-         blocks=3, marks=[44, 1680], training={0: 300, 2: 400},
+         blocks=4, marks=[576, 2112], training={1: 64, 3: 64},
          registers={"smooth": 3, "level_shift": 15, "level_step": 255},
          channels=(None, None), noise=0.0, seed=109),
     Case("single_bin",
          "The reference is zero except in bin 37, so the estimate and the sum are a single "
          "bin. Branch 1 is silent and SIGMA2 is 0. R[37] is chosen so that W0[37] saturates.",
-         blocks=3, marks=[812], training={1: 300},
+         blocks=3, marks=[576], training={1: 64},
          registers={"sigma2": 0, "ref_shift": 10},
          channels=({0: 1.0, 3: 0.2 - 0.1j, 21: -0.1j}, None), reference="single_bin",
          seed=110),
     Case("pre_echo",
          "A pre-echo of 0.3 at 20 symbols on both branches, with DELAY 80 so that the "
-         "precursor taps stay inside the kept points.",
-         blocks=4, marks=[812, 2248], training={1: 300, 3: 200},
-         registers={"delay": 80, "smooth": 1},
+         "precursor taps stay inside the kept points and inside each job's span.",
+         blocks=4, marks=[608, 2144], training={1: 96, 3: 96},
+         registers={"delay": 80, "offset": 80, "smooth": 1},
          channels=({-20: 0.3, 0: 1.0, 7: 0.1j},
                    {-20: 0.24 + 0.06j, 0: 0.8 + 0.2j, 13: -0.15}), seed=111),
     Case("long_echo",
          "Post-echoes of 0.25 at 196 symbols and 0.2 at 203 symbols, inside the 224 symbols "
-         "after the main path that DELAY 32 leaves.",
-         blocks=4, marks=[612, 2398], training={1: 100, 3: 350},
-         registers={"length": 300}, segment="mobile",
+         "after the main path that DELAY 32 leaves, and inside each job's span with "
+         "DELAY.GUARD 224.",
+         blocks=4, marks=[612, 2248], training={1: 100, 3: 200},
+         registers={"length": 300, "guard": 224}, segment="mobile",
          channels=({0: 1.0, 196: 0.25}, {0: 0.7 - 0.3j, 2: 0.1, 203: 0.2 + 0.1j}),
          seed=112),
     Case("reciprocal",
@@ -181,6 +196,43 @@ CASES = [
          "W1 = 0 throughout, and block 1 carries the training flag.",
          blocks=3, marks=[1000], training={1: 488},
          registers={"est_enable": 0, "length": 300}, segment="mobile", seed=113),
+    Case("guard_echo",
+         "Echoes of 0.5 at 150 symbols on branch 0 and 0.3 at 130 symbols on branch 1, "
+         "beyond the reset guard, with DELAY.GUARD 160 so that each job keeps them. The "
+         "first segment lies at offset 64 unexpected, and the period places the second at "
+         "TRAIN.OFFSET 64 too.",
+         blocks=6, marks=[576, 2816], training={1: 64, 4: 64}, jobs={1: "ran", 4: "ran"},
+         registers={"length": 300, "guard": 160, "period": 2240, "smooth": 2},
+         segment="mobile", channels=({0: 1.0, 150: 0.5}, {0: 0.7 + 0.3j, 3: 0.1, 130: 0.3}),
+         lengths=[768, 768, 736, 736, 768, 736], seed=115),
+    Case("largest_offset",
+         "TRAIN.OFFSET at its bound of 384 for LEN 300 and GUARD 64, so that each span ends at "
+         "window point 747 and its job starts with the last sample that the start rule "
+         "allows.",
+         blocks=5, marks=[896, 3136], training={1: 384, 4: 384}, jobs={1: "ran", 4: "ran"},
+         registers={"length": 300, "offset": 384, "period": 2240}, segment="mobile",
+         lengths=[768, 768, 736, 736, 768], seed=116),
+    Case("unexpected_skip",
+         "An unexpected first segment at offset 500 of window 1, whose span ends at window "
+         "point 863, so its job is skipped and counted. It still sets the expectation, and "
+         "the second segment, at TRAIN.OFFSET 64 of window 4, is estimated.",
+         blocks=5, marks=[1012, 2812], training={1: 500, 4: 64}, jobs={1: "skipped", 4: "ran"},
+         registers={"length": 300, "period": 1800}, segment="mobile",
+         lengths=[768, 768, 736, 736, 764], seed=117),
+    Case("odd_offset",
+         "TRAIN.OFFSET 101 with DELAY 32, so that each span starts on the odd window point "
+         "69 inside a quad, and a period that starts window 4 on an odd position.",
+         blocks=5, marks=[613, 2852], training={1: 101, 4: 101}, jobs={1: "ran", 4: "ran"},
+         registers={"length": 300, "offset": 101, "period": 2239}, segment="mobile",
+         lengths=[768, 768, 736, 736, 767], seed=118),
+    Case("reset_values",
+         "Every register at its reset value but CTRL.EST_ENABLE: field syncs at the reset "
+         "TRAIN.OFFSET 64 of windows 1 and 4 are estimated by their jobs. EST.REF 13 makes "
+         "the reference saturate, and the samples are scaled to LEVEL.SHIFT 6, so the "
+         "channels are flat.",
+         blocks=5, marks=[576, 2880], training={1: 64, 4: 64}, jobs={1: "ran", 4: "ran"},
+         registers={"dfe_adapt": 0, "ref_shift": 13, "level_shift": 6},
+         channels=({0: 1.0}, {0: 0.5 - 0.25j}), noise=2.0, level_unit=16, seed=119),
 ]
 
 
@@ -191,7 +243,7 @@ def register_words(fields):
         "ctrl": fields["est_enable"] | fields["dfe_adapt"] << 1,
         "train": fields["length"] | fields["offset"] << 16,
         "period": fields["period"],
-        "delay": fields["delay"],
+        "delay": fields["delay"] | fields["guard"] << 16,
         "sigma2": fields["sigma2"],
         "est": fields["smooth"] | fields["ref_shift"] << 8,
         "level": fields["level_shift"] | fields["level_step"] << 8,
@@ -199,11 +251,19 @@ def register_words(fields):
 
 
 def register_writes(fields):
-    """Writes of every register whose value differs from its reset value, in address order."""
+    """Writes of every register whose value differs from its reset value, in address order.
+
+    TRAIN and DELAY are bounded against each other, so when either changes DELAY is
+    written as 0 first, which lets TRAIN and then DELAY take any setting inside the bounds.
+    """
     writes = []
-    for name, data in register_words(fields).items():
+    words = register_words(fields)
+    joint = any(words[name] != model.REGISTER_RESET[ADDRESS[name]] for name in ("train", "delay"))
+    for name, data in words.items():
         address = ADDRESS[name]
-        if data != model.REGISTER_RESET[address]:
+        if name == "train" and joint:
+            writes.append((ADDRESS["delay"], 0))
+        if data != model.REGISTER_RESET[address] or (name == "delay" and joint):
             writes.append((address, data))
     return writes
 
@@ -225,11 +285,11 @@ def transmit(rng, case, sample_count, segment):
     return symbols
 
 
-def receive(rng, symbols, channel, noise, sample_count):
+def receive(rng, symbols, channel, noise, sample_count, level_unit):
     if channel is None:
         return np.zeros((sample_count, 2), dtype=np.int64)
     # the front end removes the pilot before the equalizer
-    sent = symbols * LEVEL_UNIT
+    sent = symbols * level_unit
     signal = np.zeros(sample_count, dtype=complex)
     for delay, gain in channel.items():
         signal += gain * sent[PAD - delay:PAD - delay + sample_count]
@@ -250,9 +310,9 @@ def input_words(samples, marks):
 
 # reference
 
-def segment_spectrum(segment):
+def segment_spectrum(segment, level_unit=LEVEL_UNIT):
     points = np.zeros(model.POINTS, dtype=np.int64)
-    points[:len(segment)] = segment * LEVEL_UNIT
+    points[:len(segment)] = segment * level_unit
     return model.forward_transform(*model.fill(points, np.zeros_like(points)))
 
 
@@ -278,9 +338,9 @@ def reference_from_spectrum(spectrum, ref_shift):
 
 
 def training_spectrum(case, config, samples, blocks):
-    """Branch 0 spectrum of the first training block and the estimator's rotation there."""
+    """Branch 0 spectrum of the first job and the estimator's rotation there."""
     block_index = min(case.training)
-    points = model.window(samples, blocks[block_index].end)
+    points = model.job_window(samples, blocks[block_index].end, config, case.training[block_index])
     spectrum = model.forward_transform(*model.fill(points[:, 0], points[:, 1]))
     phase = (np.arange(model.POINTS) * (case.training[block_index] + config.delay)) % model.POINTS
     return spectrum, phase
@@ -364,41 +424,94 @@ def write_hex(path, values, digits, title):
 
 
 def block_word(block):
-    return int(block.training) << 31 | block.offset << 16 | block.length
+    return (int(block.training) << 31 | int(block.job == "ran") << 30
+            | int(block.job == "skipped") << 29 | block.offset << 16 | block.length)
 
 
-def symbol_error_rate(case, config, result, symbols):
-    """Decisions against the sent symbols from the first block that ran the estimator."""
-    estimated = bool(config.est_enable and case.training)
-    first = min(case.training) if estimated else 1
-    delay = config.delay if estimated else 0
-    position = sum(block.length for block in result.blocks[:first])
+def is_multipath(case):
+    return any(channel is not None and len(channel) > 1 for channel in case.channels)
+
+
+def miss_rate(case, config, result, symbols):
+    """Decisions that differ from the sent symbols, from the block after the second segment.
+
+    A case with one segment is counted from the block after it. Once a job has run, the
+    output is delayed by DELAY.
+    """
+    training = [index for index, block in enumerate(result.blocks) if block.training]
+    after = [index + 1 for index in training if index + 1 < len(result.blocks)]
+    first = after[min(1, len(after) - 1)]
     errors = 0
     count = 0
-    for word in result.outputs[position:]:
-        sent = symbols[PAD + position - delay]
-        errors += (2 * ((word >> 12) & 7) - 7) != sent
-        count += 1
-        position += 1
-    return errors, count
+    position = 0
+    delay = 0
+    for index, block in enumerate(result.blocks):
+        if block.job == "ran":
+            delay = config.delay
+        if index >= first:
+            for n in range(block.length):
+                word = result.outputs[position + n]
+                errors += (2 * ((word >> 12) & 7) - 7) != symbols[PAD + position + n - delay]
+                count += 1
+        position += block.length
+    return errors / count if count else float("nan")
 
 
-def build(case, root):
+def job_decisions_hold(config, blocks, spacing, slowest_sink):
+    """True when every job decision of the case stays as it is for bank groups free
+    JOB_MARGIN samples earlier or later, with a sink always ready and, where the case is
+    also run so, at its slowest rate. A source running back to back must leave JOB_MARGIN
+    samples between a job's start and the limit."""
+    nominal = [block.job for block in blocks]
+    bursts = [model.READY_BURST_CYCLES] + [model.SLOWEST_BURST_CYCLES] * slowest_sink
+    for burst in bursts:
+        for shift in (-JOB_MARGIN, 0, JOB_MARGIN):
+            moved = model.plan_jobs(config, [copy.copy(b) for b in blocks], spacing, burst, shift)
+            if [block.job for block in moved] != nominal:
+                return False
+    if not spacing:
+        for block in blocks:
+            if block.job == "ran" and block.job_start + JOB_MARGIN > model.JOB_LAST_START:
+                return False
+    return True
+
+
+@dataclass
+class Simulation:
+    fields: dict
+    writes: list
+    config: model.Configuration
+    reference_words: list
+    words: list
+    symbols: np.ndarray
+    result: model.Result
+    spacing: int
+
+
+def simulate(case, est_enable=None):
+    """Samples, reference and model run of a case, optionally with the estimator set apart."""
     rng = np.random.default_rng(case.seed)
     fields = dict(DEFAULT_REGISTERS, **case.registers)
-    length = model.clamp(fields["length"], 64, 578)
+    spacing = case.spacing
+    if spacing is None:
+        spacing = SYMBOL_RATE_SPACING if fields["est_enable"] else 0
+    if est_enable is not None:
+        fields["est_enable"] = est_enable
+    length = model.clamp(fields["length"], model.TRAIN_LENGTH_LOW, model.TRAIN_LENGTH_HIGH)
     segment = field_sync(0) if case.segment == "field" else mobile_segment(length)
-    spectrum = segment_spectrum(segment[:length])
+    spectrum = segment_spectrum(segment[:length], case.level_unit)
     if fields["ref_shift"] is None:
         fields["ref_shift"] = automatic_ref_shift(spectrum)
     writes = register_writes(fields)
     config = configuration(writes)
+    assert (config.train_length, config.train_offset, config.delay, config.guard) == \
+        (length, fields["offset"], fields["delay"], fields["guard"]), case.name
 
     # schedule, samples and reference
     blocks = list(model.schedule(config, case.marks, 1 << 20))[:case.blocks]
     sample_count = blocks[-1].end
     symbols = transmit(rng, case, sample_count, segment)
-    samples = np.concatenate([receive(rng, symbols, channel, case.noise, sample_count)
+    samples = np.concatenate([receive(rng, symbols, channel, case.noise, sample_count, case.level_unit)
                               for channel in case.channels], axis=1)
     if case.branch_copy:
         samples[:, 2:] = samples[:, :2]
@@ -418,32 +531,43 @@ def build(case, root):
         samples[first:first + count] = 2047
     reference_words = model.join_word(*reference) if config.est_enable else None
     words = input_words(samples, set(case.marks))
+    result = model.run(writes, reference_words, words, spacing / 100)
+    return Simulation(fields, writes, config, reference_words, words, symbols, result, spacing)
 
-    # model run and the case's own checks
-    result = model.run(writes, reference_words, words)
+
+def build(case, root):
+    run = simulate(case)
+    config = run.config
+    result = run.result
+
+    # the case's own checks
     training = {i: b.offset for i, b in enumerate(result.blocks) if b.training}
+    jobs = {i: b.job for i, b in enumerate(result.blocks) if b.job}
     assert len(result.blocks) == case.blocks, case.name
     assert training == case.training, (case.name, training)
+    assert case.jobs is None or jobs == case.jobs, (case.name, jobs)
+    assert job_decisions_hold(config, result.blocks, run.spacing / 100, case.slowest_sink), case.name
     if case.lengths:
-        assert [b.length for b in result.blocks] == case.lengths, case.name
+        assert [b.length for b in result.blocks] == case.lengths, (case.name, [b.length for b in result.blocks])
     if case.reference == "single_bin":
         assert result.weights[0][SINGLE_BIN] & 0xFFFF == 0x7FFF, case.name
     if case.reference == "reciprocal":
-        assert result.estimates[0] == reference_words, case.name
+        assert result.estimates[0] == run.reference_words, case.name
 
     # files
     folder = root / case.name
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
-    reference_count = 0 if reference_words is None else model.POINTS
-    meta = [len(writes), len(words), len(result.outputs), reference_count, case.spacing]
-    write_hex(folder / "meta.hex", meta, 8, "writes, samples, symbols, reference words, spacing")
-    write_hex(folder / "regs.hex", [v for pair in writes for v in pair], 8,
+    reference_count = 0 if run.reference_words is None else model.POINTS
+    meta = [len(run.writes), len(run.words), len(result.outputs), reference_count, run.spacing]
+    write_hex(folder / "meta.hex", meta, 8,
+              "writes, samples, symbols, reference words, sample spacing in hundredths of a cycle")
+    write_hex(folder / "regs.hex", [v for pair in run.writes for v in pair], 8,
               "address and data of each register write")
-    if reference_words is not None:
-        write_hex(folder / "ref.hex", reference_words, 8, "reference R[k] as {Q, I}")
-    write_hex(folder / "input.hex", words, 13, "{tuser, tdata[47:0]} of each sample")
+    if run.reference_words is not None:
+        write_hex(folder / "ref.hex", run.reference_words, 8, "reference R[k] as {Q, I}")
+    write_hex(folder / "input.hex", run.words, 13, "{tuser, tdata[47:0]} of each sample")
     write_hex(folder / "output.hex", result.outputs, 5, "{tuser, tlast, tdata[15:0]} of each symbol")
     for branch in range(2):
         write_hex(folder / f"emem{branch}.hex", result.estimates[branch], 8,
@@ -452,24 +576,25 @@ def build(case, root):
                   f"W{branch}[k] as {{Q, I}} after the last block")
     write_hex(folder / "taps.hex", result.taps, 4, "taps b_1 to b_64 after the last symbol")
     write_hex(folder / "blocks.hex", [block_word(b) for b in result.blocks], 8,
-              "{training 31, offset 25:16, length 9:0} of each block")
-    write_readme(folder / "README.txt", case, config, writes, result)
+              "{training 31, job ran 30, job skipped 29, offset 25:16, length 9:0} of each block")
+    write_readme(folder / "README.txt", case, run)
 
     if case.channels == (None, None):
         return None
-    return symbol_error_rate(case, config, result, symbols)
+    return miss_rate(case, config, result, run.symbols)
 
 
-def write_readme(path, case, config, writes, result):
+def write_readme(path, case, run):
     lines = [f"Case {case.name}, generated by {GENERATOR} (seed {case.seed}). Do not edit.", ""]
     lines += [case.summary, ""]
     lines += ["Register writes (address, data), the other registers keep their reset values:"]
-    lines += [f"  0x{address:04x}  0x{data:08x}" for address, data in writes]
-    lines += ["", "Block  End   New  Training  Offset"]
-    for number, block in enumerate(result.blocks):
+    lines += [f"  0x{address:04x}  0x{data:08x}" for address, data in run.writes]
+    lines += ["", "Block  End   New  Training  Offset  Job"]
+    for number, block in enumerate(run.result.blocks):
         lines.append(f"{number:5d}  {block.end:4d}  {block.length:3d}  "
-                     f"{'yes' if block.training else 'no':8s}  {block.offset:6d}")
-    lines += ["", f"Sample spacing {case.spacing} clk_dsp cycles (0 for free running)."]
+                     f"{'yes' if block.training else 'no':8s}  {block.offset:6d}  {block.job or '-'}")
+    lines += ["", f"Jobs skipped (STATUS.SKIP_COUNT at the end): {run.result.skips}",
+              f"Sample spacing {run.spacing / 100:.2f} clk_dsp cycles (0 for back to back)."]
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -482,13 +607,11 @@ def main():
     for case in CASES:
         if arguments.cases and case.name not in arguments.cases:
             continue
-        errors = build(case, arguments.out)
-        if errors is None:
-            print(f"{case.name:12s} no signal")
+        rate = build(case, arguments.out)
+        if rate is None:
+            print(f"{case.name:16s} no signal")
         else:
-            wrong, count = errors
-            print(f"{case.name:12s} symbol errors {wrong:5d} of {count:5d} "
-                  f"({100.0 * wrong / count:5.1f}%)")
+            print(f"{case.name:16s} decision misses {100.0 * rate:5.1f}%")
 
 
 if __name__ == "__main__":
