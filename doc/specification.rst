@@ -139,7 +139,8 @@ outside ``f`` to ``l`` are written as zero. The fill writes the zero quads first
 the quad after the span up to quad 255 and on from quad 0 to the quad before the span,
 and then the copied pairs. For ``C`` copied points the job's fill takes about
 ``(1024 - C) / 4 + C / 2`` cycles, plus the ring cycles that sample writes take and a
-few cycles of pipeline. A block fill is the same fill with ``f = 0`` and ``l = 1023``,
+few cycles of pipeline, which made 464 cycles for the reset span (points 32 to 705, in
+169 quads) in the testbench's workload run. A block fill is the same fill with ``f = 0`` and ``l = 1023``,
 so it writes no zero quad.
 
 Number formats and rounding
@@ -330,10 +331,10 @@ skipped at most once for each mark. The mark itself is used at the window end by
 rule of section Training whether its job ran or not, so the block carries the training
 flag and the segment sets the expectation of the next one.
 
-The limit of 748 comes from the job's length. The job's passes take at most about
-2,870 cycles (table in section Schedule and throughput), which is 258 samples at the
-symbol rate of 11.15 cycles a sample at 120 MHz, and 16 samples more cover the
-handshakes and the wait for a memory window access. So a job started at ``p = 748``
+The limit of 748 comes from the job's length. The job takes at most about 2,865
+cycles (table in section Schedule and throughput), which is 257 samples at the symbol
+rate of 11.15 cycles a sample at 120 MHz, and 16 samples more cover the handshakes
+and the wait for a memory window access, which leaves 3 samples to spare. So a job started at ``p = 748``
 ends before the window completes, and the training block's fill is never delayed at
 the symbol rate. The same limit gives the programmed bounds ``TRAIN.OFFSET >= D`` and
 ``TRAIN.OFFSET + L + G <= 748`` that the interface specification states, which place
@@ -355,7 +356,7 @@ blocks early). Only when the training period leaves exactly enough blocks for th
 shortening does the last shortening fall on the training block itself, as in case
 straddle, whose training block 4 has 736 samples. Its window then starts up to 32
 samples earlier, and the bank groups become free up to 32 samples later in it, at
-about window point 758 at the slowest sink. The job still runs with a sink that keeps
+about window point 757 at the slowest sink. The job still runs with a sink that keeps
 up with the symbols but is skipped at the slowest sink rate. If the source runs faster
 than the symbol rate and the window completes while the job runs, the training block's
 fill starts when the job ends.
@@ -508,19 +509,20 @@ expectation in force.
 
 With the reset values (``O`` = 64, ``L`` = 578, ``D`` = 32, ``G`` = 64) an expected
 field sync lies at window points 64 to 641 of its window, and its job copies points 32
-to 705. The bank groups become free at about window point 726 when the sink takes its
+to 705. The bank groups become free at about window point 725 when the sink takes its
 symbols at the slowest allowed rate (section Schedule and throughput), so the job
-starts there, with 298 samples of the window still to come.
+starts there, with 299 samples of the window still to come.
 
 Schedule and throughput
 -----------------------
 
 The block period is ``768 / 10.762 MHz``, which is 8,563 cycles at 120 MHz and 8,920 at
-125 MHz, so 120 MHz binds. Every block now runs the same passes, and a training
-window also needs an estimation job in the idle time before it completes. The table
-gives the passes in cycles with two lanes and samples at the symbol rate. The block
-passes were measured in the bench run workload on the RTL of commit c810c3f, and the
-job's fill is the estimate of section Fill for the largest span of 748 points.
+125 MHz, so 120 MHz binds. Every block runs the same passes, and a training window
+also needs an estimation job in the idle time before it completes. The table gives
+the passes in cycles with two lanes and samples at the symbol rate, as measured in the
+workload run of the testbench on the RTL with the estimation job, at the reset span of
+674 points. The job's fill for the largest span of 748 points is computed from it
+(section Fill).
 
 ==================================== ============= ======================================
 Pass                                 Cycles        Note
@@ -531,27 +533,28 @@ Bin pass                             520
 Inverse transform                    1,327
 Canceller burst                      770 to 1,500  sink always ready, sink at its
                                                    slowest allowed rate
-Block, window completion to the      3,740 +       5,240 at the slowest sink
+Block, window completion to the      3,740 +       5,233 at the slowest sink
 canceller's last read                burst
-Job fill, span of 748 points         about 490     676 points at the reset values,
-                                                   about 465
+Job fill                             464           674 points, about 490 for 748
 Job forward transforms               1,322
 Job estimator pass                   1,052
-Job                                  about 2,870   258 samples at the symbol rate
+Job, from its start to its end       2,840         about 2,865 for 748 points, or
+                                                   257 samples at the symbol rate
 ==================================== ============= ======================================
 
 The sink must take a block's symbols within 1,500 cycles of the first one offered, one
-every 1.95 cycles on average. The bank groups are then free 5,240 cycles, or 470
-samples, after a window completes, which is window point 726 of the next window. A job
-started there ends 2,870 cycles later, at window point 983, before that window
-completes.
+every 1.95 cycles on average. In the workload run, whose sink takes one symbol every
+1.95 cycles, the bank groups became free at window point 725 of each training window
+and the job ended at window point 980, 44 samples before the window completed.
 
 The figure that the workload run reports, ``FIGURE block_cycles``, is the worst time
 from a window's completion until the engine is free for the next window, which is when
 the block's last symbol has been taken or an estimation job started behind it has
-ended, whichever is later. Its limit is 8,560 cycles. The latest job start allowed is
-``p = 748``, 492 samples or 5,486 cycles after the previous window completed, so a job
-ends within 8,360 cycles of it, and a block's last symbol is taken within about 5,250.
+ended, whichever is later. Its limit is 8,560 cycles. In the workload run the job
+behind a block ended 8,072 cycles after that block's window completed, read from the
+sequencer's state, and the last symbols were taken within 5,247 cycles. The latest
+job start allowed is ``p = 748``, 492 samples or 5,486 cycles after the previous window
+completed, so a job ends within about 8,350 cycles of it.
 
 ``LANES`` must be 2. A training period takes five transforms, two for the job and
 three for the block, and one lane would need about 2,560 cycles more, which leaves no

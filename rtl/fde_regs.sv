@@ -6,7 +6,8 @@
 // memory and presents a one-cycle request. Bin k is half k[0] of word k >> 1, and the
 // answer follows a write at once, a tap read one cycle and a memory read three cycles
 // later. A write that clears CTRL.EST_ENABLE takes effect at once but is answered only
-// when no estimator pass is running.
+// when no estimator pass is running. TRAIN and DELAY are bounded against each other,
+// each write against the other register as it stands.
 module fde_regs (
     input  logic        clk,
     input  logic        rst_n,
@@ -24,6 +25,7 @@ module fde_regs (
     output logic [23:0] cfg_train_period,
     output logic [9:0]  cfg_train_offset,
     output logic [7:0]  cfg_delay,
+    output logic [8:0]  cfg_guard,
     output logic [31:0] cfg_sigma2,
     output logic [2:0]  cfg_smooth_shift,
     output logic [3:0]  cfg_ref_shift,
@@ -39,6 +41,8 @@ module fde_regs (
     input  logic        event_train_done,
     input  logic        event_init_done,
     input  logic [15:0] block_count,
+    input  logic        job_busy,
+    input  logic [7:0]  skip_count,
 
     output logic        ref_en,
     output logic        ref_we,
@@ -107,14 +111,26 @@ module fde_regs (
     assign estimator_off = register_space && (register_index == CTRL) && write && !wdata[0];
 
     // register writes
-    logic       write_strobe;
-    logic [9:0] train_len_clamped;
-    logic [3:0] level_shift_clamped;
+    logic        write_strobe;
+    logic [9:0]  train_len_clamped;
+    logic [9:0]  train_offset_clamped;
+    logic [7:0]  delay_clamped;
+    logic [8:0]  guard_clamped;
+    logic [10:0] length_high;
+    logic [10:0] offset_high;
+    logic [10:0] guard_room;
+    logic [8:0]  guard_high;
+    logic [3:0]  level_shift_clamped;
     logic [2:0] irq_status;
     logic [2:0] irq_enable;
     logic [2:0] irq_clear;
 
     assign write_strobe = req && write && register_space;
+
+    // training bounds
+    // 64 <= LEN <= 578, D <= OFFSET, OFFSET + LEN + GUARD <= 748 and GUARD <= 256 - D.
+    // The stored values meet them, so every range below is non-empty.
+    assign length_high = 11'd748 - {3'd0, cfg_delay} - {2'd0, cfg_guard};
 
     always_comb begin
         train_len_clamped = wdata[9:0];
@@ -123,7 +139,27 @@ module fde_regs (
         end else if (wdata[9:0] > 10'd578) begin
             train_len_clamped = 10'd578;
         end
+        if ({1'b0, train_len_clamped} > length_high) begin
+            train_len_clamped = length_high[9:0];
+        end
     end
+
+    assign offset_high = 11'd748 - {1'b0, train_len_clamped} - {2'd0, cfg_guard};
+
+    always_comb begin
+        train_offset_clamped = wdata[25:16];
+        if (wdata[25:16] < {2'd0, cfg_delay}) begin
+            train_offset_clamped = {2'd0, cfg_delay};
+        end else if ({1'b0, wdata[25:16]} > offset_high) begin
+            train_offset_clamped = offset_high[9:0];
+        end
+    end
+
+    assign delay_clamped = ({2'd0, wdata[7:0]} > cfg_train_offset) ? cfg_train_offset[7:0] : wdata[7:0];
+    assign guard_room    = 11'd748 - {1'b0, cfg_train_offset} - {1'b0, cfg_train_len};
+    assign guard_high    = (guard_room < 11'd256 - {3'd0, delay_clamped}) ? guard_room[8:0]
+                                                                          : 9'd256 - {1'b0, delay_clamped};
+    assign guard_clamped = (wdata[24:16] > guard_high) ? guard_high : wdata[24:16];
 
     always_comb begin
         level_shift_clamped = wdata[3:0];
@@ -139,9 +175,10 @@ module fde_regs (
             cfg_est_enable   <= 1'b0;
             cfg_dfe_adapt    <= 1'b0;
             cfg_train_len    <= 10'd578;
-            cfg_train_offset <= 10'd256;
+            cfg_train_offset <= 10'd64;
             cfg_train_period <= 24'd0;
             cfg_delay        <= 8'd32;
+            cfg_guard        <= 9'd64;
             cfg_sigma2       <= 32'h0010_0000;
             cfg_smooth_shift <= 3'd4;
             cfg_ref_shift    <= 4'd13;
@@ -156,13 +193,14 @@ module fde_regs (
                 end
                 TRAIN: begin
                     cfg_train_len    <= train_len_clamped;
-                    cfg_train_offset <= wdata[25:16];
+                    cfg_train_offset <= train_offset_clamped;
                 end
                 TRAIN_PERIOD: begin
                     cfg_train_period <= wdata[23:0];
                 end
                 DELAY: begin
-                    cfg_delay <= wdata[7:0];
+                    cfg_delay <= delay_clamped;
+                    cfg_guard <= guard_clamped;
                 end
                 SIGMA2: begin
                     cfg_sigma2 <= wdata;
@@ -206,10 +244,10 @@ module fde_regs (
             case (register_index)
                 ID:           register_value = IDENTIFICATION;
                 CTRL:         register_value = {30'd0, cfg_dfe_adapt, cfg_est_enable};
-                STATUS:       register_value = {block_count, 12'd0, dfe_busy, bin_busy, est_busy, init_busy};
+                STATUS:       register_value = {block_count, skip_count, 3'd0, job_busy, dfe_busy, bin_busy, est_busy, init_busy};
                 TRAIN:        register_value = {6'd0, cfg_train_offset, 6'd0, cfg_train_len};
                 TRAIN_PERIOD: register_value = {8'd0, cfg_train_period};
-                DELAY:        register_value = {24'd0, cfg_delay};
+                DELAY:        register_value = {7'd0, cfg_guard, 8'd0, cfg_delay};
                 SIGMA2:       register_value = cfg_sigma2;
                 EST:          register_value = {20'd0, cfg_ref_shift, 5'd0, cfg_smooth_shift};
                 LEVEL:        register_value = {16'd0, cfg_step, 4'd0, cfg_level_shift};

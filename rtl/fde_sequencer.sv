@@ -1,10 +1,13 @@
-// Block windows, pass order, training detection and the accept limit
+// Block windows, pass order, training detection, estimation jobs and the accept limit
 //
 // After the initialization pass we wait for each window to complete, start both fills
 // and meanwhile decide in a short pipeline whether the block is a training block and
-// how many new samples the next block takes. The passes then run one after another,
-// each started by a one-cycle pulse and ended by its unit's done pulse. The accept
-// limit follows the oldest sample that a window still needs from the rings.
+// how many new samples the next block takes, and the passes then run one after another
+// on start and done pulses. While the next window fills and the groups are free, a mark
+// that this window will hold whole starts an estimation job (guarded fill, forward
+// transforms, estimator) once its span is in the rings and enough of the window is
+// still to come, and otherwise counts as skipped. The accept limit follows the oldest
+// sample that a window still needs.
 module fde_sequencer #(
     parameter int LANES = 2
 ) (
@@ -15,6 +18,8 @@ module fde_sequencer #(
     input  logic [9:0]  train_len,
     input  logic [23:0] train_period,
     input  logic [9:0]  train_offset,
+    input  logic [7:0]  delay,
+    input  logic [8:0]  guard,
 
     output logic        init_start,
     input  logic        ring_init_done,
@@ -28,6 +33,8 @@ module fde_sequencer #(
 
     output logic        fill_start,
     output logic [9:0]  fill_window_start,
+    output logic [9:0]  fill_span_first,
+    output logic [9:0]  fill_span_last,
     input  logic        fill0_done,
     input  logic        fill1_done,
     input  logic [10:0] fill0_copied,
@@ -59,12 +66,22 @@ module fde_sequencer #(
     output logic        event_block_done,
     output logic        event_train_done,
     output logic        event_init_done,
-    output logic [15:0] block_count
+    output logic [15:0] block_count,
+    output logic        job_busy,
+    output logic [7:0]  skip_count
 );
 
-    localparam logic       TWO_LANES    = (LANES == 2);
-    localparam logic [9:0] FULL_LENGTH  = 10'd768;
-    localparam logic [9:0] LEAST_LENGTH = 10'd736;
+    localparam logic [9:0]  FULL_LENGTH  = 10'd768;
+    localparam logic [9:0]  LEAST_LENGTH = 10'd736;
+
+    // A job started with the next sample at window point 748 or lower ends before its
+    // window completes at the symbol rate.
+    localparam logic [10:0] JOB_LAST_START = 11'd748;
+
+    // One lane cannot serve the estimation job within the block period.
+    if (LANES != 2) begin : g_lanes_check
+        $fatal(1, "fde_sequencer: LANES must be 2, got %0d", LANES);
+    end
 
     typedef enum logic [3:0] {
         STATE_INIT_WAIT,
@@ -72,8 +89,10 @@ module fde_sequencer #(
         STATE_WINDOW,
         STATE_FILL,
         STATE_FORWARD,
-        STATE_EST_WAIT,
-        STATE_EST,
+        STATE_JOB_FILL,
+        STATE_JOB_FORWARD,
+        STATE_JOB_EST_WAIT,
+        STATE_JOB_EST,
         STATE_BIN_WAIT,
         STATE_BIN,
         STATE_INVERSE,
@@ -88,7 +107,6 @@ module fde_sequencer #(
     logic [23:0] block_end;
     logic [9:0]  block_length;
     logic        block_train;
-    logic [9:0]  block_offset;
     logic        estimated;
 
     logic [23:0] window_progress;
@@ -133,6 +151,19 @@ module fde_sequencer #(
     logic        seen_a;
     logic        seen_b;
     logic        both_done;
+
+    logic        job_due;
+    logic [9:0]  job_offset;
+    logic [10:0] job_progress;
+    logic [10:0] job_span_last;
+    logic [9:0]  job_span_first;
+    logic        job_written;
+    logic        job_room;
+    logic        job_ready;
+    logic        job_handled;
+    logic [9:0]  job_first;
+    logic [9:0]  job_last;
+    logic [9:0]  job_est_offset;
 
     // window completion
     assign window_progress = sample_count - pending_end;
@@ -184,6 +215,29 @@ module fde_sequencer #(
             mark_pending <= 1'b0;
         end
     end
+
+    // estimation job of the window now filling
+    // The mark is due when this window will hold it whole, and p = job_progress is the
+    // window point of the next sample. Both are registered, so they are one cycle old
+    // together.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_due      <= 1'b0;
+            job_offset   <= 10'd0;
+            job_progress <= 11'd0;
+        end else begin
+            job_due      <= mark_pending && !mark_age[23] && (mark_age[22:10] == 13'd0)
+                            && ({1'b0, mark_age[9:0]} <= 11'd1024 - {1'b0, train_len});
+            job_offset   <= mark_age[9:0];
+            job_progress <= window_progress[10:0] + 11'd1024;
+        end
+    end
+
+    assign job_span_last  = {1'b0, job_offset} + {1'b0, train_len} + {2'b00, guard} - 11'd1;
+    assign job_span_first = (job_offset >= {2'b00, delay}) ? job_offset - {2'b00, delay} : 10'd0;
+    assign job_written    = job_progress > job_span_last;
+    assign job_room       = job_progress <= JOB_LAST_START;
+    assign job_ready      = job_due && !job_handled && est_enable && job_written;
 
     // window end decision, stage 1
     // The five stages end before the accept limit can pass the window end, so no
@@ -245,13 +299,11 @@ module fde_sequencer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             block_train     <= 1'b0;
-            block_offset    <= 10'd0;
             expect_valid    <= 1'b0;
             expect_position <= 24'd0;
         end else begin
             if (decide[1]) begin
                 block_train  <= use_mark;
-                block_offset <= offset_low;
                 if (use_mark) begin
                     expect_valid    <= !period_zero;
                     expect_position <= expect_candidate;
@@ -276,9 +328,13 @@ module fde_sequencer #(
                 done_a = fill0_done;
                 done_b = fill1_done;
             end
-            STATE_FORWARD: begin
+            STATE_JOB_FILL: begin
+                done_a = fill0_done;
+                done_b = fill1_done;
+            end
+            STATE_FORWARD, STATE_JOB_FORWARD: begin
                 done_a = lane0_done;
-                done_b = TWO_LANES ? lane1_done : 1'b1;
+                done_b = lane1_done;
             end
             default: begin
                 done_a = 1'b0;
@@ -302,6 +358,12 @@ module fde_sequencer #(
             block_length     <= FULL_LENGTH;
             filling          <= 1'b0;
             estimated        <= 1'b0;
+            job_handled      <= 1'b0;
+            job_busy         <= 1'b0;
+            job_first        <= 10'd0;
+            job_last         <= 10'd0;
+            job_est_offset   <= 10'd0;
+            skip_count       <= 8'd0;
             init_start       <= 1'b0;
             init_busy        <= 1'b0;
             est_start        <= 1'b0;
@@ -309,7 +371,6 @@ module fde_sequencer #(
             fill_start       <= 1'b0;
             lane0_start      <= 1'b0;
             lane0_inverse    <= 1'b0;
-            lane0_group      <= 1'b0;
             lane1_start      <= 1'b0;
             bin_start        <= 1'b0;
             dfe_start        <= 1'b0;
@@ -364,8 +425,13 @@ module fde_sequencer #(
 
                 // The length of the next block is not known for a few cycles, so the
                 // limit is held at the shortest block until then.
+                // A due job still waiting when its window completes is skipped.
                 STATE_WINDOW: begin
                     if (window_complete) begin
+                        if (job_due && !job_handled && est_enable) begin
+                            skip_count <= skip_count + 8'd1;
+                        end
+                        job_handled    <= 1'b0;
                         block_end      <= pending_end;
                         block_length   <= pending_length;
                         pending_length <= LEAST_LENGTH;
@@ -373,6 +439,18 @@ module fde_sequencer #(
                         fill_start     <= 1'b1;
                         decide         <= 5'd1;
                         state          <= STATE_FILL;
+                    end else if (job_ready) begin
+                        job_handled <= 1'b1;
+                        if (job_room) begin
+                            job_busy       <= 1'b1;
+                            job_first      <= job_span_first;
+                            job_last       <= job_span_last[9:0];
+                            job_est_offset <= job_offset;
+                            fill_start     <= 1'b1;
+                            state          <= STATE_JOB_FILL;
+                        end else begin
+                            skip_count <= skip_count + 8'd1;
+                        end
                     end
                 end
 
@@ -382,7 +460,7 @@ module fde_sequencer #(
                         seen_b      <= 1'b0;
                         filling     <= 1'b0;
                         lane0_start <= 1'b1;
-                        lane1_start <= TWO_LANES;
+                        lane1_start <= 1'b1;
                         state       <= STATE_FORWARD;
                     end
                 end
@@ -391,32 +469,50 @@ module fde_sequencer #(
                     if (both_done) begin
                         seen_a <= 1'b0;
                         seen_b <= 1'b0;
-                        if (!TWO_LANES && !lane0_group) begin
-                            lane0_start <= 1'b1;
-                            lane0_group <= 1'b1;
+                        state  <= STATE_BIN_WAIT;
+                    end
+                end
+
+                // estimation job
+                STATE_JOB_FILL: begin
+                    if (both_done) begin
+                        seen_a      <= 1'b0;
+                        seen_b      <= 1'b0;
+                        lane0_start <= 1'b1;
+                        lane1_start <= 1'b1;
+                        state       <= STATE_JOB_FORWARD;
+                    end
+                end
+
+                STATE_JOB_FORWARD: begin
+                    if (both_done) begin
+                        seen_a <= 1'b0;
+                        seen_b <= 1'b0;
+                        state  <= STATE_JOB_EST_WAIT;
+                    end
+                end
+
+                // The enable is sampled again here, so that software which cleared it
+                // during the fill or the transforms is not overtaken by the estimator.
+                STATE_JOB_EST_WAIT: begin
+                    if (!regs_mem_hold) begin
+                        if (est_enable) begin
+                            est_start <= 1'b1;
+                            state     <= STATE_JOB_EST;
                         end else begin
-                            lane0_group <= 1'b0;
-                            if (block_train && est_enable) begin
-                                state <= STATE_EST_WAIT;
-                            end else begin
-                                state <= STATE_BIN_WAIT;
-                            end
+                            skip_count <= skip_count + 8'd1;
+                            job_busy   <= 1'b0;
+                            state      <= STATE_WINDOW;
                         end
                     end
                 end
 
-                STATE_EST_WAIT: begin
-                    if (!regs_mem_hold) begin
-                        est_start <= 1'b1;
-                        state     <= STATE_EST;
-                    end
-                end
-
-                STATE_EST: begin
+                STATE_JOB_EST: begin
                     if (est_done) begin
                         estimated        <= 1'b1;
                         event_train_done <= 1'b1;
-                        state            <= STATE_BIN_WAIT;
+                        job_busy         <= 1'b0;
+                        state            <= STATE_WINDOW;
                     end
                 end
 
@@ -464,10 +560,13 @@ module fde_sequencer #(
         end
     end
 
-    // pass parameters
-    assign fill_window_start = block_end[9:0];
+    // pass parameters, which the fills take with their start
+    assign fill_window_start = (state == STATE_JOB_FILL) ? pending_end[9:0] : block_end[9:0];
+    assign fill_span_first   = (state == STATE_JOB_FILL) ? job_first : 10'd0;
+    assign fill_span_last    = (state == STATE_JOB_FILL) ? job_last : 10'd1023;
+    assign lane0_group       = 1'b0;
     assign est_first         = !estimated;
-    assign est_offset        = block_offset;
+    assign est_offset        = job_est_offset;
     assign dfe_count         = block_length;
     assign dfe_train         = block_train;
 

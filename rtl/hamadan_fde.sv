@@ -66,6 +66,7 @@ module hamadan_fde #(
     logic [23:0] cfg_train_period;
     logic [9:0]  cfg_train_offset;
     logic [7:0]  cfg_delay;
+    logic [8:0]  cfg_guard;
     logic [31:0] cfg_sigma2;
     logic [2:0]  cfg_smooth_shift;
     logic [3:0]  cfg_ref_shift;
@@ -82,6 +83,8 @@ module hamadan_fde #(
     logic [23:0] mark_pos;
     logic        fill_start;
     logic [9:0]  fill_window_start;
+    logic [9:0]  fill_span_first;
+    logic [9:0]  fill_span_last;
     logic        fill0_done;
     logic        fill1_done;
     logic [10:0] fill0_copied;
@@ -112,6 +115,8 @@ module hamadan_fde #(
     logic        event_train_done;
     logic        event_init_done;
     logic [15:0] block_count;
+    logic        job_busy;
+    logic [7:0]  skip_count;
 
     // ring ports
     logic        ring0_en;
@@ -309,6 +314,8 @@ module hamadan_fde #(
         .rst_n        (rst_n),
         .start        (fill_start),
         .window_start (fill_window_start),
+        .span_first   (fill_span_first),
+        .span_last    (fill_span_last),
         .done         (fill0_done),
         .copied       (fill0_copied),
         .ring_req     (fill0_req),
@@ -325,6 +332,8 @@ module hamadan_fde #(
         .rst_n        (rst_n),
         .start        (fill_start),
         .window_start (fill_window_start),
+        .span_first   (fill_span_first),
+        .span_last    (fill_span_last),
         .done         (fill1_done),
         .copied       (fill1_copied),
         .ring_req     (fill1_req),
@@ -589,6 +598,8 @@ module hamadan_fde #(
         .train_len         (cfg_train_len),
         .train_period      (cfg_train_period),
         .train_offset      (cfg_train_offset),
+        .delay             (cfg_delay),
+        .guard             (cfg_guard),
         .init_start        (init_start),
         .ring_init_done    (ring_init_done),
         .est_init_done     (est_init_done),
@@ -599,6 +610,8 @@ module hamadan_fde #(
         .mark_pos          (mark_pos),
         .fill_start        (fill_start),
         .fill_window_start (fill_window_start),
+        .fill_span_first   (fill_span_first),
+        .fill_span_last    (fill_span_last),
         .fill0_done        (fill0_done),
         .fill1_done        (fill1_done),
         .fill0_copied      (fill0_copied),
@@ -624,7 +637,9 @@ module hamadan_fde #(
         .event_block_done  (event_block_done),
         .event_train_done  (event_train_done),
         .event_init_done   (event_init_done),
-        .block_count       (block_count)
+        .block_count       (block_count),
+        .job_busy          (job_busy),
+        .skip_count        (skip_count)
     );
 
     // register access from the AHB side
@@ -703,6 +718,7 @@ module hamadan_fde #(
         .cfg_train_period (cfg_train_period),
         .cfg_train_offset (cfg_train_offset),
         .cfg_delay        (cfg_delay),
+        .cfg_guard        (cfg_guard),
         .cfg_sigma2       (cfg_sigma2),
         .cfg_smooth_shift (cfg_smooth_shift),
         .cfg_ref_shift    (cfg_ref_shift),
@@ -717,6 +733,8 @@ module hamadan_fde #(
         .event_train_done (event_train_done),
         .event_init_done  (event_init_done),
         .block_count      (block_count),
+        .job_busy         (job_busy),
+        .skip_count       (skip_count),
         .ref_en           (regs_ref_en),
         .ref_we           (regs_ref_we),
         .ref_addr         (regs_ref_addr),

@@ -34,6 +34,7 @@ package fde_tb_pkg;
     localparam int STATUS_EST_BUSY  = 1;
     localparam int STATUS_BIN_BUSY  = 2;
     localparam int STATUS_DFE_BUSY  = 3;
+    localparam int STATUS_JOB_BUSY  = 4;
 
     localparam int IRQ_BLOCK_DONE = 0;
     localparam int IRQ_TRAIN_DONE = 1;
@@ -75,8 +76,8 @@ package fde_tb_pkg;
     function automatic logic [31:0] reset_value(input logic [15:0] address);
         case (address)
             ADDR_ID:     return ID_VALUE;
-            ADDR_TRAIN:  return 32'h0100_0242;
-            ADDR_DELAY:  return 32'd32;
+            ADDR_TRAIN:  return 32'h0040_0242;
+            ADDR_DELAY:  return 32'h0040_0020;
             ADDR_SIGMA2: return 32'h0010_0000;
             ADDR_EST:    return 32'h0000_0D04;
             ADDR_LEVEL:  return 32'h0000_0406;
@@ -98,13 +99,45 @@ package fde_tb_pkg;
         return value;
     endfunction
 
+    // TRAIN and DELAY are bounded against each other as they stand before the write
+    function automatic logic [31:0] bounded_train(input logic [31:0] value, input logic [31:0] delay_now);
+        int delay;
+        int guard;
+        int length;
+        int offset;
+        delay  = int'(delay_now[7:0]);
+        guard  = int'(delay_now[24:16]);
+        length = int'(clamp_field(32'(value[9:0]), 64, 578));
+        if (length > 748 - delay - guard) begin
+            length = 748 - delay - guard;
+        end
+        offset = int'(clamp_field(32'(value[25:16]), delay, 748 - length - guard));
+        return 32'(offset) << 16 | 32'(length);
+    endfunction
+
+    function automatic logic [31:0] bounded_delay(input logic [31:0] value, input logic [31:0] train_now);
+        int offset;
+        int length;
+        int delay;
+        int guard_high;
+        offset = int'(train_now[25:16]);
+        length = int'(train_now[9:0]);
+        delay  = int'(value[7:0]) > offset ? offset : int'(value[7:0]);
+        guard_high = 256 - delay;
+        if (748 - offset - length < guard_high) begin
+            guard_high = 748 - offset - length;
+        end
+        return clamp_field(32'(value[24:16]), 0, guard_high) << 16 | 32'(delay);
+    endfunction
+
     // what a read returns after a write of value to a read/write register
-    function automatic logic [31:0] stored_value(input logic [15:0] address, input logic [31:0] value);
+    function automatic logic [31:0] stored_value(input logic [15:0] address, input logic [31:0] value,
+                                                 input logic [31:0] train_now, input logic [31:0] delay_now);
         case (address)
             ADDR_CTRL:         return value & 32'h0000_0003;
-            ADDR_TRAIN:        return (value & 32'h03FF_0000) | clamp_field(32'(value[9:0]), 64, 578);
+            ADDR_TRAIN:        return bounded_train(value, delay_now);
             ADDR_TRAIN_PERIOD: return value & 32'h00FF_FFFF;
-            ADDR_DELAY:        return value & 32'h0000_00FF;
+            ADDR_DELAY:        return bounded_delay(value, train_now);
             ADDR_SIGMA2:       return value;
             ADDR_EST:          return value & 32'h0000_0F07;
             ADDR_LEVEL:        return (value & 32'h0000_FF00) | clamp_field(32'(value[3:0]), 4, 9);

@@ -139,11 +139,11 @@ module fde_tb_sink
             READY_ALWAYS: begin
                 tready <= 1'b1;
             end
-            // one symbol every 2.3 cycles, ready in 10 cycles of every 23
+            // one symbol every 1.95 cycles, ready in 20 cycles of every 39
             READY_THROTTLED: begin
-                credit = credit + 10;
-                if (credit >= 23) begin
-                    credit = credit - 23;
+                credit = credit + 20;
+                if (credit >= 39) begin
+                    credit = credit - 39;
                     tready <= 1'b1;
                 end else begin
                     tready <= 1'b0;

@@ -250,7 +250,7 @@ module hamadan_fde_tb;
     task automatic write_register(input logic [15:0] address, input logic [31:0] value);
         u_ahb.write(address, value);
         if (is_writable(address)) begin
-            shadow[address[5:2]] = stored_value(address, value);
+            shadow[address[5:2]] = stored_value(address, value, shadow[ADDR_TRAIN[5:2]], shadow[ADDR_DELAY[5:2]]);
         end
     endtask
 
@@ -307,6 +307,8 @@ module hamadan_fde_tb;
     int          case_spacing;
     int          block_count;
     int          training_blocks;
+    int          job_blocks;
+    int          skipped_jobs;
     logic [31:0] case_ctrl;
 
     function automatic string case_file(input string file);
@@ -334,6 +336,8 @@ module hamadan_fde_tb;
 
         // blocks end where their new samples add up to the input
         training_blocks = 0;
+        job_blocks = 0;
+        skipped_jobs = 0;
         $readmemh(case_file("blocks.hex"), block_words);
         begin
             int total;
@@ -343,6 +347,12 @@ module hamadan_fde_tb;
                 total += int'(block_words[block_count][9:0]);
                 if (block_words[block_count][31]) begin
                     training_blocks++;
+                end
+                if (block_words[block_count][30]) begin
+                    job_blocks++;
+                end
+                if (block_words[block_count][29]) begin
+                    skipped_jobs++;
                 end
                 block_count++;
             end
@@ -471,10 +481,10 @@ module hamadan_fde_tb;
     task automatic check_case_status();
         logic [31:0] events;
         events = (32'd1 << IRQ_INIT_DONE) | (32'd1 << IRQ_BLOCK_DONE);
-        if (training_blocks > 0 && case_ctrl[0]) begin
+        if (job_blocks > 0) begin
             events |= 32'd1 << IRQ_TRAIN_DONE;
         end
-        u_ahb.expect_read(ADDR_STATUS, 32'(block_count) << 16, {case_name, " STATUS"});
+        u_ahb.expect_read(ADDR_STATUS, 32'(block_count) << 16 | 32'(skipped_jobs) << 8, {case_name, " STATUS"});
         u_ahb.expect_read(ADDR_IRQ_STATUS, events, {case_name, " IRQ_STATUS"});
     endtask
 
@@ -484,7 +494,7 @@ module hamadan_fde_tb;
         load_case(name);
         write_reference();
         write_case_registers();
-        stream_start(ready_mode, 0, 1'b0);
+        stream_start(ready_mode, case_spacing, 1'b0);
         stream_finish();
         check_case_status();
         check_case_memories();
@@ -787,7 +797,7 @@ module hamadan_fde_tb;
                 other_wait = 1'b0;
             end
         join
-        shadow[ADDR_DELAY[5:2]] = 32'h0000_0077;
+        shadow[ADDR_DELAY[5:2]] = stored_value(ADDR_DELAY, 32'h0000_0077, shadow[ADDR_TRAIN[5:2]], shadow[ADDR_DELAY[5:2]]);
         check_registers("after transfer kinds", 16'hFFFF, 32'd0);
     endtask
 
@@ -823,7 +833,7 @@ module hamadan_fde_tb;
 
     function automatic string if_final(input string file);
         string name;
-        name = (est_passes == training_blocks) ? file : "";
+        name = (est_passes == job_blocks) ? file : "";
         return name;
     endfunction
 
@@ -855,14 +865,14 @@ module hamadan_fde_tb;
                     2: collide(BASE_WMEM1 + 16'h0408, 1'b0, STATUS_EST_BUSY, "WMEM1 read in an estimator pass",
                                if_final("wmem1.hex"));
                     3: begin
-                        if (est_passes == training_blocks) begin
+                        if (est_passes == job_blocks) begin
                             collide(ADDR_CTRL, 1'b1, STATUS_EST_BUSY, "CTRL write clearing EST_ENABLE", "");
                             shadow[ADDR_CTRL[5:2]] = shadow[ADDR_CTRL[5:2]] & 32'h2;
                         end
                     end
                     default: ;
                 endcase
-                if (collision_est < 3 || est_passes == training_blocks) begin
+                if (collision_est < 3 || est_passes == job_blocks) begin
                     collision_est++;
                 end
             end else if (status[STATUS_BIN_BUSY] && !previous[STATUS_BIN_BUSY] && collision_bin < 2) begin
@@ -888,7 +898,7 @@ module hamadan_fde_tb;
         write_reference();
         write_case_registers();
         wait_init_done();
-        stream_start(READY_ALWAYS, 0, 1'b0);
+        stream_start(READY_ALWAYS, case_spacing, 1'b0);
         for (int bin = 0; u_sink.taken < symbol_count && u_sink.comparing; bin = (bin + 64) % BINS) begin
             u_ahb.clear();
             for (int index = 0; index < 64; index++) begin
@@ -959,7 +969,7 @@ module hamadan_fde_tb;
             write_case_registers();
             wait_init_done();
             est_passes = 0;
-            stream_start(READY_ALWAYS, 0, 1'b0);
+            stream_start(READY_ALWAYS, case_spacing, 1'b0);
             poll_collisions();
             stream_finish();
         end
@@ -970,7 +980,7 @@ module hamadan_fde_tb;
 
         reference_traffic(name);
         u_ahb.read(ADDR_IRQ_STATUS, rdata);
-        if (rdata[IRQ_BLOCK_DONE] !== 1'b1 || rdata[IRQ_TRAIN_DONE] !== case_ctrl[0]) begin
+        if (rdata[IRQ_BLOCK_DONE] !== 1'b1 || rdata[IRQ_TRAIN_DONE] !== (job_blocks > 0)) begin
             fail($sformatf("IRQ_STATUS 0x%08h after the case", rdata));
         end
         write_register(ADDR_IRQ_ENABLE, 32'h0000_0003);
@@ -1228,7 +1238,7 @@ module hamadan_fde_tb;
         load_case("first_train");
         write_reference();
         write_case_registers();
-        stream_start(READY_ALWAYS, 0, 1'b0);
+        stream_start(READY_ALWAYS, case_spacing, 1'b0);
         reset_in_traffic(1'b0);
         check_registers("after hresetn in traffic", 16'hFFFF, 32'd0);
         stream_finish();
@@ -1239,13 +1249,13 @@ module hamadan_fde_tb;
         dsp_reset(0.0);
         load_case("first_train");
         write_case_registers();
-        stream_start(READY_ALWAYS, 0, 1'b0);
+        stream_start(READY_ALWAYS, case_spacing, 1'b0);
         reset_in_traffic(1'b1);
         wait_init_done();
         check_registers("after clk_dsp reset in traffic", 16'hFFFF, 32'd0);
         load_case("first_train");
         write_case_registers();
-        stream_start(READY_ALWAYS, 0, 1'b0);
+        stream_start(READY_ALWAYS, case_spacing, 1'b0);
         stream_finish();
         check_case_status();
         check_case_memories();
