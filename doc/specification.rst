@@ -320,7 +320,10 @@ the job starts when all of the following hold:
 * ``CTRL.EST_ENABLE`` is set,
 * ``p <= 748``, so at least 276 samples of the window are still to come.
 
-When the first two hold and ``p`` is above 748, the job is skipped. This happens when
+The sequencer evaluates these conditions on the sample count and the pending mark of
+the cycle before, which makes no difference at the symbol rate but lets a source that
+delivers a sample in every cycle be one sample further on. When the first two hold
+and ``p`` is above 748, the job is skipped. This happens when
 the span ends after window point 747, which only an unexpected segment can do, or when
 the groups become free too late, because the sink is slower than its minimum rate or
 the source faster than the symbol rate. A job that is still due, with
