@@ -29,8 +29,18 @@ and their latest paths run through the bin unit (with the job) and the estimator
 rotation (frozen), neither of which the change touches. Synthesis no longer infers the
 ten clock gates that held ``u_input.tail_data`` and ``tail_user`` in groups of five,
 although ``fde_input`` is unchanged, so those 49 flops now take every clock edge behind
-their enable multiplexers. We have not found why, and the power of the workload was not
-measured again.
+their enable multiplexers. The synthesis log counts them among the bits whose enable
+arrives late:
+
+::
+
+    frozen:   30 clock gates for 143 bits, of which 49 keep a multiplexer;
+              no gate for 6 bits in small sets and 184 with a late or untimed enable
+    with job: 20 clock gates for 94 bits, of which 0 keep a multiplexer;
+              no gate for 55 bits in small sets and 193 with a late or untimed enable
+
+We have not traced which new load makes that enable late, and the power of the
+workload was not measured again.
 
 Placement, routing and sign-off of this RTL have not been run, so the timing of the
 new paths (the job's start compare and the joint bounds of the register writes) is
