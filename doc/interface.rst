@@ -101,7 +101,8 @@ Every transfer crosses to the ``clk_dsp`` domain and back. Each crossing takes t
 three cycles of the receiving clock, or one more when its first synchronizer stage
 resolves late, and the port and the bridge add a few register stages on each side.
 With the engine idle this gives the wait states in the table, measured in simulation
-over all phases of the two clocks, with transfers issued both singly and back to back.
+over all phases of the two clocks, with transfers issued both singly and back to back
+(testbench run ``+test=regs``).
 
 ================================== =========================== =============
 Access                             ``clk_dsp`` cycles in the   Wait states
@@ -109,7 +110,7 @@ Access                             ``clk_dsp`` cycles in the   Wait states
 ================================== =========================== =============
 register or unmapped address       1                           6 to 9
 REF, EMEM or WMEM write            5                           8 to 9
-REF, EMEM or WMEM read             8                           9 to 10
+REF, EMEM or WMEM read             9                           10 to 11
 TAPS write                         5                           8 to 9
 TAPS read                          6                           8 to 10
 ================================== =========================== =============

@@ -453,6 +453,23 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``fde_sram_1p``,
 the macro, so a read presented in cycle ``c`` returns in cycle ``c + 3``. The lane
 count is the top parameter ``LANES``.
 
+The register file reads five of the memories (``u_ref``, ``u_emem0``, ``u_emem1``,
+``u_wmem0`` and ``u_wmem1``), which lie in three macro rows. Each of these wrappers
+also registers a select from ``u_regs`` and gates its read data with it, so the
+read-back buses are zero except for the memory being read and ``u_regs`` merges them
+by OR. The merged word, with the half of the addressed bin, is registered once more
+beside ``u_regs`` before it reaches the read data of the register file. A memory
+window read therefore returns to the register file four cycles after its request, one
+cycle later than a read by the engine.
+
+=========================================== ================ =====================
+Register                                    Module           Placed
+=========================================== ================ =====================
+``u_<memory>.g_read_back.read_select_held`` ``fde_sram_1p``  beside the wrapper's
+                                                             read data registers
+``u_regs.read_data_held[31:0]``             ``fde_regs``     beside ``u_regs``
+=========================================== ================ =====================
+
 Unit handshakes
 ~~~~~~~~~~~~~~~
 

@@ -4,7 +4,7 @@
 // raises mem_hold, so that the sequencer starts no further pass, lets two cycles pass for
 // a pass that was starting to show its busy flag, then waits until no unit uses that
 // memory and presents a one-cycle request. Bin k is half k[0] of word k >> 1, and the
-// answer follows a write at once, a tap read one cycle and a memory read three cycles
+// answer follows a write at once, a tap read one cycle and a memory read four cycles
 // later. A write that clears CTRL.EST_ENABLE takes effect at once but is answered only
 // when no estimator pass is running.
 module fde_regs (
@@ -46,6 +46,7 @@ module fde_regs (
     output logic [63:0] ref_wdata,
     output logic [1:0]  ref_wmask,
     input  logic [63:0] ref_rdata,
+    output logic        ref_read_select,
 
     output logic        emem0_en,
     output logic        emem1_en,
@@ -54,7 +55,9 @@ module fde_regs (
     output logic [63:0] emem_wdata,
     output logic [1:0]  emem_wmask,
     input  logic [63:0] emem0_rdata,
+    output logic        emem0_read_select,
     input  logic [63:0] emem1_rdata,
+    output logic        emem1_read_select,
 
     output logic        wmem0_en,
     output logic        wmem1_en,
@@ -63,7 +66,9 @@ module fde_regs (
     output logic [63:0] wmem_wdata,
     output logic [1:0]  wmem_wmask,
     input  logic [63:0] wmem0_rdata,
+    output logic        wmem0_read_select,
     input  logic [63:0] wmem1_rdata,
+    output logic        wmem1_read_select,
 
     output logic        tap_en,
     output logic        tap_we,
@@ -317,7 +322,7 @@ module fde_regs (
                 end else if (target[TAPS]) begin
                     countdown <= 3'd2;
                 end else begin
-                    countdown <= 3'd4;
+                    countdown <= 3'd5;
                 end
             end else if (countdown != 3'd0) begin
                 countdown <= countdown - 3'd1;
@@ -371,30 +376,30 @@ module fde_regs (
     assign tap_index = enable[TAPS] ? {word[4:0], half} : 6'd0;
     assign tap_wdata = tap_we ? data[15:0] : 16'd0;
 
-    // window read data, target stays until the next request
+    // window read data
+    logic        memory_read;
     logic [63:0] memory_rdata;
+    logic [31:0] read_data_held;
 
-    always_comb begin
-        memory_rdata = 64'd0;
-        if (target[REF]) begin
-            memory_rdata = ref_rdata;
-        end
-        if (target[EMEM0]) begin
-            memory_rdata = emem0_rdata;
-        end
-        if (target[EMEM1]) begin
-            memory_rdata = emem1_rdata;
-        end
-        if (target[WMEM0]) begin
-            memory_rdata = wmem0_rdata;
-        end
-        if (target[WMEM1]) begin
-            memory_rdata = wmem1_rdata;
-        end
+    // Each wrapper registers its select and gates its own read data, so the buses that
+    // come in from three macro rows are zero but for the memory being read back.
+    assign memory_read = (state == ACCESS) && !write;
+
+    assign ref_read_select   = memory_read & target[REF];
+    assign emem0_read_select = memory_read & target[EMEM0];
+    assign emem1_read_select = memory_read & target[EMEM1];
+    assign wmem0_read_select = memory_read & target[WMEM0];
+    assign wmem1_read_select = memory_read & target[WMEM1];
+
+    assign memory_rdata = ref_rdata | emem0_rdata | emem1_rdata | wmem0_rdata | wmem1_rdata;
+
+    // The extra stage takes the long wires, which costs a memory read one cycle. It loads
+    // in every cycle because an enable would sit on the same long path.
+    always_ff @(posedge clk) begin
+        read_data_held <= half ? memory_rdata[63:32] : memory_rdata[31:0];
     end
 
-    assign window_data = target[TAPS] ? {{16{tap_rdata[15]}}, tap_rdata}
-                                      : (half ? memory_rdata[63:32] : memory_rdata[31:0]);
+    assign window_data = target[TAPS] ? {{16{tap_rdata[15]}}, tap_rdata} : read_data_held;
 
     // read data, no reset as it is sampled only with ack
     always_ff @(posedge clk) begin

@@ -1,5 +1,7 @@
 // Single-port 512x64 SRAM with registered inputs and a registered read port
-module fde_sram_1p (
+module fde_sram_1p #(
+    parameter bit READ_BACK = 1'b0
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -8,7 +10,9 @@ module fde_sram_1p (
     input  logic [8:0]  addr,
     input  logic [63:0] wdata,
     input  logic [1:0]  wmask,
-    output logic [63:0] rdata
+    output logic [63:0] rdata,
+    input  logic        read_select,
+    output logic [63:0] read_back_data
 );
 
     logic        en_q;
@@ -65,6 +69,25 @@ module fde_sram_1p (
     // reads and an enable would add a multiplexer to the slowest path of the block.
     always_ff @(posedge clk) begin
         rdata <= dout;
+    end
+
+    // The register file's copy of the read data is gated here with a registered select,
+    // so the long bus to the register file stays at zero unless this memory is read
+    // back and the register file merges the memories by OR.
+    if (READ_BACK) begin : g_read_back
+        logic read_select_held;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                read_select_held <= 1'b0;
+            end else begin
+                read_select_held <= read_select;
+            end
+        end
+
+        assign read_back_data = rdata & {64{read_select_held}};
+    end else begin : g_no_read_back
+        assign read_back_data = 64'd0;
     end
 
 endmodule

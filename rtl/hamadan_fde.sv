@@ -166,27 +166,31 @@ module hamadan_fde #(
     );
 
     fde_sram_1p u_ring0 (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (ring0_en),
-        .we        (ring0_we),
-        .addr      (ring0_addr),
-        .wdata     (ring0_wdata),
-        .wmask     (ring0_wmask),
-        .rdata     (ring0_rdata)
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (ring0_en),
+        .we             (ring0_we),
+        .addr           (ring0_addr),
+        .wdata          (ring0_wdata),
+        .wmask          (ring0_wmask),
+        .rdata          (ring0_rdata),
+        .read_select    (1'b0),
+        .read_back_data ()
     );
 
     fde_sram_1p u_ring1 (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (ring1_en),
-        .we        (ring1_we),
-        .addr      (ring1_addr),
-        .wdata     (ring1_wdata),
-        .wmask     (ring1_wmask),
-        .rdata     (ring1_rdata)
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (ring1_en),
+        .we             (ring1_we),
+        .addr           (ring1_addr),
+        .wdata          (ring1_wdata),
+        .wmask          (ring1_wmask),
+        .rdata          (ring1_rdata),
+        .read_select    (1'b0),
+        .read_back_data ()
     );
 
     // bank ports of each client
@@ -386,6 +390,8 @@ module hamadan_fde #(
     logic [63:0] regs_ref_wdata;
     logic [1:0]  regs_ref_wmask;
     logic [63:0] ref_rdata;
+    logic        regs_ref_read_select;
+    logic [63:0] ref_read_back;
 
     logic        est_emem0_en;
     logic        est_emem0_we;
@@ -403,6 +409,10 @@ module hamadan_fde #(
     logic [1:0]  regs_emem_wmask;
     logic [63:0] emem0_rdata;
     logic [63:0] emem1_rdata;
+    logic        regs_emem0_read_select;
+    logic        regs_emem1_read_select;
+    logic [63:0] emem0_read_back;
+    logic [63:0] emem1_read_back;
 
     logic        est_wmem0_en;
     logic        est_wmem1_en;
@@ -419,65 +429,89 @@ module hamadan_fde #(
     logic [1:0]  regs_wmem_wmask;
     logic [63:0] wmem0_rdata;
     logic [63:0] wmem1_rdata;
+    logic        regs_wmem0_read_select;
+    logic        regs_wmem1_read_select;
+    logic [63:0] wmem0_read_back;
+    logic [63:0] wmem1_read_back;
 
-    fde_sram_1p u_ref (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (est_ref_en | regs_ref_en),
-        .we        (regs_ref_we),
-        .addr      (est_ref_addr | regs_ref_addr),
-        .wdata     (regs_ref_wdata),
-        .wmask     (regs_ref_wmask),
-        .rdata     (ref_rdata)
+    fde_sram_1p #(
+        .READ_BACK (1'b1)
+    ) u_ref (
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (est_ref_en | regs_ref_en),
+        .we             (regs_ref_we),
+        .addr           (est_ref_addr | regs_ref_addr),
+        .wdata          (regs_ref_wdata),
+        .wmask          (regs_ref_wmask),
+        .rdata          (ref_rdata),
+        .read_select    (regs_ref_read_select),
+        .read_back_data (ref_read_back)
     );
 
-    fde_sram_1p u_emem0 (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (est_emem0_en | regs_emem0_en),
-        .we        (est_emem0_we | regs_emem_we),
-        .addr      (est_emem0_addr | regs_emem_addr),
-        .wdata     (est_emem0_wdata | regs_emem_wdata),
-        .wmask     ((est_emem0_en ? 2'b11 : 2'b00) | regs_emem_wmask),
-        .rdata     (emem0_rdata)
+    fde_sram_1p #(
+        .READ_BACK (1'b1)
+    ) u_emem0 (
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (est_emem0_en | regs_emem0_en),
+        .we             (est_emem0_we | regs_emem_we),
+        .addr           (est_emem0_addr | regs_emem_addr),
+        .wdata          (est_emem0_wdata | regs_emem_wdata),
+        .wmask          ((est_emem0_en ? 2'b11 : 2'b00) | regs_emem_wmask),
+        .rdata          (emem0_rdata),
+        .read_select    (regs_emem0_read_select),
+        .read_back_data (emem0_read_back)
     );
 
-    fde_sram_1p u_emem1 (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (est_emem1_en | regs_emem1_en),
-        .we        (est_emem1_we | regs_emem_we),
-        .addr      (est_emem1_addr | regs_emem_addr),
-        .wdata     (est_emem1_wdata | regs_emem_wdata),
-        .wmask     ((est_emem1_en ? 2'b11 : 2'b00) | regs_emem_wmask),
-        .rdata     (emem1_rdata)
+    fde_sram_1p #(
+        .READ_BACK (1'b1)
+    ) u_emem1 (
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (est_emem1_en | regs_emem1_en),
+        .we             (est_emem1_we | regs_emem_we),
+        .addr           (est_emem1_addr | regs_emem_addr),
+        .wdata          (est_emem1_wdata | regs_emem_wdata),
+        .wmask          ((est_emem1_en ? 2'b11 : 2'b00) | regs_emem_wmask),
+        .rdata          (emem1_rdata),
+        .read_select    (regs_emem1_read_select),
+        .read_back_data (emem1_read_back)
     );
 
-    fde_sram_1p u_wmem0 (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (est_wmem0_en | bin_wmem_en | regs_wmem0_en),
-        .we        (est_wmem0_en | regs_wmem_we),
-        .addr      (est_wmem_addr | bin_wmem_addr | regs_wmem_addr),
-        .wdata     (est_wmem0_wdata | regs_wmem_wdata),
-        .wmask     ((est_wmem0_en ? 2'b11 : 2'b00) | regs_wmem_wmask),
-        .rdata     (wmem0_rdata)
+    fde_sram_1p #(
+        .READ_BACK (1'b1)
+    ) u_wmem0 (
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (est_wmem0_en | bin_wmem_en | regs_wmem0_en),
+        .we             (est_wmem0_en | regs_wmem_we),
+        .addr           (est_wmem_addr | bin_wmem_addr | regs_wmem_addr),
+        .wdata          (est_wmem0_wdata | regs_wmem_wdata),
+        .wmask          ((est_wmem0_en ? 2'b11 : 2'b00) | regs_wmem_wmask),
+        .rdata          (wmem0_rdata),
+        .read_select    (regs_wmem0_read_select),
+        .read_back_data (wmem0_read_back)
     );
 
-    fde_sram_1p u_wmem1 (
-        .clk       (clk_dsp),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .en        (est_wmem1_en | bin_wmem_en | regs_wmem1_en),
-        .we        (est_wmem1_en | regs_wmem_we),
-        .addr      (est_wmem_addr | bin_wmem_addr | regs_wmem_addr),
-        .wdata     (est_wmem1_wdata | regs_wmem_wdata),
-        .wmask     ((est_wmem1_en ? 2'b11 : 2'b00) | regs_wmem_wmask),
-        .rdata     (wmem1_rdata)
+    fde_sram_1p #(
+        .READ_BACK (1'b1)
+    ) u_wmem1 (
+        .clk            (clk_dsp),
+        .rst_n          (rst_n),
+        .test_mode      (test_mode),
+        .en             (est_wmem1_en | bin_wmem_en | regs_wmem1_en),
+        .we             (est_wmem1_en | regs_wmem_we),
+        .addr           (est_wmem_addr | bin_wmem_addr | regs_wmem_addr),
+        .wdata          (est_wmem1_wdata | regs_wmem_wdata),
+        .wmask          ((est_wmem1_en ? 2'b11 : 2'b00) | regs_wmem_wmask),
+        .rdata          (wmem1_rdata),
+        .read_select    (regs_wmem1_read_select),
+        .read_back_data (wmem1_read_back)
     );
 
     // bin unit
@@ -722,23 +756,28 @@ module hamadan_fde #(
         .ref_addr         (regs_ref_addr),
         .ref_wdata        (regs_ref_wdata),
         .ref_wmask        (regs_ref_wmask),
-        .ref_rdata        (ref_rdata),
+        .ref_rdata        (ref_read_back),
+        .ref_read_select  (regs_ref_read_select),
         .emem0_en         (regs_emem0_en),
         .emem1_en         (regs_emem1_en),
         .emem_we          (regs_emem_we),
         .emem_addr        (regs_emem_addr),
         .emem_wdata       (regs_emem_wdata),
         .emem_wmask       (regs_emem_wmask),
-        .emem0_rdata      (emem0_rdata),
-        .emem1_rdata      (emem1_rdata),
+        .emem0_rdata      (emem0_read_back),
+        .emem0_read_select (regs_emem0_read_select),
+        .emem1_rdata      (emem1_read_back),
+        .emem1_read_select (regs_emem1_read_select),
         .wmem0_en         (regs_wmem0_en),
         .wmem1_en         (regs_wmem1_en),
         .wmem_we          (regs_wmem_we),
         .wmem_addr        (regs_wmem_addr),
         .wmem_wdata       (regs_wmem_wdata),
         .wmem_wmask       (regs_wmem_wmask),
-        .wmem0_rdata      (wmem0_rdata),
-        .wmem1_rdata      (wmem1_rdata),
+        .wmem0_rdata      (wmem0_read_back),
+        .wmem0_read_select (regs_wmem0_read_select),
+        .wmem1_rdata      (wmem1_read_back),
+        .wmem1_read_select (regs_wmem1_read_select),
         .tap_en           (tap_en),
         .tap_we           (tap_we),
         .tap_index        (tap_index),

@@ -699,7 +699,7 @@ module hamadan_fde_tb;
                 memory_expected[index] = window_pattern(window, index);
             end
             check_window($sformatf("window 0x%04h", bases[window]), bases[window], BINS);
-            check_waits("window reads", 9, 10);
+            check_waits("window reads", 10, 11);
         end
 
         // again in the opposite order, so that a write reaching a second memory shows
