@@ -315,14 +315,24 @@ module fde_canceller (
     assign history_valid[0]    = 1'b1;
     assign history_positive[0] = selected_decision[2];
 
+    // T_1 is read only in a cycle without a decision, where the feedback term is zero.
+    // The window then subtracts it from x * 2^(14-A) + 2^(13-A) - 1, whose low four bits
+    // are ones at every level, so bit 0 of T_1 changes only bit 0 of the window, which no
+    // slicer reads. We keep no register for it.
+    assign sums[1][0] = 1'b0;
+
     for (genvar i = 1; i <= 64; i++) begin : g_tap
-        fde_canceller_tap u_tap (
+        localparam int LOWEST = (i == 1) ? 1 : 0;
+
+        fde_canceller_tap #(
+            .LOWEST_BIT (LOWEST)
+        ) u_tap (
             .sum_clk             (sum_clk),
             .tap_clk             (tap_clk),
             .rst_n               (rst_n),
             .decision            (selected_decision),
             .sum_in              (sums[i+1]),
-            .sum                 (sums[i]),
+            .sum                 (sums[i][24:LOWEST]),
             .history_valid_in    (history_valid[i-1]),
             .history_positive_in (history_positive[i-1]),
             .history_valid       (history_valid[i]),

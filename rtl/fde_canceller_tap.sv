@@ -1,12 +1,14 @@
 // One canceller tap with its partial sum and the decision sign at its delay
-module fde_canceller_tap (
+module fde_canceller_tap #(
+    parameter int LOWEST_BIT = 0
+) (
     input  logic        sum_clk,
     input  logic        tap_clk,
     input  logic        rst_n,
 
     input  logic [2:0]  decision,
     input  logic [24:0] sum_in,
-    output logic [24:0] sum,
+    output logic [24:LOWEST_BIT] sum,
 
     input  logic        history_valid_in,
     input  logic        history_positive_in,
@@ -75,11 +77,11 @@ module fde_canceller_tap (
     // state on the gated clocks
     always_ff @(posedge sum_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sum              <= 25'd0;
+            sum              <= '0;
             history_valid    <= 1'b0;
             history_positive <= 1'b0;
         end else begin
-            sum              <= sum_next;
+            sum              <= sum_next[24:LOWEST_BIT];
             history_valid    <= history_valid_in;
             history_positive <= history_positive_in;
         end

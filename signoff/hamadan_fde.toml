@@ -57,10 +57,6 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "the AHB slave takes NONSEQ and SEQ transfers alike and BUSY as IDLE, which needs only htrans[1]"
 
-[[retimed]]
-registers = ["u_dfe.*"]
-reason = "synthesis removes u_dfe.g_tap[1].u_tap.sum[0], constant from reset on; eqcheck proves the synthesized canceller equal to the RTL"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
