@@ -42,7 +42,6 @@ module fde_sequencer #(
 
     output logic        lane0_start,
     output logic        lane0_inverse,
-    output logic        lane0_group,
     input  logic        lane0_done,
     output logic        lane1_start,
     input  logic        lane1_done,
@@ -564,7 +563,6 @@ module fde_sequencer #(
     assign fill_window_start = (state == STATE_JOB_FILL) ? pending_end[9:0] : block_end[9:0];
     assign fill_span_first   = (state == STATE_JOB_FILL) ? job_first : 10'd0;
     assign fill_span_last    = (state == STATE_JOB_FILL) ? job_last : 10'd1023;
-    assign lane0_group       = 1'b0;
     assign est_first         = !estimated;
     assign est_offset        = job_est_offset;
     assign dfe_count         = block_length;

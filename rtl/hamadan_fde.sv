@@ -91,7 +91,6 @@ module hamadan_fde #(
     logic [10:0] fill1_copied;
     logic        lane0_start;
     logic        lane0_inverse;
-    logic        lane0_group;
     logic        lane0_done;
     logic        lane1_start;
     logic        lane1_done;
@@ -247,70 +246,38 @@ module hamadan_fde #(
     logic [31:0]  group1_wr_addr;
     logic [127:0] group1_wr_data;
 
-    // lane 0 reaches group 1 only in the one-lane build
-    logic         lane0_to_group0;
-    logic         lane0_to_group1;
-    logic [3:0]   lane_g1_rd_en;
-    logic [31:0]  lane_g1_rd_addr;
-    logic [3:0]   lane_g1_wr_en;
-    logic [31:0]  lane_g1_wr_addr;
-    logic [127:0] lane_g1_wr_data;
     logic [127:0] lane1_rd_data;
 
-    assign lane0_to_group1 = (LANES == 1) && lane0_group;
-    assign lane0_to_group0 = !lane0_to_group1;
+    assign lane0_rd_data = group0_rd_data;
+    assign lane1_rd_data = group1_rd_data;
 
-    if (LANES == 1) begin : g_one_lane
-        assign lane_g1_rd_en   = lane0_to_group1 ? lane0_rd_en : 4'd0;
-        assign lane_g1_rd_addr = lane0_to_group1 ? lane0_rd_addr : 32'd0;
-        assign lane_g1_wr_en   = lane0_to_group1 ? lane0_wr_en : 4'd0;
-        assign lane_g1_wr_addr = lane0_to_group1 ? lane0_wr_addr : 32'd0;
-        assign lane_g1_wr_data = lane0_to_group1 ? lane0_wr_data : 128'd0;
-        assign lane0_rd_data   = lane0_to_group1 ? group1_rd_data : group0_rd_data;
-        assign lane1_done      = 1'b0;
-        assign lane1_rd_en     = 4'd0;
-        assign lane1_rd_addr   = 32'd0;
-        assign lane1_wr_en     = 4'd0;
-        assign lane1_wr_addr   = 32'd0;
-        assign lane1_wr_data   = 128'd0;
-        assign lane1_rd_data   = 128'd0;
-    end else begin : g_two_lanes
-        assign lane_g1_rd_en   = lane1_rd_en;
-        assign lane_g1_rd_addr = lane1_rd_addr;
-        assign lane_g1_wr_en   = lane1_wr_en;
-        assign lane_g1_wr_addr = lane1_wr_addr;
-        assign lane_g1_wr_data = lane1_wr_data;
-        assign lane0_rd_data   = group0_rd_data;
-        assign lane1_rd_data   = group1_rd_data;
-
-        fde_lane u_lane1 (
-            .clk         (clk_dsp),
-            .rst_n       (rst_n),
-            .test_enable (clock_test_enable),
-            .start       (lane1_start),
-            .inverse     (1'b0),
-            .done        (lane1_done),
-            .rd_en       (lane1_rd_en),
-            .rd_addr     (lane1_rd_addr),
-            .rd_data     (lane1_rd_data),
-            .wr_en       (lane1_wr_en),
-            .wr_addr     (lane1_wr_addr),
-            .wr_data     (lane1_wr_data)
-        );
-    end
+    fde_lane u_lane1 (
+        .clk         (clk_dsp),
+        .rst_n       (rst_n),
+        .test_enable (clock_test_enable),
+        .start       (lane1_start),
+        .inverse     (1'b0),
+        .done        (lane1_done),
+        .rd_en       (lane1_rd_en),
+        .rd_addr     (lane1_rd_addr),
+        .rd_data     (lane1_rd_data),
+        .wr_en       (lane1_wr_en),
+        .wr_addr     (lane1_wr_addr),
+        .wr_data     (lane1_wr_data)
+    );
 
     // port merge by OR
-    assign group0_rd_en   = (lane0_to_group0 ? lane0_rd_en : 4'd0) | bin_g0_rd_en | est_g0_rd_en | dfe_rd_en;
-    assign group0_rd_addr = (lane0_to_group0 ? lane0_rd_addr : 32'd0) | bin_g0_rd_addr | est_g0_rd_addr | dfe_rd_addr;
-    assign group0_wr_en   = (lane0_to_group0 ? lane0_wr_en : 4'd0) | fill0_wr_en | bin_g0_wr_en;
-    assign group0_wr_addr = (lane0_to_group0 ? lane0_wr_addr : 32'd0) | fill0_wr_addr | bin_g0_wr_addr;
-    assign group0_wr_data = (lane0_to_group0 ? lane0_wr_data : 128'd0) | fill0_wr_data | bin_g0_wr_data;
+    assign group0_rd_en   = lane0_rd_en | bin_g0_rd_en | est_g0_rd_en | dfe_rd_en;
+    assign group0_rd_addr = lane0_rd_addr | bin_g0_rd_addr | est_g0_rd_addr | dfe_rd_addr;
+    assign group0_wr_en   = lane0_wr_en | fill0_wr_en | bin_g0_wr_en;
+    assign group0_wr_addr = lane0_wr_addr | fill0_wr_addr | bin_g0_wr_addr;
+    assign group0_wr_data = lane0_wr_data | fill0_wr_data | bin_g0_wr_data;
 
-    assign group1_rd_en   = lane_g1_rd_en | bin_g1_rd_en | est_g1_rd_en;
-    assign group1_rd_addr = lane_g1_rd_addr | bin_g1_rd_addr | est_g1_rd_addr;
-    assign group1_wr_en   = lane_g1_wr_en | fill1_wr_en;
-    assign group1_wr_addr = lane_g1_wr_addr | fill1_wr_addr;
-    assign group1_wr_data = lane_g1_wr_data | fill1_wr_data;
+    assign group1_rd_en   = lane1_rd_en | bin_g1_rd_en | est_g1_rd_en;
+    assign group1_rd_addr = lane1_rd_addr | bin_g1_rd_addr | est_g1_rd_addr;
+    assign group1_wr_en   = lane1_wr_en | fill1_wr_en;
+    assign group1_wr_addr = lane1_wr_addr | fill1_wr_addr;
+    assign group1_wr_data = lane1_wr_data | fill1_wr_data;
 
     // fills
     fde_fill u_fill0 (
@@ -652,7 +619,6 @@ module hamadan_fde #(
         .fill1_copied      (fill1_copied),
         .lane0_start       (lane0_start),
         .lane0_inverse     (lane0_inverse),
-        .lane0_group       (lane0_group),
         .lane0_done        (lane0_done),
         .lane1_start       (lane1_start),
         .lane1_done        (lane1_done),
