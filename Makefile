@@ -29,7 +29,8 @@ FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
-.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged FORCE
+.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
+        signoff-slack correlation FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -145,6 +146,30 @@ picture: $(PLACE_DIR)/place.png
 $(PLACE_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) IMAGE=$@ openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/picture.log; false; }
+
+# Sign-off's slack and load checks alone, with its extraction of each corner kept in
+# parasitics/ of the out folder. It takes about 6 minutes and 20 GB.
+SIGNOFF_SLACK_DIR ?= $(BUILD)/signoff_slack
+
+signoff-slack: $(FINAL_DEF)
+	signoff run signoff/hamadan_fde.toml --only slack,electrical --out $(SIGNOFF_SLACK_DIR)
+
+# The flow's timer on the database that sign-off timed, once on its own extraction and
+# once on sign-off's SPEF, against sign-off's reports
+CORRELATION_DB ?= $(FINAL_DB)
+CORRELATION_DIR := $(BUILD)/correlation
+
+correlation: $(CORRELATION_DB) flow/signoff_timing.tcl scripts/correlation.py
+	@mkdir -p $(CORRELATION_DIR)
+	python3 scripts/correlation.py --signoff $(SIGNOFF_SLACK_DIR) --pick $(CORRELATION_DIR)/load_pins.txt
+	IN_DB=$(CORRELATION_DB) SPEF_DIR=$(SIGNOFF_SLACK_DIR)/parasitics OUT_DIR=$(CORRELATION_DIR)/spef \
+	    LOAD_PINS=$(CORRELATION_DIR)/load_pins.txt $(LAYOUT) flow/signoff_timing.tcl > $(CORRELATION_DIR)/spef.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/spef.log; false; }
+	IN_DB=$(CORRELATION_DB) OUT_DIR=$(CORRELATION_DIR)/own \
+	    LOAD_PINS=$(CORRELATION_DIR)/load_pins.txt $(LAYOUT) flow/signoff_timing.tcl > $(CORRELATION_DIR)/own.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/own.log; false; }
+	python3 scripts/correlation.py --signoff $(SIGNOFF_SLACK_DIR) --own $(CORRELATION_DIR)/own \
+	    --spef $(CORRELATION_DIR)/spef --pins $(CORRELATION_DIR)/load_pins.txt | tee $(CORRELATION_DIR)/table.rst
 
 # every check that CI runs, with the misses that signoff/pending lists
 check:
