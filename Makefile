@@ -30,7 +30,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
-        signoff-slack correlation FORCE
+        signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-touched-damaged \
+        eco125-period-binds slack125 FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -170,6 +171,81 @@ correlation: $(CORRELATION_DB) flow/signoff_timing.tcl scripts/correlation.py
 	    || { tail -20 $(CORRELATION_DIR)/own.log; false; }
 	python3 scripts/correlation.py --signoff $(SIGNOFF_SLACK_DIR) --own $(CORRELATION_DIR)/own \
 	    --spef $(CORRELATION_DIR)/spef --pins $(CORRELATION_DIR)/load_pins.txt | tee $(CORRELATION_DIR)/table.rst
+
+# 125 MHz timing ECO in rounds on the routed 120 MHz database: make eco125-round ROUND=N.
+# Round N starts from round N-1, or from the frozen database, and repairs on sign-off's
+# SPEF of its start. The frozen database, its DEF, netlist and SPEF are inputs, so that
+# the rounds can start from any closed 120 MHz run.
+ECO125_START_DB      ?= $(FINAL_DB)
+ECO125_START_DEF     ?= $(FINAL_DEF)
+ECO125_START_NETLIST ?= $(FINISH_DIR)/final.v
+ECO125_START_SPEF    ?= $(SIGNOFF_SLACK_DIR)/parasitics
+ECO125_ROUND_LIMIT   ?= 2000
+ECO125_CHECKS        ?= timing,frozen,placement,routing,antenna
+ROUND ?= 1
+
+ECO125_DIR := $(BUILD)/eco125
+ECO125_ROUND_DIR := $(ECO125_DIR)/round_$(ROUND)
+ECO125_BEFORE := $(shell expr $(ROUND) - 1)
+ifeq ($(ECO125_BEFORE),0)
+ECO125_IN_DB := $(ECO125_START_DB)
+ECO125_IN_DEF := $(ECO125_START_DEF)
+ECO125_IN_SPEF := $(ECO125_START_SPEF)
+else
+ECO125_IN_DB := $(ECO125_DIR)/round_$(ECO125_BEFORE)/eco125.odb
+ECO125_IN_DEF := $(ECO125_DIR)/round_$(ECO125_BEFORE)/eco125.def
+ECO125_IN_SPEF := $(ECO125_DIR)/signoff_round_$(ECO125_BEFORE)/parasitics
+endif
+ECO125_SIGNOFF = signoff run signoff/hamadan_fde_eco125.toml -D round=$(ROUND) -D frozen=$(ECO125_START_DEF)
+
+eco125: $(ECO125_IN_DB) flow/eco125.tcl flow/signoff_session.tcl constraints/func_eco125.sdc
+	@mkdir -p $(ECO125_ROUND_DIR)
+	IN_DB=$(ECO125_IN_DB) SPEF_DIR=$(ECO125_IN_SPEF) OUT_DIR=$(ECO125_ROUND_DIR) CLK_DSP_PERIOD=8.0 \
+	    EXTRA_SDC=constraints/func_eco125.sdc ROUND_LIMIT=$(ECO125_ROUND_LIMIT) \
+	    $(LAYOUT) flow/eco125.tcl > $(ECO125_ROUND_DIR)/eco125.log 2>&1 \
+	    || { tail -20 $(ECO125_ROUND_DIR)/eco125.log; false; }
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO125_ROUND_DIR)/eco125.def $(ECO125_ROUND_DIR)/hamadan_fde.gds \
+	    > $(ECO125_ROUND_DIR)/gds.log 2>&1 || { tail -20 $(ECO125_ROUND_DIR)/gds.log; false; }
+	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_ROUND_DIR)/eco125.def \
+	    --previous $(ECO125_IN_DEF) --list $(ECO125_ROUND_DIR)/touched.txt \
+	    --frozen-except $(ECO125_ROUND_DIR)/frozen_except.toml | tee $(ECO125_ROUND_DIR)/touched.log
+
+# the round's netlist against the frozen netlist, register by register
+eco125-eqcheck:
+	$(MAKE) eqcheck-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/eco125.v \
+	    EQ_SYNTH_NETLIST=$(ECO125_START_NETLIST)
+
+eco125-signoff:
+	$(ECO125_SIGNOFF) --only $(ECO125_CHECKS) --out $(ECO125_DIR)/signoff_round_$(ROUND)
+
+eco125-round: eco125
+	$(MAKE) eco125-eqcheck eco125-signoff ROUND=$(ROUND)
+
+# The count must fail on a copy of the frozen DEF with one cell more moved than the
+# limit allows, and pass on one with exactly the limit.
+ECO125_DAMAGED_DIR := $(ECO125_DIR)/damaged
+shift_cells = awk -v count=$(1) '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+    inside && count > 0 && / \+ PLACED \( / && $$3 !~ /fill|decap|tap/ { \
+        for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break }; count-- } { print }'
+
+eco125-touched-damaged: $(ECO125_START_DEF) scripts/count_touched.py
+	@mkdir -p $(ECO125_DAMAGED_DIR)
+	limit=$$(python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_START_DEF) \
+	    | awk '/^limit/ { print $$2 }'); \
+	$(call shift_cells,$$limit) $(ECO125_START_DEF) > $(ECO125_DAMAGED_DIR)/at_limit.def; \
+	$(call shift_cells,$$((limit + 1))) $(ECO125_START_DEF) > $(ECO125_DAMAGED_DIR)/over_limit.def
+	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_DAMAGED_DIR)/at_limit.def
+	if python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_DAMAGED_DIR)/over_limit.def \
+	    > $(ECO125_DAMAGED_DIR)/over_limit.log; then echo "one cell over the limit passed"; false; fi
+	cat $(ECO125_DAMAGED_DIR)/over_limit.log
+	grep -q '^TOUCHED FAIL' $(ECO125_DAMAGED_DIR)/over_limit.log
+
+# With the 120 MHz period, the stepping's configuration must fail its sdc check.
+eco125-period-binds:
+	if $(ECO125_SIGNOFF) -D period=8.333 --only sdc --out $(ECO125_DIR)/sdc_8333 > $(ECO125_DIR)/sdc_8333.log 2>&1; then \
+	    echo "the 8.333 ns constraints passed the 125 MHz sdc check"; false; fi
+	grep -E '^(FAIL|ERROR)|fail ' $(ECO125_DIR)/sdc_8333.log
+	grep -q 'fail period/func' $(ECO125_DIR)/sdc_8333.log
 
 # every check that CI runs, with the misses that signoff/pending lists
 check:

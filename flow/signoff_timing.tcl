@@ -2,38 +2,9 @@
 
 source flow/settings.tcl
 
-read_corner_libraries
-read_db $env(IN_DB)
 set reports $env(OUT_DIR)
 file mkdir $reports
-
-# Sign-off writes one SPEF a corner, named after the kit's corners. Without SPEF_DIR the
-# routed wires are extracted with the flow's own rules, as flow/finish.tcl does.
-set spef_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-proc read_parasitics {} {
-    if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
-        dict for {corner name} $::spef_corners {
-            read_spef -corner $corner $::env(SPEF_DIR)/$name.spef
-        }
-    } else {
-        extract_parasitics -for_timing -ext_model_file $::extraction_rules
-    }
-}
-read_parasitics
-
-# The constraints of the functional mode as sign-off reads them, with the scan pins held
-# by case analysis. The 125 MHz stepping passes CLK_DSP_PERIOD=8.0.
-if {[info exists env(CLK_DSP_PERIOD)] && $env(CLK_DSP_PERIOD) ne ""} {
-    set clk_dsp_period $env(CLK_DSP_PERIOD)
-}
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-
-# The port loads of the SDC come after the first reading of the parasitics, and the timer
-# keeps the nets it reduced for the port budgets, so the parasitics are read again.
-read_parasitics
+source flow/signoff_session.tcl
 
 # summary by corner
 set summary [open $reports/summary.txt w]
@@ -60,6 +31,12 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
     -digits 4 > $reports/setup_slow_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
     -digits 4 > $reports/hold_fast_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0 -format summary -digits 4 > $reports/setup_slow_failing.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -format summary -digits 4 > $reports/hold_${corner}_failing.txt
+}
 report_check_types -max_capacitance -max_slew -max_fanout -violators -digits 4 > $reports/electrical.txt
 
 # Loads named in LOAD_PINS, one driver pin a line, at the slow corner

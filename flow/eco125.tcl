@@ -1,0 +1,298 @@
+# One round of the 125 MHz timing ECO on a routed hamadan_fde database
+
+source flow/settings.tcl
+
+set reports $env(OUT_DIR)/reports
+file mkdir $reports
+source flow/signoff_session.tcl
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set block [ord::get_db_block]
+
+# Logic, macros and the clock tree are frozen and no flop may be added, so registers,
+# clock gates, macros and every cell and net of the clock network are kept from repair.
+# Sizing shifts its neighbours to make room, so these cells are also locked in place,
+# because a register that moved would change the wiring of its clock net.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
+set frozen_cells [lmap cell [all_registers] {sta::sta_to_db_inst $cell}]
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$pin isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            lappend frozen_cells $inst
+            break
+        }
+    }
+}
+set held {}
+foreach inst $frozen_cells {
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+puts "kept from repair: [llength $frozen_cells] registers, clock cells and macros"
+
+# the start of the round, to find what the repairs change
+proc is_fill {inst} {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match sg13g2_fill_* [[$inst getMaster] getName]]}
+}
+set start {}
+foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+        dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+
+# failing paths by class before the repairs
+proc report_failing {stage} {
+    report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -format summary -digits 4 > $::reports/${stage}_setup_slow_failing.txt
+    foreach corner {slow fast} {
+        report_checks -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0 -format summary -digits 4 > $::reports/${stage}_hold_${corner}_failing.txt
+    }
+    set summary [open $::reports/${stage}_summary.txt w]
+    foreach {corner side} {slow max slow min fast min} {
+        puts $summary [format "%s %s wns %.4f tns %.4f" $corner $side \
+            [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]]
+    }
+    close $summary
+}
+report_failing before
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
+    -digits 4 > $reports/before_setup_paths.txt
+
+# Sign-off's SPEF times the unchanged nets to within a few ps (runs/correlation.rst).
+# Sizing a cell keeps its nets' extracted wires, so the sizing below is timed as sign-off
+# times it. Buffers and moved cells get new wires, which the next extraction reads, so
+# the repairs aim 50 ps past the target to leave room for them.
+set eco_setup_margin 0.05
+set eco_hold_floor 0.02
+set round_limit $env(ROUND_LIMIT)
+set eco_sized {}
+
+proc sizable {inst} {
+    expr {![[sta::sta_to_db_inst $inst] isDoNotTouch] && ![get_property $inst is_sequential]
+          && ![get_property $inst is_macro]}
+}
+
+# cells of the same function and larger area, delay cells left out
+proc larger_cells {inst} {
+    set cell [get_property $inst liberty_cell]
+    set area [get_property $cell area]
+    set found {}
+    foreach other [sta::find_equiv_cells $cell] {
+        if {[get_property $other area] > $area && ![get_property $other dont_use]
+            && ![string match *dlygate* [get_name $other]]} {
+            lappend found [list [get_property $other area] [get_name $other]]
+        }
+    }
+    lmap item [lsort -real -index 0 $found] {lindex $item 1}
+}
+
+proc timing_state {} {
+    list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+        [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+}
+
+# Tries each larger size of a cell and keeps the one that gains the most setup TNS at
+# the slow corner, without a worse setup WNS and without hold under its floor.
+proc size_cell {inst} {
+    lassign [timing_state] wns tns hold
+    set hold_floor [expr {min($::eco_hold_floor, $hold)}]
+    set original [get_name [get_property $inst liberty_cell]]
+    set best $original
+    set best_tns $tns
+    foreach cell [larger_cells $inst] {
+        replace_cell $inst $cell
+        lassign [timing_state] new_wns new_tns new_hold
+        if {$new_tns > $best_tns + 0.0005 && $new_wns >= $wns - 1e-6 && $new_hold >= $hold_floor} {
+            set best $cell
+            set best_tns $new_tns
+        }
+    }
+    replace_cell $inst $best
+    if {$best ne $original} {
+        dict set ::eco_sized [get_full_name $inst] $best
+    }
+}
+
+proc path_class {start end} {
+    if {![string match */* $start] || ![string match */* $end]} {
+        return ports
+    }
+    if {[string match *.u_macro/* $start]} {
+        return "SRAM read"
+    }
+    if {[string match u_regs.rdata* $end]} {
+        return read-back
+    }
+    if {[string match *multiplier* $start] || [string match *multiplier* $end]} {
+        return multipliers
+    }
+    return others
+}
+
+# Sizes the cells along the worst path of every failing endpoint of one class, worst
+# endpoint first. The path is looked up again for each endpoint, because the sizes of
+# the ones before have changed it.
+proc size_class {class} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max 0] {
+        set start [get_full_name [get_property $end startpoint]]
+        set pin [get_full_name [get_property $end endpoint]]
+        if {[path_class $start $pin] eq $class} {
+            lappend ends $pin
+        }
+    }
+    foreach pin $ends {
+        set path [lindex [find_timing_paths -to [get_pins -quiet $pin] -path_delay max -scenes slow] 0]
+        if {$path eq "" || [get_property $path slack] >= 0} {
+            continue
+        }
+        set cells {}
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            if {[string match */* $name] && [get_property [get_property $point pin] direction] eq "output"} {
+                lappend cells [get_property [get_property $point pin] instance]
+            }
+        }
+        foreach inst $cells {
+            if {[dict size $::eco_sized] >= $::round_limit} {
+                return
+            }
+            if {[sizable $inst]} {
+                size_cell $inst
+            }
+        }
+    }
+    puts [format "sized %s: setup WNS %.4f TNS %.4f, %d cells sized" $class \
+        [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] [dict size $::eco_sized]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Loads over their limit come first, because sign-off fails them whatever the slack. The
+# driver gets the smallest larger size whose limit covers its load.
+with_output_to_variable loads {report_check_types -max_capacitance -violators}
+foreach line [split $loads \n] {
+    if {[llength $line] < 4 || ![string match */* [lindex $line 0]]} {
+        continue
+    }
+    set inst [get_property [get_pins [lindex $line 0]] instance]
+    foreach cell [larger_cells $inst] {
+        replace_cell $inst $cell
+        with_output_to_variable after {report_check_types -max_capacitance -violators}
+        if {[string first "[lindex $line 0] " $after] < 0} {
+            dict set eco_sized [get_full_name $inst] $cell
+            break
+        }
+    }
+}
+
+# Setup by class, with the setup uncertainty raised by the margin while the cells are
+# sized: the read-back, the lane multipliers, SRAM reads, ports, then the rest. The
+# uncertainty returns to that of constraints/func_eco125.sdc after.
+set setup_uncertainty 0.25
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $eco_setup_margin}] [get_clocks clk_dsp]
+foreach pass {1 2} {
+    foreach class {read-back multipliers "SRAM read" ports others} {
+        size_class $class
+    }
+}
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
+
+# Buffers only where sizing left a path failing, and hold last, at both corners. No
+# logic is rebuilt, no tie merged and no port buffer dropped.
+set_opt_config -keep_logic 1 -keep_tie_cells 1 -keep_port_buffers 1 -copy_registers off
+repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_placing_again
+repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves
+report_failing repaired
+
+# what the repairs changed
+set changed {}
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        dict set changed $name added
+    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name resized
+    }
+}
+set removed 0
+foreach name [dict keys $start] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+if {[dict size $changed] + $removed > $round_limit} {
+    error "the repairs changed [expr {[dict size $changed] + $removed}] instances, over the round's $round_limit"
+}
+
+# Only new and resized cells may move, so every other placed cell is locked while they
+# are legalized and set back to placed after.
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst [concat $locked $held] {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && ![dict exists $changed $name]
+        && [lrange [dict get $start $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name moved
+    }
+}
+
+# The wires of every net on a changed cell are taken out, so that the router lays them
+# anew to the new pins and places.
+set rerouted {}
+dict for {name kind} $changed {
+    foreach pin [[$block findInst $name] getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {![dict exists $rerouted [$net getName]]} {
+            dict set rerouted [$net getName] 1
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+set listing [open $reports/changed.txt w]
+dict for {name kind} $changed {
+    puts $listing "$kind $name"
+}
+close $listing
+puts "changed [dict size $changed] instances and removed $removed; [dict size $rerouted] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antennas.txt
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $env(OUT_DIR)/eco125.odb
+write_def $env(OUT_DIR)/eco125.def
+write_verilog $env(OUT_DIR)/eco125.v
