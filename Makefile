@@ -208,7 +208,9 @@ eco125: $(ECO125_IN_DB) flow/eco125.tcl flow/signoff_session.tcl constraints/fun
 	    > $(ECO125_ROUND_DIR)/gds.log 2>&1 || { tail -20 $(ECO125_ROUND_DIR)/gds.log; false; }
 	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_ROUND_DIR)/eco125.def \
 	    --previous $(ECO125_IN_DEF) --list $(ECO125_ROUND_DIR)/touched.txt \
-	    --frozen-except $(ECO125_ROUND_DIR)/frozen_except.toml | tee $(ECO125_ROUND_DIR)/touched.log
+	    --frozen-except $(ECO125_ROUND_DIR)/frozen_except.toml > $(ECO125_ROUND_DIR)/touched.log \
+	    || { cat $(ECO125_ROUND_DIR)/touched.log; false; }
+	cat $(ECO125_ROUND_DIR)/touched.log
 
 # the round's netlist against the frozen netlist, register by register
 eco125-eqcheck:
@@ -246,6 +248,22 @@ eco125-period-binds:
 	    echo "the 8.333 ns constraints passed the 125 MHz sdc check"; false; fi
 	grep -E '^(FAIL|ERROR)|fail ' $(ECO125_DIR)/sdc_8333.log
 	grep -q 'fail period/func' $(ECO125_DIR)/sdc_8333.log
+
+# Slack at 8.0 ns by path class (SRAM read, multipliers, read-back, ports, others) of a
+# closed database, timed on the SPEF that sign-off extracted from that same database
+SLACK125_DB   ?= $(FINAL_DB)
+SLACK125_SPEF ?= $(SIGNOFF_SLACK_DIR)/parasitics
+SLACK125_DIR  := $(BUILD)/slack125
+
+slack125: $(SLACK125_DB) flow/signoff_timing.tcl flow/signoff_session.tcl scripts/slack_classes.py
+	@mkdir -p $(SLACK125_DIR)
+	IN_DB=$(SLACK125_DB) SPEF_DIR=$(SLACK125_SPEF) OUT_DIR=$(SLACK125_DIR) CLK_DSP_PERIOD=8.0 \
+	    EXTRA_SDC=constraints/func_eco125.sdc $(LAYOUT) flow/signoff_timing.tcl > $(SLACK125_DIR)/timing.log 2>&1 \
+	    || { tail -20 $(SLACK125_DIR)/timing.log; false; }
+	python3 scripts/slack_classes.py setup=$(SLACK125_DIR)/setup_slow_failing.txt \
+	    hold_slow=$(SLACK125_DIR)/hold_slow_failing.txt hold_fast=$(SLACK125_DIR)/hold_fast_failing.txt \
+	    > $(SLACK125_DIR)/classes.txt || { cat $(SLACK125_DIR)/classes.txt; false; }
+	cat $(SLACK125_DIR)/classes.txt
 
 # every check that CI runs, with the misses that signoff/pending lists
 check:
