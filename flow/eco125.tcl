@@ -100,8 +100,149 @@ proc timing_state {} {
         [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 }
 
-# Tries each larger size of a cell and keeps the one that gains the most setup TNS at
-# the slow corner, without a worse setup WNS and without hold under its floor.
+# Room in the rows: for each row, the spans that cells take, with those that never move
+# (registers, clock cells, macros with their halos, the ends of the rows) marked fixed. A
+# larger size is taken only where the cell and a few neighbours on each side still fit
+# between the fixed spans around them, so that legalizing moves each of them a little.
+set row_neighbours 10
+set room_reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set long_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set long_wire 0.05
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc build_rows {} {
+    set block $::block
+    set core [$block getCoreArea]
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set ::rows {}
+    dict for {y spans} $segments {
+        set edge [$core xMin]
+        set taken {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lappend taken [list $edge [lindex $span 0] {} 1]
+            set edge [lindex $span 1]
+        }
+        lappend taken [list $edge [$core xMax] {} 1]
+        dict set ::rows $y $taken
+    }
+    set halo [expr {int($::macro_halo * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            foreach y [dict keys $::rows] {
+                if {$y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+                    dict lappend ::rows $y [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] {} 1]
+                }
+            }
+        } elseif {[dict exists $::rows [$box yMin]]} {
+            set fixed [expr {[$inst getPlacementStatus] ne "PLACED"}]
+            dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] $fixed]
+        }
+    }
+    dict for {y spans} $::rows {
+        dict set ::rows $y [lsort -integer -index 0 $spans]
+    }
+}
+
+# Where a cell can take a new width: "shift" if it and a few neighbours on each side still
+# fit between the fixed spans around them, else the nearest free gap within reach in its
+# own row or the two rows on either side as {y x}, else nothing. The reach is 10 um, and
+# 60 um for a cell that drives over 50 fF of wire.
+proc room {inst width} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set box [$db_inst getBBox]
+    set y [$box yMin]
+    set spans [dict get $::rows $y]
+    set index [lsearch -exact -index 2 $spans [$db_inst getName]]
+    if {$index < 0} {
+        return
+    }
+    set used $width
+    set left $index
+    while {$left > $index - $::row_neighbours && [lindex $spans $left-1 3] eq "0"} {
+        incr left -1
+        set used [expr {$used + [lindex $spans $left 1] - [lindex $spans $left 0]}]
+    }
+    set right $index
+    while {$right < $index + $::row_neighbours && [lindex $spans $right+1 3] eq "0"} {
+        incr right
+        set used [expr {$used + [lindex $spans $right 1] - [lindex $spans $right 0]}]
+    }
+    set from [expr {$left == $index - $::row_neighbours ? [lindex $spans $left 0] : [lindex $spans $left-1 1]}]
+    set to [expr {$right == $index + $::row_neighbours ? [lindex $spans $right 1] : [lindex $spans $right+1 0]}]
+    if {$to - $from >= $used} {
+        return shift
+    }
+
+    # A driver of a long wire may go further, since its wires change little by it.
+    set x [$box xMin]
+    set best {}
+    set best_distance $::room_reach
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        with_output_to_variable text {report_net -scene slow [get_full_name [get_nets -of_objects $pin]]}
+        if {[regexp {Wire capacitance:\s*([0-9.eE+-]+)} $text -> wire] && $wire > $::long_wire} {
+            set best_distance $::long_reach
+        }
+    }
+    foreach step {0 -1 1 -2 2} {
+        set row_y [expr {$y + $step * $::row_height}]
+        if {![dict exists $::rows $row_y]} {
+            continue
+        }
+        set row [dict get $::rows $row_y]
+        set first [expr {max(0, [lsearch -sorted -integer -index 0 -bisect $row [expr {$x - $best_distance}]])}]
+        set last [expr {min([llength $row] - 1, [lsearch -sorted -integer -index 0 -bisect $row [expr {$x + $best_distance}]] + 1)}]
+        for {set i $first} {$i < $last} {incr i} {
+            set gap_left [lindex $row $i 1]
+            set gap_right [lindex $row $i+1 0]
+            if {$gap_right - $gap_left < $width} {
+                continue
+            }
+            set place [expr {max($gap_left, min($x, $gap_right - $width))}]
+            set distance [expr {abs($place - $x) + abs($step) * $::row_height}]
+            if {$distance <= $best_distance} {
+                set best [list $row_y $place]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc cell_width {cell} {
+    [[ord::get_db] findMaster $cell] getWidth
+}
+
+# Books the room that room found for a cell's new size.
+proc take_room {inst cell place} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set name [$db_inst getName]
+    set y [[$db_inst getBBox] yMin]
+    set spans [dict get $::rows $y]
+    set index [lsearch -exact -index 2 $spans $name]
+    set width [cell_width $cell]
+    if {$place eq "shift"} {
+        set x [lindex $spans $index 0]
+        dict set ::rows $y [lreplace $spans $index $index [list $x [expr {$x + $width}] $name 0]]
+        return
+    }
+    dict set ::rows $y [lreplace $spans $index $index]
+    lassign $place row_y x
+    set row [dict get $::rows $row_y]
+    lappend row [list $x [expr {$x + $width}] $name 0]
+    dict set ::rows $row_y [lsort -integer -index 0 $row]
+}
+
+# Tries each larger size of a cell that fits its row, and keeps the one that gains the
+# most setup TNS at the slow corner, without a worse setup WNS and without hold under
+# its floor.
 proc size_cell {inst} {
     lassign [timing_state] wns tns hold
     set hold_floor [expr {min($::eco_hold_floor, $hold)}]
@@ -109,15 +250,21 @@ proc size_cell {inst} {
     set best $original
     set best_tns $tns
     foreach cell [larger_cells $inst] {
+        set place [room $inst [cell_width $cell]]
+        if {$place eq ""} {
+            continue
+        }
         replace_cell $inst $cell
         lassign [timing_state] new_wns new_tns new_hold
         if {$new_tns > $best_tns + 0.0005 && $new_wns >= $wns - 1e-6 && $new_hold >= $hold_floor} {
             set best $cell
+            set best_place $place
             set best_tns $new_tns
         }
     }
     replace_cell $inst $best
     if {$best ne $original} {
+        take_room $inst $best $best_place
         dict set ::eco_sized [get_full_name $inst] $best
     }
 }
@@ -178,6 +325,7 @@ proc size_class {class} {
 
 remove_fillers
 global_route -start_incremental
+build_rows
 
 # Loads over their limit come first, because sign-off fails them whatever the slack. The
 # driver gets the smallest larger size whose limit covers its load.
@@ -188,9 +336,14 @@ foreach line [split $loads \n] {
     }
     set inst [get_property [get_pins [lindex $line 0]] instance]
     foreach cell [larger_cells $inst] {
+        set place [room $inst [cell_width $cell]]
+        if {$place eq ""} {
+            continue
+        }
         replace_cell $inst $cell
         with_output_to_variable after {report_check_types -max_capacitance -violators}
         if {[string first "[lindex $line 0] " $after] < 0} {
+            take_room $inst $cell $place
             dict set eco_sized [get_full_name $inst] $cell
             break
         }
@@ -209,10 +362,10 @@ foreach pass {1 2} {
 }
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
 
-# Buffers only where sizing left a path failing, and hold last, at both corners. No
-# logic is rebuilt, no tie merged and no port buffer dropped.
+# Hold last, at both corners, with no logic rebuilt, no tie merged and no port buffer
+# dropped. The layout's own setup repair is left out: it times the nets that sizing
+# touched on global routes in place of sign-off's SPEF, and lost up to 0.15 ns on them.
 set_opt_config -keep_logic 1 -keep_tie_cells 1 -keep_port_buffers 1 -copy_registers off
-repair_timing -setup -sequence {size buffer} -skip_last_gasp -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves
 report_failing repaired
 
@@ -239,17 +392,11 @@ if {[dict size $changed] + $removed > $round_limit} {
     error "the repairs changed [expr {[dict size $changed] + $removed}] instances, over the round's $round_limit"
 }
 
-# Only new and resized cells may move, so every other placed cell is locked while they
-# are legalized and set back to placed after.
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# New and resized cells are legalized, and their neighbours give way within the room
+# that the sizing left. Registers, clock cells and macros stay locked, and are set back
+# to placed after.
 detailed_placement
-foreach inst [concat $locked $held] {
+foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {

@@ -2,7 +2,7 @@
 # entries (macros, allowances, crossings, scan) are those of signoff/hamadan_fde.toml.
 include = ["signoff/hamadan_fde.limits.toml", "signoff/hamadan_fde.power.toml",
            "build/eco125/round_$round/frozen_except.toml"]
-design = "design.json"
+design = "designs/hamadan_fde_eco125.json"
 
 # make passes the round and the frozen database (-D round=N -D frozen=DEF); period is
 # set to 8.333 only to show that the stepping's own target binds.
