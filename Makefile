@@ -30,8 +30,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
-        signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-touched-damaged \
-        eco125-period-binds slack125 FORCE
+        signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-row eco125-touched-damaged \
+        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -223,6 +223,13 @@ eco125-signoff:
 eco125-round: eco125
 	$(MAKE) eco125-eqcheck eco125-signoff ROUND=$(ROUND)
 
+# the round's row of runs/eco125.rst
+ECO125_LABEL ?= round $(ROUND)
+
+eco125-row:
+	python3 scripts/eco125_row.py --label "$(ECO125_LABEL)" --signoff $(ECO125_DIR)/signoff_round_$(ROUND) \
+	    --touched $(ECO125_ROUND_DIR)/touched.log --proof $(ECO125_ROUND_DIR)/eq/layout/run.log
+
 # The count must fail on a copy of the frozen DEF with one cell more moved than the
 # limit allows, and pass on one with exactly the limit.
 ECO125_DAMAGED_DIR := $(ECO125_DIR)/damaged
@@ -264,6 +271,73 @@ slack125: $(SLACK125_DB) flow/signoff_timing.tcl flow/signoff_session.tcl script
 	    hold_slow=$(SLACK125_DIR)/hold_slow_failing.txt hold_fast=$(SLACK125_DIR)/hold_fast_failing.txt \
 	    > $(SLACK125_DIR)/classes.txt || { cat $(SLACK125_DIR)/classes.txt; false; }
 	cat $(SLACK125_DIR)/classes.txt
+
+# Hand-off views of each stepping, one folder each: GDS with the cells' and SRAMs'
+# layouts, LEF abstract, Liberty models of the functional mode at three corners, netlist,
+# sign-off's SPEF of each corner and the constraints of both modes with plain numbers.
+HANDOFF_DIR := $(BUILD)/handoff
+TIMER := sta -no_splash -exit
+ECO125_LAST_ROUND ?= 1
+HANDOFF_120_DB      ?= $(FINAL_DB)
+HANDOFF_120_GDS     ?= $(FINAL_GDS)
+HANDOFF_120_NETLIST ?= $(FINISH_DIR)/final.v
+HANDOFF_120_SPEF    ?= $(SIGNOFF_SLACK_DIR)/parasitics
+HANDOFF_125_DB      ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/eco125.odb
+HANDOFF_125_GDS     ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/hamadan_fde.gds
+HANDOFF_125_NETLIST ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/eco125.v
+HANDOFF_125_SPEF    ?= $(ECO125_DIR)/signoff_round_$(ECO125_LAST_ROUND)/parasitics
+HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# $(1) stepping, $(2) database, $(3) GDS, $(4) netlist, $(5) SPEF folder,
+# $(6) clk_dsp period (empty for the constraints' own), $(7) more functional constraints
+define handoff_views
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	cp $(3) $(HANDOFF_DIR)/$(1)/hamadan_fde.gds
+	cp $(4) $(HANDOFF_DIR)/$(1)/hamadan_fde.v
+	IN_DB=$(2) OUT=$(HANDOFF_DIR)/$(1)/logs/abstract.lef $(LAYOUT) flow/handoff_abstract.tcl \
+	    > $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/logs/abstract.log; false; }
+	python3 scripts/handoff_lef.py $(HANDOFF_DIR)/$(1)/logs/abstract.lef $(HANDOFF_DIR)/$(1)/hamadan_fde.lef
+	IN_DB=$(2) SDC="constraints/func.sdc $(7)" CLK_DSP_PERIOD=$(6) OUT=$(HANDOFF_DIR)/$(1)/hamadan_fde_func.sdc \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/func_sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/func_sdc.log; false; }
+	IN_DB=$(2) SDC=constraints/scan_shift.sdc OUT=$(HANDOFF_DIR)/$(1)/hamadan_fde_scan_shift.sdc \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/scan_shift_sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/scan_shift_sdc.log; false; }
+	grep -v '^set_driving_cell' $(HANDOFF_DIR)/$(1)/hamadan_fde_func.sdc > $(HANDOFF_DIR)/$(1)/logs/model.sdc
+	for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    cp $(5)/$$name.spef $(HANDOFF_DIR)/$(1)/hamadan_fde_$$name.spef || exit 1; \
+	    IN_DB=$(2) CORNER=$$corner SPEF=$(5)/$$name.spef SDC=$(HANDOFF_DIR)/$(1)/logs/model.sdc \
+	        OUT=$(HANDOFF_DIR)/$(1)/hamadan_fde_$$corner.lib $(LAYOUT) flow/handoff_model.tcl \
+	        > $(HANDOFF_DIR)/$(1)/logs/model_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/$(1)/logs/model_$$corner.log; exit 1; }; \
+	done
+endef
+
+HANDOFF_SCRIPTS := flow/handoff_abstract.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl scripts/handoff_lef.py
+
+handoff: handoff-120 handoff-125
+	$(MAKE) handoff-read
+
+handoff-120: $(HANDOFF_120_DB) $(HANDOFF_120_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff_views,120,$(HANDOFF_120_DB),$(HANDOFF_120_GDS),$(HANDOFF_120_NETLIST),$(HANDOFF_120_SPEF),,)
+
+handoff-125: $(HANDOFF_125_DB) $(HANDOFF_125_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff_views,125,$(HANDOFF_125_DB),$(HANDOFF_125_GDS),$(HANDOFF_125_NETLIST),$(HANDOFF_125_SPEF),8.0,constraints/func_eco125.sdc)
+
+# the abstract and the models of each stepping, read once by the layout tool and once by
+# the static timer
+HANDOFF_STEPPINGS ?= 120 125
+
+handoff-read:
+	for stepping in $(HANDOFF_STEPPINGS); do \
+	    HANDOFF=$(HANDOFF_DIR)/$$stepping $(LAYOUT) scripts/handoff_read.tcl \
+	        > $(HANDOFF_DIR)/$$stepping/logs/read_layout.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$stepping/logs/read_layout.log; exit 1; }; \
+	    HANDOFF=$(HANDOFF_DIR)/$$stepping $(TIMER) scripts/handoff_read.tcl \
+	        > $(HANDOFF_DIR)/$$stepping/logs/read_timer.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$stepping/logs/read_timer.log; exit 1; }; \
+	    grep -hE '^(lef|liberty) ' $(HANDOFF_DIR)/$$stepping/logs/read_layout.log $(HANDOFF_DIR)/$$stepping/logs/read_timer.log \
+	        | sed "s/^/$$stepping: /"; \
+	done
 
 # every check that CI runs, with the misses that signoff/pending lists
 check:

@@ -364,7 +364,7 @@ set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
 
 # Hold last, at both corners, with no logic rebuilt, no tie merged and no port buffer
 # dropped. The layout's own setup repair is left out: it times the nets that sizing
-# touched on global routes in place of sign-off's SPEF, and lost up to 0.15 ns on them.
+# touched on global routes in place of sign-off's SPEF, and lost up to 0.2 ns on them.
 set_opt_config -keep_logic 1 -keep_tie_cells 1 -keep_port_buffers 1 -copy_registers off
 repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves
 report_failing repaired
