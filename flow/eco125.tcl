@@ -104,10 +104,13 @@ proc timing_state {} {
 # (registers, clock cells, macros with their halos, the ends of the rows) marked fixed. A
 # larger size is taken only where the cell and a few neighbours on each side still fit
 # between the fixed spans around them, so that legalizing moves each of them a little.
+# Cells on nets of over 200 um of wire count as fixed too: one such buffer shifted by
+# 2 um in a trial had its net routed again with twice the wire (182 to 390 fF).
 set row_neighbours 10
 set room_reach [expr {10 * [$block getDbUnitsPerMicron]}]
 set long_reach [expr {60 * [$block getDbUnitsPerMicron]}]
 set long_wire 0.05
+set long_net [expr {200 * [$block getDbUnitsPerMicron]}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc build_rows {} {
@@ -129,6 +132,15 @@ proc build_rows {} {
         lappend taken [list $edge [$core xMax] {} 1]
         dict set ::rows $y $taken
     }
+    set ::on_long_net {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire getLength] > $::long_net} {
+            foreach pin [$net getITerms] {
+                dict set ::on_long_net [[$pin getInst] getName] 1
+            }
+        }
+    }
     set halo [expr {int($::macro_halo * [$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
         if {[is_fill $inst]} {
@@ -142,7 +154,7 @@ proc build_rows {} {
                 }
             }
         } elseif {[dict exists $::rows [$box yMin]]} {
-            set fixed [expr {[$inst getPlacementStatus] ne "PLACED"}]
+            set fixed [expr {[$inst getPlacementStatus] ne "PLACED" || [dict exists $::on_long_net [$inst getName]]}]
             dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] $fixed]
         }
     }
@@ -327,28 +339,44 @@ remove_fillers
 global_route -start_incremental
 build_rows
 
-# Loads over their limit come first, because sign-off fails them whatever the slack. The
-# driver gets the smallest larger size whose limit covers its load.
-with_output_to_variable loads {report_check_types -max_capacitance -violators}
-foreach line [split $loads \n] {
-    if {[llength $line] < 4 || ![string match */* [lindex $line 0]]} {
+# Loads and slews over their limits come first, because sign-off fails them whatever the
+# slack. The driver of each such net gets the smallest larger size that mends it.
+proc limit_violations {} {
+    set found {}
+    foreach kind {-max_capacitance -max_slew} {
+        with_output_to_variable text {report_check_types $kind -violators}
+        foreach line [split $text \n] {
+            if {[llength $line] >= 4 && [string match */* [lindex $line 0]] && [lindex $line end] eq "(VIOLATED)"} {
+                set net [get_nets -of_objects [get_pins [lindex $line 0]]]
+                foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+                    dict set found [get_full_name [get_property $pin instance]] 1
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+foreach name [limit_violations] {
+    set inst [get_cells $name]
+    if {![sizable $inst]} {
+        puts "limit: $name is kept from sizing"
         continue
     }
-    set inst [get_property [get_pins [lindex $line 0]] instance]
     foreach cell [larger_cells $inst] {
         set place [room $inst [cell_width $cell]]
         if {$place eq ""} {
             continue
         }
         replace_cell $inst $cell
-        with_output_to_variable after {report_check_types -max_capacitance -violators}
-        if {[string first "[lindex $line 0] " $after] < 0} {
+        if {$name ni [limit_violations]} {
             take_room $inst $cell $place
-            dict set eco_sized [get_full_name $inst] $cell
+            dict set eco_sized $name $cell
             break
         }
     }
 }
+puts "limits: [llength [limit_violations]] drivers still over, [dict size $eco_sized] cells sized"
 
 # Setup by class, with the setup uncertainty raised by the margin while the cells are
 # sized: the read-back, the lane multipliers, SRAM reads, ports, then the rest. The
@@ -393,8 +421,15 @@ if {[dict size $changed] + $removed > $round_limit} {
 }
 
 # New and resized cells are legalized, and their neighbours give way within the room
-# that the sizing left. Registers, clock cells and macros stay locked, and are set back
-# to placed after.
+# that the sizing left. Registers, clock cells, macros and the cells on long nets stay
+# locked, and are set back to placed after.
+foreach name [dict keys $on_long_net] {
+    set inst [$block findInst $name]
+    if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -417,8 +452,8 @@ dict for {name kind} $changed {
             continue
         }
         if {![dict exists $rerouted [$net getName]]} {
-            dict set rerouted [$net getName] 1
             set wire [$net getWire]
+            dict set rerouted [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
@@ -434,6 +469,20 @@ puts "changed [dict size $changed] instances and removed $removed; [dict size $r
 
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# wire of the routed nets before and after, longest growth first
+set units [$block getDbUnitsPerMicron]
+set growth {}
+dict for {name before} $rerouted {
+    set wire [[$block findNet $name] getWire]
+    set after [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    lappend growth [list [expr {($after - $before) / double($units)}] $name [expr {$before / double($units)}]]
+}
+set listing [open $reports/rerouted.txt w]
+foreach item [lsort -real -decreasing -index 0 $growth] {
+    puts $listing [format "%-40s %9.1f um before %+9.1f um" [lindex $item 1] [lindex $item 2] [lindex $item 0]]
+}
+close $listing
 check_antennas -report_file $reports/antennas.txt
 
 filler_placement $fill_cells
