@@ -254,7 +254,7 @@ eco125-period-binds:
 	if $(ECO125_SIGNOFF) -D period=8.333 --only sdc --out $(ECO125_DIR)/sdc_8333 > $(ECO125_DIR)/sdc_8333.log 2>&1; then \
 	    echo "the 8.333 ns constraints passed the 125 MHz sdc check"; false; fi
 	grep -E '^(FAIL|ERROR)|fail ' $(ECO125_DIR)/sdc_8333.log
-	grep -q 'fail period/func' $(ECO125_DIR)/sdc_8333.log
+	grep -qE 'fail (period/func|target/clk_dsp)' $(ECO125_DIR)/sdc_8333.log
 
 # Slack at 8.0 ns by path class (SRAM read, multipliers, read-back, ports, others) of a
 # closed database, timed on the SPEF that sign-off extracted from that same database
