@@ -29,7 +29,9 @@ FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
-.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged FORCE
+.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
+        signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-row eco125-touched-damaged \
+        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -145,6 +147,197 @@ picture: $(PLACE_DIR)/place.png
 $(PLACE_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DEF) IMAGE=$@ openroad -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/picture.log; false; }
+
+# Sign-off's slack and load checks alone, with its extraction of each corner kept in
+# parasitics/ of the out folder. It takes about 6 minutes and 20 GB.
+SIGNOFF_SLACK_DIR ?= $(BUILD)/signoff_slack
+
+signoff-slack: $(FINAL_DEF)
+	signoff run signoff/hamadan_fde.toml --only slack,electrical --out $(SIGNOFF_SLACK_DIR)
+
+# The flow's timer on the database that sign-off timed, once on its own extraction and
+# once on sign-off's SPEF, against sign-off's reports
+CORRELATION_DB ?= $(FINAL_DB)
+CORRELATION_DIR := $(BUILD)/correlation
+
+correlation: $(CORRELATION_DB) flow/signoff_timing.tcl scripts/correlation.py
+	@mkdir -p $(CORRELATION_DIR)
+	python3 scripts/correlation.py --signoff $(SIGNOFF_SLACK_DIR) --pick $(CORRELATION_DIR)/load_pins.txt
+	IN_DB=$(CORRELATION_DB) SPEF_DIR=$(SIGNOFF_SLACK_DIR)/parasitics OUT_DIR=$(CORRELATION_DIR)/spef \
+	    LOAD_PINS=$(CORRELATION_DIR)/load_pins.txt $(LAYOUT) flow/signoff_timing.tcl > $(CORRELATION_DIR)/spef.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/spef.log; false; }
+	IN_DB=$(CORRELATION_DB) OUT_DIR=$(CORRELATION_DIR)/own \
+	    LOAD_PINS=$(CORRELATION_DIR)/load_pins.txt $(LAYOUT) flow/signoff_timing.tcl > $(CORRELATION_DIR)/own.log 2>&1 \
+	    || { tail -20 $(CORRELATION_DIR)/own.log; false; }
+	python3 scripts/correlation.py --signoff $(SIGNOFF_SLACK_DIR) --own $(CORRELATION_DIR)/own \
+	    --spef $(CORRELATION_DIR)/spef --pins $(CORRELATION_DIR)/load_pins.txt | tee $(CORRELATION_DIR)/table.rst
+
+# 125 MHz timing ECO in rounds on the routed 120 MHz database: make eco125-round ROUND=N.
+# Round N starts from round N-1, or from the frozen database, and repairs on sign-off's
+# SPEF of its start. The frozen database, its DEF, netlist and SPEF are inputs, so that
+# the rounds can start from any closed 120 MHz run.
+ECO125_START_DB      ?= $(FINAL_DB)
+ECO125_START_DEF     ?= $(FINAL_DEF)
+ECO125_START_NETLIST ?= $(FINISH_DIR)/final.v
+ECO125_START_SPEF    ?= $(SIGNOFF_SLACK_DIR)/parasitics
+ECO125_ROUND_LIMIT   ?= 2000
+ECO125_CHECKS        ?= timing,frozen,placement,routing,antenna
+ROUND ?= 1
+
+ECO125_DIR := $(BUILD)/eco125
+ECO125_ROUND_DIR := $(ECO125_DIR)/round_$(ROUND)
+ECO125_BEFORE := $(shell expr $(ROUND) - 1)
+ifeq ($(ECO125_BEFORE),0)
+ECO125_IN_DB := $(ECO125_START_DB)
+ECO125_IN_DEF := $(ECO125_START_DEF)
+ECO125_IN_SPEF := $(ECO125_START_SPEF)
+else
+ECO125_IN_DB := $(ECO125_DIR)/round_$(ECO125_BEFORE)/eco125.odb
+ECO125_IN_DEF := $(ECO125_DIR)/round_$(ECO125_BEFORE)/eco125.def
+ECO125_IN_SPEF := $(ECO125_DIR)/signoff_round_$(ECO125_BEFORE)/parasitics
+endif
+ECO125_SIGNOFF = signoff run signoff/hamadan_fde_eco125.toml -D round=$(ROUND) -D frozen=$(ECO125_START_DEF)
+
+eco125: $(ECO125_IN_DB) flow/eco125.tcl flow/signoff_session.tcl constraints/func_eco125.sdc
+	@mkdir -p $(ECO125_ROUND_DIR)
+	IN_DB=$(ECO125_IN_DB) SPEF_DIR=$(ECO125_IN_SPEF) OUT_DIR=$(ECO125_ROUND_DIR) CLK_DSP_PERIOD=8.0 \
+	    EXTRA_SDC=constraints/func_eco125.sdc ROUND_LIMIT=$(ECO125_ROUND_LIMIT) \
+	    $(LAYOUT) flow/eco125.tcl > $(ECO125_ROUND_DIR)/eco125.log 2>&1 \
+	    || { tail -20 $(ECO125_ROUND_DIR)/eco125.log; false; }
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO125_ROUND_DIR)/eco125.def $(ECO125_ROUND_DIR)/hamadan_fde.gds \
+	    > $(ECO125_ROUND_DIR)/gds.log 2>&1 || { tail -20 $(ECO125_ROUND_DIR)/gds.log; false; }
+	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_ROUND_DIR)/eco125.def \
+	    --previous $(ECO125_IN_DEF) --list $(ECO125_ROUND_DIR)/touched.txt \
+	    --frozen-except $(ECO125_ROUND_DIR)/frozen_except.toml > $(ECO125_ROUND_DIR)/touched.log \
+	    || { cat $(ECO125_ROUND_DIR)/touched.log; false; }
+	cat $(ECO125_ROUND_DIR)/touched.log
+
+# the round's netlist against the frozen netlist, register by register
+eco125-eqcheck:
+	$(MAKE) eqcheck-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/eco125.v \
+	    EQ_SYNTH_NETLIST=$(ECO125_START_NETLIST)
+
+eco125-signoff:
+	$(ECO125_SIGNOFF) --only $(ECO125_CHECKS) --out $(ECO125_DIR)/signoff_round_$(ROUND)
+
+eco125-round: eco125
+	$(MAKE) eco125-eqcheck eco125-signoff ROUND=$(ROUND)
+
+# the round's row of runs/eco125.rst
+ECO125_LABEL ?= round $(ROUND)
+
+eco125-row:
+	python3 scripts/eco125_row.py --label "$(ECO125_LABEL)" --signoff $(ECO125_DIR)/signoff_round_$(ROUND) \
+	    --touched $(ECO125_ROUND_DIR)/touched.log --proof $(ECO125_ROUND_DIR)/eq/layout/run.log
+
+# The count must fail on a copy of the frozen DEF with one cell more moved than the
+# limit allows, and pass on one with exactly the limit.
+ECO125_DAMAGED_DIR := $(ECO125_DIR)/damaged
+shift_cells = awk -v count=$(1) '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+    inside && count > 0 && / \+ PLACED \( / && $$3 !~ /fill|decap|tap/ { \
+        for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break }; count-- } { print }'
+
+eco125-touched-damaged: $(ECO125_START_DEF) scripts/count_touched.py
+	@mkdir -p $(ECO125_DAMAGED_DIR)
+	limit=$$(python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_START_DEF) \
+	    | awk '/^limit/ { print $$2 }'); \
+	$(call shift_cells,$$limit) $(ECO125_START_DEF) > $(ECO125_DAMAGED_DIR)/at_limit.def; \
+	$(call shift_cells,$$((limit + 1))) $(ECO125_START_DEF) > $(ECO125_DAMAGED_DIR)/over_limit.def
+	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_DAMAGED_DIR)/at_limit.def
+	if python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_DAMAGED_DIR)/over_limit.def \
+	    > $(ECO125_DAMAGED_DIR)/over_limit.log; then echo "one cell over the limit passed"; false; fi
+	cat $(ECO125_DAMAGED_DIR)/over_limit.log
+	grep -q '^TOUCHED FAIL' $(ECO125_DAMAGED_DIR)/over_limit.log
+
+# With the 120 MHz period, the stepping's configuration must fail its sdc check.
+eco125-period-binds:
+	if $(ECO125_SIGNOFF) -D period=8.333 --only sdc --out $(ECO125_DIR)/sdc_8333 > $(ECO125_DIR)/sdc_8333.log 2>&1; then \
+	    echo "the 8.333 ns constraints passed the 125 MHz sdc check"; false; fi
+	grep -E '^(FAIL|ERROR)|fail ' $(ECO125_DIR)/sdc_8333.log
+	grep -qE 'fail (period/func|target/clk_dsp)' $(ECO125_DIR)/sdc_8333.log
+
+# Slack at 8.0 ns by path class (SRAM read, multipliers, read-back, ports, others) of a
+# closed database, timed on the SPEF that sign-off extracted from that same database
+SLACK125_DB   ?= $(FINAL_DB)
+SLACK125_SPEF ?= $(SIGNOFF_SLACK_DIR)/parasitics
+SLACK125_DIR  := $(BUILD)/slack125
+
+slack125: $(SLACK125_DB) flow/signoff_timing.tcl flow/signoff_session.tcl scripts/slack_classes.py
+	@mkdir -p $(SLACK125_DIR)
+	IN_DB=$(SLACK125_DB) SPEF_DIR=$(SLACK125_SPEF) OUT_DIR=$(SLACK125_DIR) CLK_DSP_PERIOD=8.0 \
+	    EXTRA_SDC=constraints/func_eco125.sdc $(LAYOUT) flow/signoff_timing.tcl > $(SLACK125_DIR)/timing.log 2>&1 \
+	    || { tail -20 $(SLACK125_DIR)/timing.log; false; }
+	python3 scripts/slack_classes.py setup=$(SLACK125_DIR)/setup_slow_failing.txt \
+	    hold_slow=$(SLACK125_DIR)/hold_slow_failing.txt hold_fast=$(SLACK125_DIR)/hold_fast_failing.txt \
+	    > $(SLACK125_DIR)/classes.txt || { cat $(SLACK125_DIR)/classes.txt; false; }
+	cat $(SLACK125_DIR)/classes.txt
+
+# Hand-off views of each stepping, one folder each: GDS with the cells' and SRAMs'
+# layouts, LEF abstract, Liberty models of the functional mode at three corners, netlist,
+# sign-off's SPEF of each corner and the constraints of both modes with plain numbers.
+HANDOFF_DIR := $(BUILD)/handoff
+TIMER := sta -no_splash -exit
+ECO125_LAST_ROUND ?= 1
+HANDOFF_120_DB      ?= $(FINAL_DB)
+HANDOFF_120_GDS     ?= $(FINAL_GDS)
+HANDOFF_120_NETLIST ?= $(FINISH_DIR)/final.v
+HANDOFF_120_SPEF    ?= $(SIGNOFF_SLACK_DIR)/parasitics
+HANDOFF_125_DB      ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/eco125.odb
+HANDOFF_125_GDS     ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/hamadan_fde.gds
+HANDOFF_125_NETLIST ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/eco125.v
+HANDOFF_125_SPEF    ?= $(ECO125_DIR)/signoff_round_$(ECO125_LAST_ROUND)/parasitics
+HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# $(1) stepping, $(2) database, $(3) GDS, $(4) netlist, $(5) SPEF folder,
+# $(6) clk_dsp period (empty for the constraints' own), $(7) more functional constraints
+define handoff_views
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	cp $(3) $(HANDOFF_DIR)/$(1)/hamadan_fde.gds
+	cp $(4) $(HANDOFF_DIR)/$(1)/hamadan_fde.v
+	IN_DB=$(2) OUT=$(HANDOFF_DIR)/$(1)/logs/abstract.lef $(LAYOUT) flow/handoff_abstract.tcl \
+	    > $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(1)/logs/abstract.log; false; }
+	python3 scripts/handoff_lef.py $(HANDOFF_DIR)/$(1)/logs/abstract.lef $(HANDOFF_DIR)/$(1)/hamadan_fde.lef
+	IN_DB=$(2) SDC="constraints/func.sdc $(7)" CLK_DSP_PERIOD=$(6) OUT=$(HANDOFF_DIR)/$(1)/hamadan_fde_func.sdc \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/func_sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/func_sdc.log; false; }
+	IN_DB=$(2) SDC=constraints/scan_shift.sdc OUT=$(HANDOFF_DIR)/$(1)/hamadan_fde_scan_shift.sdc \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/logs/scan_shift_sdc.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/logs/scan_shift_sdc.log; false; }
+	grep -v '^set_driving_cell' $(HANDOFF_DIR)/$(1)/hamadan_fde_func.sdc > $(HANDOFF_DIR)/$(1)/logs/model.sdc
+	for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    cp $(5)/$$name.spef $(HANDOFF_DIR)/$(1)/hamadan_fde_$$name.spef || exit 1; \
+	    IN_DB=$(2) CORNER=$$corner SPEF=$(5)/$$name.spef SDC=$(HANDOFF_DIR)/$(1)/logs/model.sdc \
+	        OUT=$(HANDOFF_DIR)/$(1)/hamadan_fde_$$corner.lib $(LAYOUT) flow/handoff_model.tcl \
+	        > $(HANDOFF_DIR)/$(1)/logs/model_$$corner.log 2>&1 \
+	        || { tail -20 $(HANDOFF_DIR)/$(1)/logs/model_$$corner.log; exit 1; }; \
+	done
+endef
+
+HANDOFF_SCRIPTS := flow/handoff_abstract.tcl flow/handoff_sdc.tcl flow/handoff_model.tcl scripts/handoff_lef.py
+
+handoff: handoff-120 handoff-125
+	$(MAKE) handoff-read
+
+handoff-120: $(HANDOFF_120_DB) $(HANDOFF_120_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff_views,120,$(HANDOFF_120_DB),$(HANDOFF_120_GDS),$(HANDOFF_120_NETLIST),$(HANDOFF_120_SPEF),,)
+
+handoff-125: $(HANDOFF_125_DB) $(HANDOFF_125_GDS) $(HANDOFF_SCRIPTS)
+	$(call handoff_views,125,$(HANDOFF_125_DB),$(HANDOFF_125_GDS),$(HANDOFF_125_NETLIST),$(HANDOFF_125_SPEF),8.0,constraints/func_eco125.sdc)
+
+# the abstract and the models of each stepping, read once by the layout tool and once by
+# the static timer
+HANDOFF_STEPPINGS ?= 120 125
+
+handoff-read:
+	for stepping in $(HANDOFF_STEPPINGS); do \
+	    HANDOFF=$(HANDOFF_DIR)/$$stepping $(LAYOUT) scripts/handoff_read.tcl \
+	        > $(HANDOFF_DIR)/$$stepping/logs/read_layout.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$stepping/logs/read_layout.log; exit 1; }; \
+	    HANDOFF=$(HANDOFF_DIR)/$$stepping $(TIMER) scripts/handoff_read.tcl \
+	        > $(HANDOFF_DIR)/$$stepping/logs/read_timer.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$$stepping/logs/read_timer.log; exit 1; }; \
+	    grep -hE '^(lef|liberty) ' $(HANDOFF_DIR)/$$stepping/logs/read_layout.log $(HANDOFF_DIR)/$$stepping/logs/read_timer.log \
+	        | sed "s/^/$$stepping: /"; \
+	done
 
 # every check that CI runs, with the misses that signoff/pending lists
 check:

@@ -1,0 +1,494 @@
+# One round of the 125 MHz timing ECO on a routed hamadan_fde database
+
+source flow/settings.tcl
+
+set reports $env(OUT_DIR)/reports
+file mkdir $reports
+source flow/signoff_session.tcl
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set block [ord::get_db_block]
+
+# Logic, macros and the clock tree are frozen and no flop may be added, so registers,
+# clock gates, macros and every cell and net of the clock network are kept from repair.
+# Sizing shifts its neighbours to make room, so these cells are also locked in place,
+# because a register that moved would change the wiring of its clock net.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
+set frozen_cells [lmap cell [all_registers] {sta::sta_to_db_inst $cell}]
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$pin isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            lappend frozen_cells $inst
+            break
+        }
+    }
+}
+set held {}
+foreach inst $frozen_cells {
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+puts "kept from repair: [llength $frozen_cells] registers, clock cells and macros"
+
+# the start of the round, to find what the repairs change
+proc is_fill {inst} {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER" || [string match sg13g2_fill_* [[$inst getMaster] getName]]}
+}
+set start {}
+foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+        dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+
+# failing paths by class before the repairs
+proc report_failing {stage} {
+    report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -format summary -digits 4 > $::reports/${stage}_setup_slow_failing.txt
+    foreach corner {slow fast} {
+        report_checks -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0 -format summary -digits 4 > $::reports/${stage}_hold_${corner}_failing.txt
+    }
+    set summary [open $::reports/${stage}_summary.txt w]
+    foreach {corner side} {slow max slow min fast min} {
+        puts $summary [format "%s %s wns %.4f tns %.4f" $corner $side \
+            [sta::worst_slack -$side -scene $corner] [sta::total_negative_slack -$side -scene $corner]]
+    }
+    close $summary
+}
+report_failing before
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} \
+    -digits 4 > $reports/before_setup_paths.txt
+
+# Sign-off's SPEF times the unchanged nets to within a few ps (runs/correlation.rst).
+# Sizing a cell keeps its nets' extracted wires, so the sizing below is timed as sign-off
+# times it. Buffers and moved cells get new wires, which the next extraction reads, so
+# the repairs aim 50 ps past the target to leave room for them.
+set eco_setup_margin 0.05
+set eco_hold_floor 0.02
+set round_limit $env(ROUND_LIMIT)
+set eco_sized {}
+
+proc sizable {inst} {
+    expr {![[sta::sta_to_db_inst $inst] isDoNotTouch] && ![get_property $inst is_sequential]
+          && ![get_property $inst is_macro]}
+}
+
+# cells of the same function and larger area, delay cells left out
+proc larger_cells {inst} {
+    set cell [get_property $inst liberty_cell]
+    set area [get_property $cell area]
+    set found {}
+    foreach other [sta::find_equiv_cells $cell] {
+        if {[get_property $other area] > $area && ![get_property $other dont_use]
+            && ![string match *dlygate* [get_name $other]]} {
+            lappend found [list [get_property $other area] [get_name $other]]
+        }
+    }
+    lmap item [lsort -real -index 0 $found] {lindex $item 1}
+}
+
+proc timing_state {} {
+    list [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+        [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
+}
+
+# Room in the rows: for each row, the spans that cells take, with those that never move
+# (registers, clock cells, macros with their halos, the ends of the rows) marked fixed. A
+# larger size is taken only where the cell and a few neighbours on each side still fit
+# between the fixed spans around them, so that legalizing moves each of them a little.
+# Cells on nets of over 200 um of wire count as fixed too: one such buffer shifted by
+# 2 um in a trial had its net routed again with twice the wire (182 to 390 fF).
+set row_neighbours 10
+set room_reach [expr {10 * [$block getDbUnitsPerMicron]}]
+set long_reach [expr {60 * [$block getDbUnitsPerMicron]}]
+set long_wire 0.05
+set long_net [expr {200 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc build_rows {} {
+    set block $::block
+    set core [$block getCoreArea]
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set ::rows {}
+    dict for {y spans} $segments {
+        set edge [$core xMin]
+        set taken {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lappend taken [list $edge [lindex $span 0] {} 1]
+            set edge [lindex $span 1]
+        }
+        lappend taken [list $edge [$core xMax] {} 1]
+        dict set ::rows $y $taken
+    }
+    set ::on_long_net {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [$wire getLength] > $::long_net} {
+            foreach pin [$net getITerms] {
+                dict set ::on_long_net [[$pin getInst] getName] 1
+            }
+        }
+    }
+    set halo [expr {int($::macro_halo * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            foreach y [dict keys $::rows] {
+                if {$y >= [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+                    dict lappend ::rows $y [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] {} 1]
+                }
+            }
+        } elseif {[dict exists $::rows [$box yMin]]} {
+            set fixed [expr {[$inst getPlacementStatus] ne "PLACED" || [dict exists $::on_long_net [$inst getName]]}]
+            dict lappend ::rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] $fixed]
+        }
+    }
+    dict for {y spans} $::rows {
+        dict set ::rows $y [lsort -integer -index 0 $spans]
+    }
+}
+
+# Where a cell can take a new width: "shift" if it and a few neighbours on each side still
+# fit between the fixed spans around them, else the nearest free gap within reach in its
+# own row or the two rows on either side as {y x}, else nothing. The reach is 10 um, and
+# 60 um for a cell that drives over 50 fF of wire.
+proc room {inst width} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set box [$db_inst getBBox]
+    set y [$box yMin]
+    set spans [dict get $::rows $y]
+    set index [lsearch -exact -index 2 $spans [$db_inst getName]]
+    if {$index < 0} {
+        return
+    }
+    set used $width
+    set left $index
+    while {$left > $index - $::row_neighbours && [lindex $spans $left-1 3] eq "0"} {
+        incr left -1
+        set used [expr {$used + [lindex $spans $left 1] - [lindex $spans $left 0]}]
+    }
+    set right $index
+    while {$right < $index + $::row_neighbours && [lindex $spans $right+1 3] eq "0"} {
+        incr right
+        set used [expr {$used + [lindex $spans $right 1] - [lindex $spans $right 0]}]
+    }
+    set from [expr {$left == $index - $::row_neighbours ? [lindex $spans $left 0] : [lindex $spans $left-1 1]}]
+    set to [expr {$right == $index + $::row_neighbours ? [lindex $spans $right 1] : [lindex $spans $right+1 0]}]
+    if {$to - $from >= $used} {
+        return shift
+    }
+
+    # A driver of a long wire may go further, since its wires change little by it.
+    set x [$box xMin]
+    set best {}
+    set best_distance $::room_reach
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        with_output_to_variable text {report_net -scene slow [get_full_name [get_nets -of_objects $pin]]}
+        if {[regexp {Wire capacitance:\s*([0-9.eE+-]+)} $text -> wire] && $wire > $::long_wire} {
+            set best_distance $::long_reach
+        }
+    }
+    foreach step {0 -1 1 -2 2} {
+        set row_y [expr {$y + $step * $::row_height}]
+        if {![dict exists $::rows $row_y]} {
+            continue
+        }
+        set row [dict get $::rows $row_y]
+        set first [expr {max(0, [lsearch -sorted -integer -index 0 -bisect $row [expr {$x - $best_distance}]])}]
+        set last [expr {min([llength $row] - 1, [lsearch -sorted -integer -index 0 -bisect $row [expr {$x + $best_distance}]] + 1)}]
+        for {set i $first} {$i < $last} {incr i} {
+            set gap_left [lindex $row $i 1]
+            set gap_right [lindex $row $i+1 0]
+            if {$gap_right - $gap_left < $width} {
+                continue
+            }
+            set place [expr {max($gap_left, min($x, $gap_right - $width))}]
+            set distance [expr {abs($place - $x) + abs($step) * $::row_height}]
+            if {$distance <= $best_distance} {
+                set best [list $row_y $place]
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+proc cell_width {cell} {
+    [[ord::get_db] findMaster $cell] getWidth
+}
+
+# Books the room that room found for a cell's new size.
+proc take_room {inst cell place} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set name [$db_inst getName]
+    set y [[$db_inst getBBox] yMin]
+    set spans [dict get $::rows $y]
+    set index [lsearch -exact -index 2 $spans $name]
+    set width [cell_width $cell]
+    if {$place eq "shift"} {
+        set x [lindex $spans $index 0]
+        dict set ::rows $y [lreplace $spans $index $index [list $x [expr {$x + $width}] $name 0]]
+        return
+    }
+    dict set ::rows $y [lreplace $spans $index $index]
+    lassign $place row_y x
+    set row [dict get $::rows $row_y]
+    lappend row [list $x [expr {$x + $width}] $name 0]
+    dict set ::rows $row_y [lsort -integer -index 0 $row]
+}
+
+# Tries each larger size of a cell that fits its row, and keeps the one that gains the
+# most setup TNS at the slow corner, without a worse setup WNS and without hold under
+# its floor.
+proc size_cell {inst} {
+    lassign [timing_state] wns tns hold
+    set hold_floor [expr {min($::eco_hold_floor, $hold)}]
+    set original [get_name [get_property $inst liberty_cell]]
+    set best $original
+    set best_tns $tns
+    foreach cell [larger_cells $inst] {
+        set place [room $inst [cell_width $cell]]
+        if {$place eq ""} {
+            continue
+        }
+        replace_cell $inst $cell
+        lassign [timing_state] new_wns new_tns new_hold
+        if {$new_tns > $best_tns + 0.0005 && $new_wns >= $wns - 1e-6 && $new_hold >= $hold_floor} {
+            set best $cell
+            set best_place $place
+            set best_tns $new_tns
+        }
+    }
+    replace_cell $inst $best
+    if {$best ne $original} {
+        take_room $inst $best $best_place
+        dict set ::eco_sized [get_full_name $inst] $best
+    }
+}
+
+proc path_class {start end} {
+    if {![string match */* $start] || ![string match */* $end]} {
+        return ports
+    }
+    if {[string match *.u_macro/* $start]} {
+        return "SRAM read"
+    }
+    if {[string match u_regs.rdata* $end]} {
+        return read-back
+    }
+    if {[string match *multiplier* $start] || [string match *multiplier* $end]} {
+        return multipliers
+    }
+    return others
+}
+
+# Sizes the cells along the worst path of every failing endpoint of one class, worst
+# endpoint first. The path is looked up again for each endpoint, because the sizes of
+# the ones before have changed it.
+proc size_class {class} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                     -endpoint_path_count 1 -slack_max 0] {
+        set start [get_full_name [get_property $end startpoint]]
+        set pin [get_full_name [get_property $end endpoint]]
+        if {[path_class $start $pin] eq $class} {
+            lappend ends $pin
+        }
+    }
+    foreach pin $ends {
+        set path [lindex [find_timing_paths -to [get_pins -quiet $pin] -path_delay max -scenes slow] 0]
+        if {$path eq "" || [get_property $path slack] >= 0} {
+            continue
+        }
+        set cells {}
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            if {[string match */* $name] && [get_property [get_property $point pin] direction] eq "output"} {
+                lappend cells [get_property [get_property $point pin] instance]
+            }
+        }
+        foreach inst $cells {
+            if {[dict size $::eco_sized] >= $::round_limit} {
+                return
+            }
+            if {[sizable $inst]} {
+                size_cell $inst
+            }
+        }
+    }
+    puts [format "sized %s: setup WNS %.4f TNS %.4f, %d cells sized" $class \
+        [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] [dict size $::eco_sized]]
+}
+
+remove_fillers
+global_route -start_incremental
+build_rows
+
+# Loads and slews over their limits come first, because sign-off fails them whatever the
+# slack. The driver of each such net gets the smallest larger size that mends it.
+proc limit_violations {} {
+    set found {}
+    foreach kind {-max_capacitance -max_slew} {
+        with_output_to_variable text {report_check_types $kind -violators}
+        foreach line [split $text \n] {
+            if {[llength $line] >= 4 && [string match */* [lindex $line 0]] && [lindex $line end] eq "(VIOLATED)"} {
+                set net [get_nets -of_objects [get_pins [lindex $line 0]]]
+                foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+                    dict set found [get_full_name [get_property $pin instance]] 1
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+foreach name [limit_violations] {
+    set inst [get_cells $name]
+    if {![sizable $inst]} {
+        puts "limit: $name is kept from sizing"
+        continue
+    }
+    foreach cell [larger_cells $inst] {
+        set place [room $inst [cell_width $cell]]
+        if {$place eq ""} {
+            continue
+        }
+        replace_cell $inst $cell
+        if {$name ni [limit_violations]} {
+            take_room $inst $cell $place
+            dict set eco_sized $name $cell
+            break
+        }
+    }
+}
+puts "limits: [llength [limit_violations]] drivers still over, [dict size $eco_sized] cells sized"
+
+# Setup by class, with the setup uncertainty raised by the margin while the cells are
+# sized: the read-back, the lane multipliers, SRAM reads, ports, then the rest. The
+# uncertainty returns to that of constraints/func_eco125.sdc after.
+set setup_uncertainty 0.25
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $eco_setup_margin}] [get_clocks clk_dsp]
+foreach pass {1 2} {
+    foreach class {read-back multipliers "SRAM read" ports others} {
+        size_class $class
+    }
+}
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
+
+# Hold last, at both corners, with no logic rebuilt, no tie merged and no port buffer
+# dropped. The layout's own setup repair is left out: it times the nets that sizing
+# touched on global routes in place of sign-off's SPEF, and lost up to 0.2 ns on them.
+set_opt_config -keep_logic 1 -keep_tie_cells 1 -keep_port_buffers 1 -copy_registers off
+repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves
+report_failing repaired
+
+# what the repairs changed
+set changed {}
+foreach inst [$block getInsts] {
+    if {[is_fill $inst]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        dict set changed $name added
+    } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name resized
+    }
+}
+set removed 0
+foreach name [dict keys $start] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+if {[dict size $changed] + $removed > $round_limit} {
+    error "the repairs changed [expr {[dict size $changed] + $removed}] instances, over the round's $round_limit"
+}
+
+# New and resized cells are legalized, and their neighbours give way within the room
+# that the sizing left. Registers, clock cells, macros and the cells on long nets stay
+# locked, and are set back to placed after.
+foreach name [dict keys $on_long_net] {
+    set inst [$block findInst $name]
+    if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && ![dict exists $changed $name]
+        && [lrange [dict get $start $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set changed $name moved
+    }
+}
+
+# The wires of every net on a changed cell are taken out, so that the router lays them
+# anew to the new pins and places.
+set rerouted {}
+dict for {name kind} $changed {
+    foreach pin [[$block findInst $name] getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        if {![dict exists $rerouted [$net getName]]} {
+            set wire [$net getWire]
+            dict set rerouted [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+set listing [open $reports/changed.txt w]
+dict for {name kind} $changed {
+    puts $listing "$kind $name"
+}
+close $listing
+puts "changed [dict size $changed] instances and removed $removed; [dict size $rerouted] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# wire of the routed nets before and after, longest growth first
+set units [$block getDbUnitsPerMicron]
+set growth {}
+dict for {name before} $rerouted {
+    set wire [[$block findNet $name] getWire]
+    set after [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    lappend growth [list [expr {($after - $before) / double($units)}] $name [expr {$before / double($units)}]]
+}
+set listing [open $reports/rerouted.txt w]
+foreach item [lsort -real -decreasing -index 0 $growth] {
+    puts $listing [format "%-40s %9.1f um before %+9.1f um" [lindex $item 1] [lindex $item 2] [lindex $item 0]]
+}
+close $listing
+check_antennas -report_file $reports/antennas.txt
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $env(OUT_DIR)/eco125.odb
+write_def $env(OUT_DIR)/eco125.def
+write_verilog $env(OUT_DIR)/eco125.v
