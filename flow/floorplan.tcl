@@ -70,12 +70,7 @@ proc place_macro_row {orient edge_y patterns} {
     }
 }
 
-# heights of the plan; band C takes what rows 1 to 5 and bands A and B leave
 set macro_height [expr {double([[[find_macro u_ring0.*] getMaster] getHeight]) / $units}]
-set band_a 440.0
-set back_to_back 392.0
-set band_b 440.0
-
 set row1_top [expr {$core_bottom + $macro_height}]
 set row2_bottom [expr {$row1_top + $band_a}]
 set row3_top [expr {$row2_bottom + $back_to_back}]

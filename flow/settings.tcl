@@ -55,13 +55,16 @@ proc read_constraints {} {
     }
 }
 
-# floorplan: outline until RTL freeze, core on the site grid
-set die_width 2870.0
-set die_height 2050.0
+# floorplan: the outline of the RTL freeze, core on the site grid, band C takes the rest
+set die_width 2913.0
+set die_height 2081.0
 set core_left 15.36
 set core_bottom 15.12
 set macro_halo 10.0
 set macro_channel 100.0
+set band_a 455.0
+set back_to_back 392.0
+set band_b 455.0
 
 # routing: signals stay on Metal1 to Metal5, TopMetal2 is left to the chip
 set signal_layers Metal2-Metal5
