@@ -3,30 +3,36 @@
 # Left to design repair, the reset became chains of up to 40 small buffers across the
 # die (route record G). Each net gets a tree instead: loads in groups of tree_fanout,
 # found by halving along the longer side, a buffer at each group's mean position, and
-# the same again on the buffers up to one root.
+# the same again on the buffers up to one root. A leaf whose loads span more than
+# tree_leaf_span (half the perimeter of their bounding box) is halved again, however few
+# loads it has, because a long leaf behind a small buffer is open to crosstalk.
 
 proc pin_location {pin} {
     set box [[$pin getInst] getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Splits a list of {pin x y} items into groups of at most size items, halving along the
-# wider extent so that each group stays compact.
-proc split_groups {items size} {
-    set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
+proc span {items} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Splits a list of {pin x y} items into groups of at most size items whose half
+# perimeter is at most limit (database units), halving along the wider extent.
+proc split_groups {items size limit} {
+    set count [llength $items]
+    lassign [span $items] width height
+    if {$count == 1 || ($count <= $size && $width + $height <= $limit)} {
+        return [list $items]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $items]
-    set groups [expr {($count + $size - 1) / $size}]
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
     set first [expr {int(round(double($count) * (($groups + 1) / 2) / $groups))}]
-    concat [split_groups [lrange $sorted 0 $first-1] $size] \
-        [split_groups [lrange $sorted $first end] $size]
+    concat [split_groups [lrange $sorted 0 $first-1] $size $limit] \
+        [split_groups [lrange $sorted $first end] $size $limit]
 }
 
 proc centre {items} {
@@ -92,10 +98,17 @@ proc build_tree {net prefix} {
         }
     }
     puts "$prefix: [llength $items] loads on [$net getName]"
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffers {}
     set level 0
     while {1} {
-        set groups [split_groups $items $::tree_fanout]
+        if {$level == 0} {
+            set groups [split_groups $items $::tree_fanout [expr {round($::tree_leaf_span * $units)}]]
+            set widest [tcl::mathfunc::max {*}[lmap group $groups {tcl::mathop::+ {*}[span $group]}]]
+            puts [format "%s: widest leaf %.1f um (half perimeter)" $prefix [expr {double($widest) / $units}]]
+        } else {
+            set groups [split_groups $items $::tree_fanout Inf]
+        }
         set top [expr {[llength $groups] == 1}]
         set size [expr {min($level, [llength $::tree_buffer_sizes] - 1)}]
         set master [$db findMaster [lindex $::tree_buffer_sizes $size]]

@@ -19,17 +19,21 @@ source flow/scan_stitch.tcl
 buffer_ports
 source flow/buffer_trees.tcl
 
+# The trees' own buffers keep their sizes. Left free, design repair turned 86 leaves
+# and nearly every upper buffer of the reset tree into buf_1 behind repeaters of its
+# own (run L), and a long leaf behind a buf_1 is the one most open to crosstalk.
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+}
+
 # slew, capacitance and fanout; on the two trees only repeaters on long wires
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin
 detailed_placement
 
-# The trees' own buffers and nets stay as built from here on, so that setup and hold
-# repair cannot turn their branches into chains. Repeaters that design repair put on
-# the long branches stay free.
-foreach inst $tree_cells {
-    $inst setDoNotTouch 1
-}
+# The trees' nets stay as built from here on, so that setup and hold repair cannot turn
+# their branches into chains. Repeaters that design repair put on the long branches
+# stay free.
 foreach net $tree_nets {
     $net setDoNotTouch 1
 }

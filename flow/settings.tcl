@@ -85,6 +85,7 @@ set scan_chains_dsp 15
 # buffer trees of scan_en and the clk_dsp reset: groups of 8 at the Liberty fanout
 # limit, small buffers at the leaves and larger ones where the wires grow longer
 set tree_fanout 8
+set tree_leaf_span 150.0
 set tree_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
