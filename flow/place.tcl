@@ -26,9 +26,11 @@ foreach inst $tree_cells {
     $inst setDoNotTouch 1
 }
 
-# slew, capacitance and fanout; on the two trees only repeaters on long wires
+# slew, capacitance and fanout, with repeaters on long wires; on the two trees only
+# repeaters
+set_max_transition $max_transition [current_design]
 estimate_parasitics -placement
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
 
 # The trees' nets stay as built from here on, so that setup and hold repair cannot turn

@@ -82,6 +82,15 @@ set macro_strap_pitch 40.0
 set place_density 0.72
 set scan_chains_dsp 15
 
+# A buf_1 slews about 6.2 ns/pF at the slow corner, and a signal wire adds 0.173 fF/um.
+# Run L's worst buf_1 load grew 2.2 times from placement (about 135 fF) to sign-off
+# (300.9 fF), on a wire of 761 um across row 4. A wire of 650 um is 112 fF at placement
+# and about 250 fF at 2.2 times, which leaves room for eight loads under 270 fF, and a
+# buf_1 drives it with those loads in about 1.0 ns. Placement repair holds every net
+# to both.
+set max_transition 1.0
+set max_wire_length 650
+
 # buffer trees of scan_en and the clk_dsp reset: groups of 8 at the Liberty fanout
 # limit, small buffers at the leaves and larger ones where the wires grow longer
 set tree_fanout 8
