@@ -129,15 +129,18 @@ power-sources: $(FINAL_DEF) scripts/power_sources.py
 early: $(PLACE_DEF)
 	signoff run signoff/hamadan_fde.toml --early $(PLACE_DEF) --out $(EARLY_DIR)
 
-# floorplan and scan rules on the placed design, and once on a damaged copy that must fail
-check-floorplan: $(PLACE_DEF)
-	python3 scripts/check_floorplan.py $(PLACE_DEF)
+# Floorplan and scan rules on the finished design, whose clock trees and repair buffers
+# count towards utilization, and once on a damaged copy that must fail. The damaged copy
+# turns a macro and is held to a utilization window that it cannot meet.
+check-floorplan: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py $(FINAL_DEF)
 
-check-floorplan-damaged: $(PLACE_DEF)
-	sed -E '/^ +- u_ring0\.u_macro /s/\) (N|FS) ;/) E ;/' $(PLACE_DEF) > $(BUILD)/damaged.def
-	if python3 scripts/check_floorplan.py $(BUILD)/damaged.def > $(BUILD)/damaged.log; then \
+check-floorplan-damaged: $(FINAL_DEF)
+	sed -E '/^ +- u_ring0\.u_macro /s/\) (N|FS) ;/) E ;/' $(FINAL_DEF) > $(BUILD)/damaged.def
+	if python3 scripts/check_floorplan.py --min-utilization 90 $(BUILD)/damaged.def > $(BUILD)/damaged.log; then \
 	    echo "the damaged layout passed the floorplan check"; false; fi
 	grep 'u_ring0.u_macro is placed E' $(BUILD)/damaged.log
+	grep -E 'utilization [0-9.]+% is below 90.0%' $(BUILD)/damaged.log
 
 # layout picture of the placed design
 picture: $(PLACE_DIR)/place.png

@@ -205,7 +205,7 @@ class Checker:
         return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 3.78)
 
     # utilization: placed standard cells over the core area outside the macros
-    def utilization(self, limit):
+    def utilization(self, low, high):
         x0, y0, x1, y1 = self.core()
         macro_area = 0.0
         for name in self.macros():
@@ -221,8 +221,10 @@ class Checker:
             cells += cell.width * cell.height
         share = 100.0 * cells / ((x1 - x0) * (y1 - y0) - macro_area)
         print(f"utilization {share:.1f}% ({cells / 1e6:.3f} mm2 of cells, {macro_area / 1e6:.3f} mm2 of macros)")
-        if share > limit:
-            self.fault(f"utilization {share:.1f}% is above {limit:.1f}%")
+        if share > high:
+            self.fault(f"utilization {share:.1f}% is above {high:.1f}%")
+        if share < low:
+            self.fault(f"utilization {share:.1f}% is below {low:.1f}%")
 
     def macro_rules(self, halo):
         boxes = []
@@ -383,7 +385,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--max-utilization", type=float, default=62.0)
+    # the outline is sized for 62% with clock trees and repair buffers placed
+    parser.add_argument("--min-utilization", type=float, default=61.0)
+    parser.add_argument("--max-utilization", type=float, default=63.0)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -400,7 +404,7 @@ def main():
                 if "set_routing_layers" in line and "$signal_layers" not in line:
                     checker.fault(f"flow/{script} sets routing layers of its own: {line.strip()}")
 
-    checker.utilization(args.max_utilization)
+    checker.utilization(args.min_utilization, args.max_utilization)
     checker.macro_rules(float(settings["macro_halo"]))
     checker.pin_rules()
     checker.layer_rules("Metal5")
