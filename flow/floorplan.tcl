@@ -180,40 +180,27 @@ foreach macro [$block getInsts] {
 }
 
 # The register file reads the weight memories of rows 2 and 3 and the estimate and
-# reference memories of row 5, and answers the bridge, whose bus pins lie east of row 5.
-# Its registers are kept in band C, below the strips of row 5, centred on the mean x of
-# those pin edges and the bus pins. The mean of their heights falls on row 4, so band C
-# is the nearest free room. Registers named u_regs.*, read-back stages included, join.
-set partners {}
-foreach pattern {u_wmem0.* u_wmem1.* u_emem0.* u_emem1.* u_ref.*} {
-    set box [[find_macro $pattern] getBBox]
-    lappend partners [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-}
-lappend partners [expr {($row5_east + $core_right) / 2}]
-set regs_x [expr {[tcl::mathop::+ {*}$partners] / [llength $partners]}]
-
-set regs_group [odb::dbGroup_create [odb::dbRegion_create $block u_regs] u_regs]
-set regs_area 0.0
+# reference memories of row 5, and answers the bridge, whose bus pins lie north of the
+# spine. Its registers, read-back stages included, are kept where band C meets the
+# spine, beside row 4 and below the strips of row 5. The weight memories' read data
+# reach them up the spine and row 5's along band C, and none crosses a macro row. In
+# band C further west (run M) the register file drew the bridge and the fill of ring 1
+# after it, and twice as many nets crossed row 4 through its channel.
+set row4_box [[find_macro u_group1.u_bank3.*] getBBox]
+set regs_west [expr {double([$row4_box xMax]) / $units + $macro_halo}]
+set regs_bottom [expr {double([[[find_macro u_ring1.*] getBBox] yMin]) / $units}]
+set regs_top [expr {$row5_bottom - $macro_halo - $strip_depth}]
+set regs_region [odb::dbRegion_create $block u_regs]
+$regs_region setRegionType INCLUSIVE
+odb::dbBox_create $regs_region [expr {round($regs_west * $units)}] [expr {round($regs_bottom * $units)}] \
+    [expr {round($row5_east * $units)}] [expr {round($regs_top * $units)}]
+set regs_group [odb::dbGroup_create $regs_region u_regs]
 foreach inst [$block getInsts] {
     if {[string match u_regs.* [$inst getName]] && [string match $scan_flop_sizes [[$inst getMaster] getName]]} {
         $regs_group addInst $inst
-        set master [$inst getMaster]
-        set regs_area [expr {$regs_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
     }
 }
-
-# The registers take at most 40% of the region, which leaves room for their muxes and
-# for the read-back stage.
-set regs_bottom [expr {$row4_bottom + $macro_height + $macro_halo}]
-set regs_top [expr {$row5_bottom - $macro_halo - $strip_depth}]
-set regs_width [expr {$regs_area / 0.4 / ($regs_top - $regs_bottom)}]
-set regs_west [expr {max($core_left, $regs_x - $regs_width / 2)}]
-set regs_east [expr {min($core_right, $regs_west + $regs_width)}]
-set regs_region [$regs_group getRegion]
-$regs_region setRegionType INCLUSIVE
-odb::dbBox_create $regs_region [expr {round($regs_west * $units)}] [expr {round($regs_bottom * $units)}] \
-    [expr {round($regs_east * $units)}] [expr {round($regs_top * $units)}]
 puts [format "region of u_regs: %d registers, x %.1f-%.1f, y %.1f-%.1f um" [llength [$regs_group getInsts]] \
-    $regs_west $regs_east $regs_bottom $regs_top]
+    $regs_west $row5_east $regs_bottom $regs_top]
 
 write_db $env(OUT_DIR)/floorplan.odb
