@@ -28,7 +28,6 @@ foreach inst $tree_cells {
 
 # slew, capacitance and fanout, with repeaters on long wires; on the two trees only
 # repeaters
-set_max_transition $max_transition [current_design]
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement

@@ -48,6 +48,7 @@ proc read_constraints {} {
     set ::scan_free 1
     read_sdc constraints/func.sdc
     source $::platform/setRC.tcl
+    set_max_transition $::max_transition [current_design]
     set_dont_use {
         sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_*
         sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
@@ -87,7 +88,8 @@ set scan_chains_dsp 15
 # (300.9 fF), on a wire of 761 um across row 4. A wire of 650 um is 112 fF at placement
 # and about 250 fF at 2.2 times, which leaves room for eight loads under 270 fF, and a
 # buf_1 drives it with those loads in about 1.0 ns. Placement repair holds every net
-# to both.
+# to both, and every later repair to the transition limit, since the clock tree's
+# setup repair had put a buf_1 on 0.33 pF in run N.
 set max_transition 1.0
 set max_wire_length 650
 
