@@ -180,12 +180,69 @@ proc reset_net {} {
     return [[$mux findITerm X] getNet]
 }
 
-set tree_cells {}
-set tree_nets {}
-foreach {prefix net} [list scan_en_tree [port_net scan_en] dsp_reset_tree [reset_net]] {
-    remove_net_buffers $net
-    set buffers [build_tree $net $prefix]
-    lappend tree_cells {*}$buffers
-    lappend tree_nets $net {*}[lmap inst $buffers {[$inst findITerm X] getNet}]
+# Builds both trees, or builds them again in place of the last ones. The trees' own
+# buffers keep their sizes. Left free, design repair turned 86 leaves and nearly every
+# upper buffer of the reset tree into buf_1 behind repeaters of its own (run L), and a
+# long leaf behind a buf_1 is the one most open to crosstalk.
+# The roots are found once, before setup repair can buffer the synchronizer's output.
+proc build_trees {} {
+    if {![info exists ::tree_roots]} {
+        set ::tree_roots [list scan_en_tree [port_net scan_en] dsp_reset_tree [reset_net]]
+    } else {
+        foreach net $::tree_nets {
+            $net setDoNotTouch 0
+        }
+        foreach inst $::tree_cells {
+            $inst setDoNotTouch 0
+        }
+    }
+    set ::tree_cells {}
+    set ::tree_nets {}
+    foreach {prefix net} $::tree_roots {
+        remove_net_buffers $net
+        set buffers [build_tree $net $prefix]
+        lappend ::tree_cells {*}$buffers
+        lappend ::tree_nets $net {*}[lmap inst $buffers {[$inst findITerm X] getNet}]
+    }
+    foreach inst $::tree_cells {
+        $inst setDoNotTouch 1
+    }
+    global_connect
 }
-global_connect
+
+# the widest leaf of each tree on the placement as it stands
+proc report_widest_leaves {} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach {prefix root} $::tree_roots {
+        set widest 0
+        set name ""
+        foreach inst $::tree_cells {
+            if {![string match ${prefix}_l0_* [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm X] getNet]
+            set items [list [list {} {*}[pin_location [$inst findITerm X]]]]
+            foreach pin [$net getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend items [list $pin {*}[pin_location $pin]]
+                }
+            }
+            set width [tcl::mathop::+ {*}[span $items]]
+            if {$width > $widest} {
+                set widest $width
+                set name [$net getName]
+            }
+        }
+        puts [format "%s: widest leaf now %.1f um (half perimeter, driver included), %s" \
+            $prefix [expr {double($widest) / $units}] $name]
+    }
+}
+
+# The trees' nets stay as built once design repair has put repeaters on their long
+# branches, so that setup and hold repair cannot turn them into chains. The repeaters
+# stay free.
+proc keep_tree_nets {} {
+    foreach net $::tree_nets {
+        $net setDoNotTouch 1
+    }
+}

@@ -18,31 +18,34 @@ source flow/scan_stitch.tcl
 
 buffer_ports
 source flow/buffer_trees.tcl
-
-# The trees' own buffers keep their sizes. Left free, design repair turned 86 leaves
-# and nearly every upper buffer of the reset tree into buf_1 behind repeaters of its
-# own (run L), and a long leaf behind a buf_1 is the one most open to crosstalk.
-foreach inst $tree_cells {
-    $inst setDoNotTouch 1
-}
+build_trees
 
 # slew, capacitance and fanout, with repeaters on long wires; on the two trees only
 # repeaters
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
 detailed_placement
-
-# The trees' nets stay as built from here on, so that setup and hold repair cannot turn
-# their branches into chains. Repeaters that design repair put on the long branches
-# stay free.
-foreach net $tree_nets {
-    $net setDoNotTouch 1
-}
+keep_tree_nets
 
 # setup, with clocks still ideal
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# Setup repair moves registers, and in run N it took one reset load 520 um away from
+# the other of its leaf (u_bin.cycle[7] and [8]), which left that leaf on 0.41 pF at
+# global route. Both trees are therefore built again on the repaired placement, and
+# setup is repaired once more, since design repair puts buf_1 repeaters on the long
+# nets that the first setup repair made.
+build_trees
+estimate_parasitics -placement
+repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
+detailed_placement
+keep_tree_nets
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+report_widest_leaves
 check_placement
 
 # timing and area
