@@ -465,25 +465,60 @@ read, so that the next fill may begin while the last symbols leave.
 Floorplan
 ---------
 
-The die is a 1.4:1 rectangle, about 2,870 by 2,050 um until RTL freeze, with the core
-15 um inside it. It is sized so that the placed standard cells (scan flops, clock tree
-and repair buffers included, fill excluded) take 62% of the core area outside the
-macros. The 15 macros sit in five east-to-west rows pushed to the west, with a channel
-of about 100 um near the middle of each row, 10 um halos and an open spine along the
-east edge.
+The die is a 1.4:1 rectangle of 2,913 by 2,081 um (6.062 mm2), with the core on whole
+sites and rows 15 um inside it. It is sized so that the placed standard cells (scan
+flops, clock trees and repair buffers included, fill excluded) take 62% of the core
+area outside the macros. Run L placed 2,535,700 um2 of such cells. With the 1,820,850
+um2 of the 15 macros, 62% needs a core of 5.911 mm2, and a 1.4:1 core with the 15 um
+margins gives the die above. The core is 2,881.9 by 2,048.8 um (6,004 sites and 542
+rows from 15.36 and 15.12 um), 42.7 um wider and 30.2 um taller than the first die of
+2,870 by 2,050 um. The floorplan check holds the finished layout between 61% and 63%,
+and the finished trial of run O came to 61.4% (2.509 mm2 of cells).
+
+The macros sit in five east-to-west rows pushed to the west, with a channel of 100 um
+near the middle of each row, 10 um halos and an open spine along the east edge. The
+heights of the rows follow from the macros, so the new height goes to the bands
+between them. In run L, bands A and B were filled to 62% and 61% of their area west
+of the spine and band C to 53%, so bands A and B get four more rows each and band C
+keeps its height. Band C takes what the others leave.
 
 ========================== ======= ===================================================
 Row or band (south up)     Height  Contents
 ========================== ======= ===================================================
 Row 1, MX                  191     u_ring0, bank 0, bank 1
-Band A                     440     u_input branch 0, u_fill0, u_lane0
+Band A                     455     u_input branch 0, u_fill0, u_lane0
 Rows 2 (R0) and 3 (MX)     392     banks 2 and 3 with u_wmem0, banks 4 and 5 with
                                    u_wmem1
-Band B                     440     u_input branch 1, u_fill1, u_lane1
+Band B                     455     u_input branch 1, u_fill1, u_lane1
 Row 4, R0                  191     u_ring1, bank 6, bank 7
 Band C                     173     u_ahb, u_bridge, u_regs, u_seq, u_est
 Row 5, R0                  191     u_emem0, u_emem1, u_ref
 ========================== ======= ===================================================
+
+The channel width follows from the nets that cross a row. In run L's placement, 227
+nets had their shortest way over rows 2 and 3 through the channel, which offers 416
+tracks on Metal2 and Metal4 (374 once global routing holds back a fifth of Metal2).
+Another 339 would take the 20 um gap between two abutting halos next to u_wmem0, which
+has about 80 tracks, so they share the channel and the spine. Row 4's channel carries
+141 such nets. Rows 1 and 5 lie on the core edge, so no net crosses them and their
+channels carry the scan, clock and reset pins. The channels therefore stay at 100 um,
+and the spine takes all of the new width. It is 561.6 um wide beside rows 1 to 4 and
+398.3 um beside row 5. The spine was the densest part of run L, with its cells on 75%
+of its area. Those cells would take 68% of the wider spine, and run N placed 71% there.
+
+Every SRAM wrapper keeps its registers in a strip 50 um deep in front of its macro's
+pin edge. The register file reads the weight memories of rows 2 and 3 and the estimate
+and reference memories of row 5, and it answers the bridge, whose bus pins lie on the
+north edge above the spine. Its registers (every register named ``u_regs.*``, so also
+a read-back stage added later) are kept in a region where band C meets the spine,
+east of row 4 and west of the spine's part beside row 5, from the bottom of row 4 up to
+the strips of row 5. In run N that is 2,335.7 to 2,499.0 um across and 1,508.6 to
+1,812.5 um up, for 212 registers. The weight memories' read data reach the region up
+the spine and those of row 5 along band C, so none of them crosses a macro row. Other
+cells may share the region. Run M kept the registers in band C at the mean x of the
+memories' pin edges and the bus pins (1,549 to 1,905 um) instead. The bridge and the
+fill of ring 1 followed them there, 430 nets crossed row 4 through its channel and
+the gap next to it (200 in run L and 186 in run N), and global routing overflowed.
 
 Metal5 is the only signal layer that crosses a macro and it runs east to west, which
 is why the macros lie in east-to-west rows. Macros are placed R0 (pins down) or MX
