@@ -84,12 +84,12 @@ set place_density 0.72
 set scan_chains_dsp 15
 
 # A buf_1 slews about 6.2 ns/pF at the slow corner, and a signal wire adds 0.173 fF/um.
-# Run L's worst buf_1 load grew 2.2 times from placement (about 135 fF) to sign-off
-# (300.9 fF), on a wire of 761 um across row 4. A wire of 650 um is 112 fF at placement
-# and about 250 fF at 2.2 times, which leaves room for eight loads under 270 fF, and a
-# buf_1 drives it with those loads in about 1.0 ns. Placement repair holds every net
-# to both, and every later repair to the transition limit, since the clock tree's
-# setup repair had put a buf_1 on 0.33 pF in run N.
+# Run L's worst buf_1 load grew 2.2 times from placement (about 135 fF for its pins
+# 761 um apart across row 4) to sign-off (300.9 fF). A wire of 650 um is 112 fF at
+# placement and about 250 fF at 2.2 times, which leaves room for eight loads under
+# 270 fF, and a buf_1 drives it with those loads in about 1.0 ns. Placement repair
+# holds every net to both, and every later repair to the transition limit, since the
+# clock tree's setup repair had put a buf_1 on 0.33 pF in run N.
 set max_transition 1.0
 set max_wire_length 650
 
