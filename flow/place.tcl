@@ -18,33 +18,28 @@ source flow/scan_stitch.tcl
 
 buffer_ports
 source flow/buffer_trees.tcl
-build_trees
 
-# slew, capacitance and fanout, with repeaters on long wires; on the two trees only
-# repeaters
-estimate_parasitics -placement
-repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
-detailed_placement
-keep_tree_nets
+# trees, then slew, capacitance and fanout with repeaters on long wires (on the trees
+# only repeaters), then setup with clocks still ideal
+proc repair_placement {} {
+    build_trees
+    estimate_parasitics -placement
+    repair_design -cap_margin $::cap_margin -max_wire_length $::max_wire_length
+    detailed_placement
+    keep_tree_nets
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::setup_margin
+    detailed_placement
+}
+repair_placement
 
-# setup, with clocks still ideal
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-
-# Setup repair moves registers, and in run N it took one reset load 520 um away from
-# the other of its leaf (u_bin.cycle[7] and [8]), which left that leaf on 0.41 pF at
-# global route. Both trees are therefore built again on the repaired placement, and
-# setup is repaired once more, since design repair puts buf_1 repeaters on the long
-# nets that the first setup repair made.
-build_trees
-estimate_parasitics -placement
-repair_design -cap_margin $cap_margin -max_wire_length $max_wire_length
-detailed_placement
-keep_tree_nets
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+# Legalization and setup repair move registers that global placement left over the
+# macro rows. In run N they took the two loads of one reset leaf (u_bin.cycle[7] and
+# [8]) into bands A and B, 520 um apart, and the leaf came to 0.41 pF at global route.
+# Both trees are therefore built again on the repaired placement, and setup is
+# repaired once more, since design repair puts buf_1 repeaters on the long nets that
+# the first setup repair made.
+repair_placement
 report_widest_leaves
 check_placement
 
