@@ -27,9 +27,19 @@ I     finish, GDS   +0.31 0.00  +0.15 1        0   4.295 63.3% 650  route_i.rst
 J     global route  -2.04 --    --    1        --  --    --    180  route_i.rst
 K     global route  -1.50 --    --    0        --  --    --    180  route_i.rst
 L     ECO, GDS      +0.33 0.00  +0.20 1        0   4.356 64.8% 100  route_i.rst
+M     global route  -7.60 -321  -0.24 0        --  --    --    --   route_m.rst
+N     global route  -0.99 -22.7 +0.06 0        --  --    --    --   route_m.rst
+O     global route  -0.75 -4.56 +0.08 19       --  --    --    --   route_m.rst
+P     global route  -1.01 -22.0 +0.05 19       --  --    --    --   route_m.rst
+Q     global route  -2.63 -39.7 +0.10 19       --  --    --    --   route_m.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
 the units were still being committed, so each of them also took a newer RTL, and run D
 is the first on a committed RTL (6fbaa9c). Run E took 30 s because synthesis and the
 floorplan were reused. ``place_e.png`` shows run E.
+
+Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 4
+threads, with the slacks of global route. A trial of run O past the gate of global
+route reached the finish in 340 s from the clock tree, with +0.34 ns of setup, +0.15 ns
+of hold, no router violation, 4.330 mm2 and 61.4% (``route_m.rst``).
