@@ -70,12 +70,7 @@ proc place_macro_row {orient edge_y patterns} {
     }
 }
 
-# heights of the plan; band C takes what rows 1 to 5 and bands A and B leave
 set macro_height [expr {double([[[find_macro u_ring0.*] getMaster] getHeight]) / $units}]
-set band_a 440.0
-set back_to_back 392.0
-set band_b 440.0
-
 set row1_top [expr {$core_bottom + $macro_height}]
 set row2_bottom [expr {$row1_top + $band_a}]
 set row3_top [expr {$row2_bottom + $back_to_back}]
@@ -183,5 +178,29 @@ foreach macro [$block getInsts] {
     }
     puts "strip of $wrapper: $members registers"
 }
+
+# The register file reads the weight memories of rows 2 and 3 and the estimate and
+# reference memories of row 5, and answers the bridge, whose bus pins lie north of the
+# spine. Its registers, read-back stages included, are kept where band C meets the
+# spine, beside row 4 and below the strips of row 5. The weight memories' read data
+# reach them up the spine and row 5's along band C, and none crosses a macro row. In
+# band C further west (run M) the register file drew the bridge and the fill of ring 1
+# after it, and twice as many nets crossed row 4 through its channel.
+set row4_box [[find_macro u_group1.u_bank3.*] getBBox]
+set regs_west [expr {double([$row4_box xMax]) / $units + $macro_halo}]
+set regs_bottom [expr {double([[[find_macro u_ring1.*] getBBox] yMin]) / $units}]
+set regs_top [expr {$row5_bottom - $macro_halo - $strip_depth}]
+set regs_region [odb::dbRegion_create $block u_regs]
+$regs_region setRegionType INCLUSIVE
+odb::dbBox_create $regs_region [expr {round($regs_west * $units)}] [expr {round($regs_bottom * $units)}] \
+    [expr {round($row5_east * $units)}] [expr {round($regs_top * $units)}]
+set regs_group [odb::dbGroup_create $regs_region u_regs]
+foreach inst [$block getInsts] {
+    if {[string match u_regs.* [$inst getName]] && [string match $scan_flop_sizes [[$inst getMaster] getName]]} {
+        $regs_group addInst $inst
+    }
+}
+puts [format "region of u_regs: %d registers, x %.1f-%.1f, y %.1f-%.1f um" [llength [$regs_group getInsts]] \
+    $regs_west $row5_east $regs_bottom $regs_top]
 
 write_db $env(OUT_DIR)/floorplan.odb

@@ -48,6 +48,7 @@ proc read_constraints {} {
     set ::scan_free 1
     read_sdc constraints/func.sdc
     source $::platform/setRC.tcl
+    set_max_transition $::max_transition [current_design]
     set_dont_use {
         sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_*
         sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
@@ -55,13 +56,16 @@ proc read_constraints {} {
     }
 }
 
-# floorplan: outline until RTL freeze, core on the site grid
-set die_width 2870.0
-set die_height 2050.0
+# floorplan: the outline of the RTL freeze, core on the site grid, band C takes the rest
+set die_width 2913.0
+set die_height 2081.0
 set core_left 15.36
 set core_bottom 15.12
 set macro_halo 10.0
 set macro_channel 100.0
+set band_a 455.0
+set back_to_back 392.0
+set band_b 455.0
 
 # routing: signals stay on Metal1 to Metal5, TopMetal2 is left to the chip
 set signal_layers Metal2-Metal5
@@ -79,9 +83,20 @@ set macro_strap_pitch 40.0
 set place_density 0.72
 set scan_chains_dsp 15
 
+# A buf_1 slews about 6.2 ns/pF at the slow corner, and a signal wire adds 0.173 fF/um.
+# Run L's worst buf_1 load grew 2.2 times from placement (about 135 fF for its pins
+# 761 um apart across row 4) to sign-off (300.9 fF). A wire of 650 um is 112 fF at
+# placement and about 250 fF at 2.2 times, which leaves room for eight loads under
+# 270 fF, and a buf_1 drives it with those loads in about 1.0 ns. Placement repair
+# holds every net to both, and every later repair to the transition limit, since the
+# clock tree's setup repair had put a buf_1 on 0.33 pF in run N.
+set max_transition 1.0
+set max_wire_length 650
+
 # buffer trees of scan_en and the clk_dsp reset: groups of 8 at the Liberty fanout
 # limit, small buffers at the leaves and larger ones where the wires grow longer
 set tree_fanout 8
+set tree_leaf_span 150.0
 set tree_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
