@@ -84,6 +84,20 @@ set scan_chains_dsp 15
 set tree_fanout 8
 set tree_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# clock trunk: buffers at the root, the band nodes and the taps, gates that move to
+# the root, and the sinks of one band below a tap
+set clock_trunk_buffer sg13g2_buf_16
+set clock_root_offset 10.0
+set clock_trunk_gate_size 64
+set clock_tap_size 512
+set clock_early_registers {u_dsp_reset_sync.*}
+
+# clock balance: buffers in front of early taps, about 110 ps each at the slow corner,
+# and the lead of the SRAM clock pins and the reset synchronizer on the registers
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_step 0.11
+set clock_macro_lead 0.30
+
 # clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
 # room for routing under the specification's 0.6 ns
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -20,19 +20,29 @@ if {[file extension $layout] eq ".def"} {
 read_constraints
 set_propagated_clock [all_clocks]
 
-# a routed layout is extracted, a placed one estimated
+# a routed layout is extracted, a globally routed one estimated from its routes, and a
+# placed one from the placement
 set block [ord::get_db_block]
 set routed 0
+set guided 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         set routed 1
         break
     }
+    if {!$guided && [llength [$net getGuides]]} {
+        set guided 1
+    }
 }
 if {$routed} {
     extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+    puts "parasitics: extracted"
+} elseif {$guided} {
+    estimate_parasitics -global_routing
+    puts "parasitics: global routes"
 } else {
     estimate_parasitics -placement
+    puts "parasitics: placement"
 }
 
 # utilization: placed standard cells over the core area outside the macros, fill left out
