@@ -88,7 +88,7 @@ clock_report = LAYOUT_IN=$(CHECK_LAYOUT) $(1) $(CHECK_LAYOUT_TOOL) scripts/clock
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	@$(call clock_report,) > $(CHECKS_DIR)/clock/report.log 2>&1; status=$$?; \
-	grep -E '^(utilization|clock|FAULT)' $(CHECKS_DIR)/clock/report.log; exit $$status
+	grep -E '^(parasitics|utilization|clock|FAULT)' $(CHECKS_DIR)/clock/report.log; exit $$status
 
 # A skew bound of 10 ps, which no tree of this size meets, must fail the report.
 clock-report-tight:
