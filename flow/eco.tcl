@@ -11,11 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set reports $env(OUT_DIR)/reports
 file mkdir $reports
 
-# Sign-off of run I still found an SRAM data input 10 fs short of hold at the fast
-# corner where the routed repair had read 0.15 ns, so one more round of the routed
-# repair pads hold to 0.2 ns, 0.05 ns beyond that gap, and routes the new
-# cells.
-set routed_hold_margin 0.2
+# One more round of the routed repair, with the margins of the route stage, takes up
+# what routing the last repair's cells left short and routes the new cells.
 source $env(HOOKS)/route_repair.tcl
 
 report_worst_slack -max > $reports/wns.txt

@@ -119,8 +119,20 @@ set cap_margin 10
 set hold_margin 0.1
 
 # Sign-off's extraction read one scan path's hold 0.11 ns worse at the fast corner than
-# the routed repair's own (run H), so the last repair keeps 0.15 ns.
-set routed_hold_margin 0.15
+# the routed repair's own (run H), so the repairs on routed wires keep 0.12 ns. A
+# shift path (Q straight into SCD) meets hold by 0.15 to 0.20 ns at the fast corner
+# with no cell at all, and a wider margin pads nearly every one of them. The SRAM
+# inputs alone keep 0.2 ns, with which run L passed sign-off there after run I had
+# missed by 10 fs at 0.15 ns.
+set routed_hold_margin 0.12
+set macro_hold_margin 0.2
+
+# The wider margin of the SRAM inputs is extra hold uncertainty at the SRAM clock pins
+# in the layout's own session, on top of the constraints' 0.05 ns.
+proc widen_macro_hold {margin} {
+    set pins [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
+    set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $margin}] $pins
+}
 
 # global route
 set route_adjustments {Metal2 0.2}
