@@ -19,7 +19,7 @@ CELL_VERILOG   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 NETLIST_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS)
 XCHECK_BENCH   = tb/fde_tb_pkg.sv tb/fde_tb_ahb_master.sv tb/hamadan_fde_xcheck_tb.sv
 
-.PHONY: checks scan-shift scan-shift-broken xcheck-rtl xcheck-netlist xcheck-broken clock-report clock-report-tight
+.PHONY: checks scan-shift scan-shift-broken xcheck-rtl xcheck-netlist xcheck-broken clock-report clock-report-tight hold-cells
 
 checks: scan-shift xcheck-rtl xcheck-netlist clock-report
 
@@ -93,3 +93,9 @@ clock-report:
 # A skew bound of 10 ps, which no tree of this size meets, must fail the report.
 clock-report-tight:
 	$(call expect_failure,$(call clock_report,MAX_SKEW_NS=0.01),$(CHECKS_DIR)/clock/tight.log,^FAULT .* skew .* above 0.010 ns)
+
+# hold cells by the class of the endpoint that they pad
+hold-cells:
+	@mkdir -p $(CHECKS_DIR)/hold
+	@LAYOUT_IN=$(CHECK_LAYOUT) $(CHECK_LAYOUT_TOOL) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold/report.log 2>&1; status=$$?; \
+	grep -E '^(class|sram|crossing|scan|other|total|FAULT) ' $(CHECKS_DIR)/hold/report.log; exit $$status
