@@ -241,7 +241,7 @@ proc sink_groups {items} {
     return $groups
 }
 
-# Trunks of clk_dsp
+# Trunks
 
 # clk_dsp enters at the north edge. A root buffer at the pin drives one trunk for the
 # free clock and one for each large clock gate, which moves to the root. Each trunk
@@ -249,99 +249,111 @@ proc sink_groups {items} {
 # band to taps, each over at most clock_tap_size sinks of one band. The tree builder
 # then builds the leaves below each tap. A gate left beside its registers would need a
 # tree of its own across the die below it, which is what made the earlier trees 16
-# levels deep.
-set clock_net [[$block findBTerm clk_dsp] getNet]
-set pin_box [[[$block findBTerm clk_dsp] getBPins] getBBox]
-lassign [box_microns $pin_box] pin_x0 pin_y0 pin_x1 pin_y1
-set root_x [expr {($pin_x0 + $pin_x1) / 2}]
-set root_y [expr {min($pin_y0, [microns [$core yMax]]) - $clock_root_offset}]
+# levels deep. The node of the band next to the root stands below the root, the
+# others on the spine between the channels. hclk serves one corner of band C and gets
+# the same build, so that its small gates are balanced too.
+proc build_trunk {port prefix} {
+    set clock_net [[$::block findBTerm $port] getNet]
+    set pin_box [[[$::block findBTerm $port] getBPins] getBBox]
+    lassign [box_microns $pin_box] pin_x0 pin_y0 pin_x1 pin_y1
+    set root_x [expr {($pin_x0 + $pin_x1) / 2}]
+    set root_y [expr {min($pin_y0, [microns [$::core yMax]]) - $::clock_root_offset}]
+    set root_band [nearest_band $root_y]
 
-set sources [list [list clock_free $clock_net]]
-foreach pin [loads $clock_net] {
-    set inst [$pin getInst]
-    if {[[$inst getMaster] getName] ne $clock_gate} {
-        continue
+    set sources [list [list ${prefix}_free $clock_net]]
+    foreach pin [loads $clock_net] {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getName] ne $::clock_gate} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {[llength [loads $gated]] > $::clock_trunk_gate_size} {
+            lappend sources [list ${prefix}_gate[llength $sources] $gated $inst]
+        }
     }
-    set gated [[$inst findITerm GCLK] getNet]
-    if {[llength [loads $gated]] > $clock_trunk_gate_size} {
-        lappend sources [list clock_gate[llength $sources] $gated $inst]
+
+    set root [odb::dbInst_create $::block [$::db findMaster $::clock_root_buffer] ${prefix}_root]
+    place_cell $root $root_x $root_y
+    lappend ::trunk_cells $root
+    set root_net [odb::dbNet_create $::block ${prefix}_root_net]
+    $root_net setSigType CLOCK
+    [$root findITerm X] connect $root_net
+    lappend ::trunk_nets $root_net
+
+    set offset 0
+    foreach source $sources {
+        lassign $source name net gate
+        set sinks {}
+        foreach pin [loads $net] {
+            if {$gate eq "" && [lsearch -exact [lmap item $sources {lindex $item 2}] [$pin getInst]] >= 0} {
+                continue
+            }
+            lappend sinks [list $pin {*}[pin_location $pin]]
+        }
+
+        # driver of the trunk at the root, behind its gate
+        set x [expr {$root_x + $offset}]
+        incr offset 12
+        set driver [trunk_buffer ${name}_trunk $x [expr {$root_y - 6}]]
+        if {$gate eq ""} {
+            [$driver findITerm A] connect $root_net
+        } else {
+            place_cell $gate $x [expr {$root_y - 2}]
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect $root_net
+            [$driver findITerm A] connect $net
+            lappend ::trunk_cells $gate
+            lappend ::trunk_nets $net
+        }
+
+        # taps by band
+        set by_band {}
+        foreach item $sinks {
+            dict lappend by_band [nearest_band [lindex $item 2]] $item
+        }
+        set nodes {}
+        foreach band [lsort -integer [dict keys $by_band]] {
+            set items [dict get $by_band $band]
+            foreach item $items {
+                [lindex $item 0] disconnect
+            }
+            set taps {}
+            foreach {kind groups} [sink_groups $items] {
+                set index 0
+                foreach group $groups {
+                    lassign [centre $group] x y
+                    set tap [trunk_buffer ${name}_band${band}_$kind$index $x $y]
+                    set tap_net [[$tap findITerm X] getNet]
+                    foreach item $group {
+                        [lindex $item 0] connect $tap_net
+                    }
+                    lappend ::tap_nets $tap_net
+                    dict set ::tap_kinds $tap_net $kind
+                    dict set ::tap_clocks $tap_net $port
+                    lappend taps [list [$tap findITerm A] $x $y]
+                    incr index
+                }
+            }
+            set x [expr {$band == $root_band ? $root_x : [dict get [lindex $::bands $band] x]}]
+            set y [dict get [lindex $::bands $band] y]
+            set node [trunk_buffer ${name}_band$band $x $y]
+            drive_items $node $taps ${name}_band$band
+            lappend nodes [list [$node findITerm A] $x $y]
+            puts "$name: band $band, [llength $items] sinks on [llength $taps] taps"
+        }
+        drive_items $driver $nodes $name
     }
+    [$root findITerm A] connect $clock_net
 }
-
-set root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_root]
-place_cell $root $root_x $root_y
-lappend trunk_cells $root
-set root_net [odb::dbNet_create $block clock_root_net]
-$root_net setSigType CLOCK
-[$root findITerm X] connect $root_net
-lappend trunk_nets $root_net
 
 set tap_nets {}
 set tap_kinds {}
-set offset 0
-foreach source $sources {
-    lassign $source prefix net gate
-    set sinks {}
-    foreach pin [loads $net] {
-        if {$gate eq "" && [lsearch -exact [lmap item $sources {lindex $item 2}] [$pin getInst]] >= 0} {
-            continue
-        }
-        lappend sinks [list $pin {*}[pin_location $pin]]
-    }
-
-    # driver of the trunk at the root, behind its gate
-    set x [expr {$root_x + $offset}]
-    incr offset 12
-    set driver [trunk_buffer ${prefix}_trunk $x [expr {$root_y - 6}]]
-    if {$gate eq ""} {
-        [$driver findITerm A] connect $root_net
-    } else {
-        place_cell $gate $x [expr {$root_y - 2}]
-        [$gate findITerm CLK] disconnect
-        [$gate findITerm CLK] connect $root_net
-        [$driver findITerm A] connect $net
-        lappend trunk_cells $gate
-        lappend trunk_nets $net
-    }
-
-    # taps by band
-    set by_band {}
-    foreach item $sinks {
-        dict lappend by_band [nearest_band [lindex $item 2]] $item
-    }
-    set nodes {}
-    foreach band [lsort -integer [dict keys $by_band]] {
-        set items [dict get $by_band $band]
-        foreach item $items {
-            [lindex $item 0] disconnect
-        }
-        set taps {}
-        foreach {kind groups} [sink_groups $items] {
-            set index 0
-            foreach group $groups {
-                lassign [centre $group] x y
-                set tap [trunk_buffer ${prefix}_band${band}_$kind$index $x $y]
-                set tap_net [[$tap findITerm X] getNet]
-                foreach item $group {
-                    [lindex $item 0] connect $tap_net
-                }
-                lappend tap_nets $tap_net
-                dict set tap_kinds $tap_net $kind
-                lappend taps [list [$tap findITerm A] $x $y]
-                incr index
-            }
-        }
-        set node [trunk_buffer ${prefix}_band$band [dict get [lindex $bands $band] x] [dict get [lindex $bands $band] y]]
-        drive_items $node $taps ${prefix}_band$band
-        lappend nodes [list [$node findITerm A] [dict get [lindex $bands $band] x] [dict get [lindex $bands $band] y]]
-        puts "$prefix: band $band, [llength $items] sinks on [llength $taps] taps"
-    }
-    drive_items $driver $nodes $prefix
-}
-[$root findITerm A] connect $clock_net
+set tap_clocks {}
+build_trunk clk_dsp clock
+build_trunk hclk hclk
 
 # The leaves: below the register taps, and below each gate that stayed beside its
-# registers. hclk serves one corner of band C and gets a plain tree.
+# registers.
 set leaf_nets {}
 foreach net $tap_nets {
     switch [dict get $tap_kinds $net] {
@@ -353,14 +365,6 @@ foreach net $tap_nets {
                 lappend leaf_nets [[[$pin getInst] findITerm GCLK] getNet]
             }
         }
-    }
-}
-set hclk_net [[$block findBTerm hclk] getNet]
-lappend leaf_nets $hclk_net
-foreach pin [loads $hclk_net] {
-    set inst [$pin getInst]
-    if {[[$inst getMaster] getName] eq $clock_gate} {
-        lappend leaf_nets [[$inst findITerm GCLK] getNet]
     }
 }
 puts "clock trunk: [llength $trunk_cells] cells, [llength $tap_nets] taps, [llength $leaf_nets] nets for the leaves"
@@ -422,13 +426,15 @@ for {set round 0} {$round < 2} {incr round} {
     foreach net $tap_nets {
         dict set latest $net [latest_below $net]
     }
-    set target 0.0
+    set targets {}
     dict for {net time} $latest {
-        if {[dict get $tap_kinds $net] ne "early"} {
-            set target [expr {max($target, $time)}]
+        set clock [dict get $tap_clocks $net]
+        if {[dict get $tap_kinds $net] ne "early" && (![dict exists $targets $clock] || $time > [dict get $targets $clock])} {
+            dict set targets $clock $time
         }
     }
     foreach net $tap_nets {
+        set target [dict get $targets [dict get $tap_clocks $net]]
         set aim [expr {[dict get $tap_kinds $net] eq "early" ? $target - $clock_macro_lead : $target}]
         set stages [expr {int(($aim - [dict get $latest $net]) / $clock_delay_step)}]
         set pin [[[$net getFirstOutput] getInst] findITerm A]
@@ -449,7 +455,10 @@ for {set round 0} {$round < 2} {incr round} {
             incr delay_count
         }
     }
-    puts [format "clock balance, round %d: latest register at %.3f ns, %d delay buffers" $round $target $delay_count]
+    dict for {clock target} $targets {
+        puts [format "clock balance, round %d: latest register of %s at %.3f ns" $round $clock $target]
+    }
+    puts "clock balance, round $round: $delay_count delay buffers"
 }
 
 # The trunk and every clock net above the leaves get double width and spacing on
