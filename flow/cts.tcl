@@ -204,7 +204,8 @@ proc drive_items {driver items prefix} {
 # beside their registers get a tap each, so that their registers can be balanced with
 # the rest; left among the registers, a gate is balanced like a register and its own
 # registers come one gate and one tree later. The SRAM clock pins and the
-# reset synchronizer get early taps, one for each macro (below).
+# reset synchronizer get early taps, one for each macro, behind one driver for the band
+# (below).
 proc early_register {name} {
     foreach pattern $::clock_early_registers {
         if {[string match $pattern $name]} {
@@ -320,6 +321,7 @@ proc build_trunk {port prefix} {
             set taps {}
             foreach {kind groups} [sink_groups $items] {
                 set index 0
+                set buffers {}
                 foreach group $groups {
                     lassign [centre $group] x y
                     set tap [trunk_buffer ${name}_band${band}_$kind$index $x $y]
@@ -327,11 +329,22 @@ proc build_trunk {port prefix} {
                     foreach item $group {
                         [lindex $item 0] connect $tap_net
                     }
+                    lappend buffers [list [$tap findITerm A] $x $y]
+                    incr index
+                }
+                # The early taps of a band share one driver and its delay chain.
+                if {$kind eq "early"} {
+                    lassign [centre $buffers] x y
+                    set tap [trunk_buffer ${name}_band${band}_early $x $y]
+                    drive_items $tap $buffers ${name}_band${band}_early
+                    set buffers [list [list [$tap findITerm A] $x $y]]
+                }
+                foreach buffer $buffers {
+                    set tap_net [[[[lindex $buffer 0] getInst] findITerm X] getNet]
                     lappend ::tap_nets $tap_net
                     dict set ::tap_kinds $tap_net $kind
                     dict set ::tap_clocks $tap_net $port
-                    lappend taps [list [$tap findITerm A] $x $y]
-                    incr index
+                    lappend taps $buffer
                 }
             }
             set x [expr {$band == $root_band ? $root_x : [dict get [lindex $::bands $band] x]}]
