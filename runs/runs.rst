@@ -27,7 +27,7 @@ I     finish, GDS   +0.31 0.00  +0.15 1        0   4.295 63.3% 650  route_i.rst
 J     global route  -2.04 --    --    1        --  --    --    180  route_i.rst
 K     global route  -1.50 --    --    0        --  --    --    180  route_i.rst
 L     ECO, GDS      +0.33 0.00  +0.20 1        0   4.356 64.8% 100  route_i.rst
-M     global route  -1.07 -5.13 +0.10 1        --  --    --    140  clock_tree.rst
+M     global route  -0.63 -15.5 +0.10 1        --  --    --    140  clock_tree.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
