@@ -475,8 +475,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # The trunk and every clock net above the leaves get double width and spacing on
-# Metal4 and Metal5. At the flow's average clock wire resistance the insertion delay
-# would come to about 3.1 ns, over the 3.0 ns limit.
+# Metal4 and Metal5, which halves the resistance of the long trunk legs.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 set rule [$block findNonDefaultRule clock_trunk]
 set wide_nets 0

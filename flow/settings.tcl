@@ -92,8 +92,8 @@ set clock_trunk_gate_size 64
 set clock_tap_size 512
 set clock_early_registers {u_dsp_reset_sync.*}
 
-# clock balance: buffers in front of early taps, about 110 ps each at the slow corner,
-# and the lead of the SRAM clock pins and the reset synchronizer on the registers
+# clock balance: buffers in front of the taps that end early, about 110 ps each at the
+# slow corner, and the lead of the SRAM clock pins and the reset synchronizer
 set clock_delay_buffer sg13g2_buf_2
 set clock_delay_step 0.11
 set clock_macro_lead 0.30
