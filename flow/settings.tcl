@@ -99,6 +99,20 @@ set tree_fanout 8
 set tree_leaf_span 150.0
 set tree_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# clock trunk: buffers at the root, the band nodes and the taps, gates that move to
+# the root, and the sinks of one band below a tap
+set clock_trunk_buffer sg13g2_buf_16
+set clock_root_offset 10.0
+set clock_trunk_gate_size 64
+set clock_tap_size 512
+set clock_early_registers {u_dsp_reset_sync.*}
+
+# clock balance: buffers in front of the taps that end early, about 110 ps each at the
+# slow corner, and the lead of the SRAM clock pins and the reset synchronizer
+set clock_delay_buffer sg13g2_buf_2
+set clock_delay_step 0.11
+set clock_macro_lead 0.30
+
 # clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
 # room for routing under the specification's 0.6 ns
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -120,8 +134,20 @@ set cap_margin 10
 set hold_margin 0.1
 
 # Sign-off's extraction read one scan path's hold 0.11 ns worse at the fast corner than
-# the routed repair's own (run H), so the last repair keeps 0.15 ns.
-set routed_hold_margin 0.15
+# the routed repair's own (run H), so the repairs on routed wires keep 0.12 ns. A
+# shift path (Q straight into SCD) meets hold by 0.15 to 0.20 ns at the fast corner
+# with no cell at all, and a wider margin pads nearly every one of them. The SRAM
+# inputs alone keep 0.2 ns, with which run L passed sign-off there after run I had
+# missed by 10 fs at 0.15 ns.
+set routed_hold_margin 0.12
+set macro_hold_margin 0.2
+
+# The wider margin of the SRAM inputs is extra hold uncertainty at the SRAM clock pins
+# in the layout's own session, on top of the constraints' 0.05 ns.
+proc widen_macro_hold {margin} {
+    set pins [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
+    set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $margin}] $pins
+}
 
 # global route
 set route_adjustments {Metal2 0.2}

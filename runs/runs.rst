@@ -33,6 +33,7 @@ N     global route  -0.99 -22.7 +0.06 0        --  --    --    --   route_m.rst
 O     global route  -0.75 -4.56 +0.08 19       --  --    --    --   route_m.rst
 P     global route  -1.01 -22.0 +0.05 19       --  --    --    --   route_m.rst
 Q     global route  -2.63 -39.7 +0.10 19       --  --    --    --   route_m.rst
+R     global route  -0.63 -15.5 +0.10 1        --  --    --    140  clock_tree.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
