@@ -177,10 +177,15 @@ module fde_canceller (
     logic        decision_valid;
     logic [2:0]  decision_flags;
     logic [2:0]  candidate_decision [8];
-    logic        candidate_error_positive [8];
-    logic        candidate_error_negative [8];
     logic [11:0] candidate_soft_base [8];
-    logic        candidate_soft_round [8];
+
+    // The one-bit flags are packed vectors, so that bit j is candidate j in every reading
+    // of the RTL. As unpacked arrays of single bits they were read as vectors numbered
+    // from the other end, and the register comparison paired candidate j with 7 - j.
+    logic [7:0]  candidate_error_positive;
+    logic [7:0]  candidate_error_negative;
+    logic [7:0]  candidate_soft_round;
+
     logic [2:0]  last_decision;
     logic [2:0]  selected_decision;
     logic        selected_error_positive;
