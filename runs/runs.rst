@@ -34,3 +34,6 @@ The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran
 the units were still being committed, so each of them also took a newer RTL, and run D
 is the first on a committed RTL (6fbaa9c). Run E took 30 s because synthesis and the
 floorplan were reused. ``place_e.png`` shows run E.
+
+The canceller's register comparison, with its two trials on synthesized netlists, is
+recorded in ``register_pairing.rst``.
