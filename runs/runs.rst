@@ -45,3 +45,6 @@ Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 
 threads, with the slacks of global route. A trial of run O past the gate of global
 route reached the finish in 340 s from the clock tree, with +0.34 ns of setup, +0.15 ns
 of hold, no router violation, 4.330 mm2 and 61.4% (``route_m.rst``).
+
+The canceller's register comparison, with its two trials on synthesized netlists, is
+recorded in ``register_pairing.rst``.
