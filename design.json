@@ -64,7 +64,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/pending"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",
@@ -75,7 +76,9 @@
       "+test=stalls",
       "+test=training",
       "+test=bounds",
-      "+test=echoes"
+      "+test=echoes",
+      "+test=jobs",
+      "+test=misses"
     ]
   },
   "spec": "doc/specification.rst",

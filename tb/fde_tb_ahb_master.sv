@@ -122,9 +122,28 @@ module fde_tb_ahb_master
         hwdata = 32'd0;
     endtask
 
+    // The queue is driven by one process, so that the tasks which start it stay small
+    // where they are inlined.
+    logic run_requested = 1'b0;
+    logic run_aborted = 1'b0;
+
+    task automatic run(output logic aborted);
+        run_requested = 1'b1;
+        wait (!run_requested);
+        aborted = run_aborted;
+    endtask
+
+    initial begin
+        forever begin
+            wait (run_requested);
+            drive_queue(run_aborted);
+            run_requested = 1'b0;
+        end
+    end
+
     // Runs the queue with the address phase of each transfer in the data phase of the one
     // before. A transfer caught by hresetn is left not done, as a manager in reset would.
-    task automatic run(output logic aborted);
+    task automatic drive_queue(output logic aborted);
         int issued;
         int in_data;
         int completed;

@@ -50,6 +50,7 @@ package fde_tb_pkg;
     typedef enum int {
         READY_ALWAYS,
         READY_THROTTLED,
+        READY_SLOW,
         READY_AFTER_VALID,
         READY_SWEEP,
         READY_RANDOM
@@ -99,45 +100,35 @@ package fde_tb_pkg;
         return value;
     endfunction
 
-    // TRAIN and DELAY are bounded against each other as they stand before the write
-    function automatic logic [31:0] bounded_train(input logic [31:0] value, input logic [31:0] delay_now);
-        int delay;
-        int guard;
-        int length;
-        int offset;
-        delay  = int'(delay_now[7:0]);
-        guard  = int'(delay_now[24:16]);
-        length = int'(clamp_field(32'(value[9:0]), 64, 578));
-        if (length > 748 - delay - guard) begin
-            length = 748 - delay - guard;
-        end
-        offset = int'(clamp_field(32'(value[25:16]), delay, 748 - length - guard));
-        return 32'(offset) << 16 | 32'(length);
+    function automatic int minimum(input int a, input int b);
+        return a < b ? a : b;
     endfunction
 
-    function automatic logic [31:0] bounded_delay(input logic [31:0] value, input logic [31:0] train_now);
-        int offset;
+    // TRAIN and DELAY are bounded together, each write by the other register as stored
+    function automatic logic [31:0] bounded_train(input logic [31:0] value, input logic [31:0] delay);
         int length;
+        int offset;
+        length = int'(clamp_field(32'(value[9:0]), 64, minimum(578, 748 - int'(delay[7:0]) - int'(delay[24:16]))));
+        offset = int'(clamp_field(32'(value[25:16]), int'(delay[7:0]), 748 - length - int'(delay[24:16])));
+        return (32'(offset) << 16) | 32'(length);
+    endfunction
+
+    function automatic logic [31:0] bounded_delay(input logic [31:0] value, input logic [31:0] train);
         int delay;
-        int guard_high;
-        offset = int'(train_now[25:16]);
-        length = int'(train_now[9:0]);
-        delay  = int'(value[7:0]) > offset ? offset : int'(value[7:0]);
-        guard_high = 256 - delay;
-        if (748 - offset - length < guard_high) begin
-            guard_high = 748 - offset - length;
-        end
-        return clamp_field(32'(value[24:16]), 0, guard_high) << 16 | 32'(delay);
+        int guard;
+        delay = int'(clamp_field(32'(value[7:0]), 0, int'(train[25:16])));
+        guard = int'(clamp_field(32'(value[24:16]), 0, minimum(256 - delay, 748 - int'(train[25:16]) - int'(train[9:0]))));
+        return (32'(guard) << 16) | 32'(delay);
     endfunction
 
     // what a read returns after a write of value to a read/write register
     function automatic logic [31:0] stored_value(input logic [15:0] address, input logic [31:0] value,
-                                                 input logic [31:0] train_now, input logic [31:0] delay_now);
+                                                 input logic [31:0] train, input logic [31:0] delay);
         case (address)
             ADDR_CTRL:         return value & 32'h0000_0003;
-            ADDR_TRAIN:        return bounded_train(value, delay_now);
+            ADDR_TRAIN:        return bounded_train(value, delay);
             ADDR_TRAIN_PERIOD: return value & 32'h00FF_FFFF;
-            ADDR_DELAY:        return bounded_delay(value, train_now);
+            ADDR_DELAY:        return bounded_delay(value, train);
             ADDR_SIGMA2:       return value;
             ADDR_EST:          return value & 32'h0000_0F07;
             ADDR_LEVEL:        return (value & 32'h0000_FF00) | clamp_field(32'(value[3:0]), 4, 9);

@@ -13,6 +13,7 @@ module fde_tb_sink
     localparam int ERROR_PRINT_LIMIT = 10;
 
     logic [17:0] expected [MAX_SYMBOLS];
+    logic [17:0] received [MAX_SYMBOLS];
     int          last_taken_cycle [MAX_BLOCKS];
     int          first_offered_cycle [MAX_BLOCKS];
 
@@ -24,6 +25,7 @@ module fde_tb_sink
     int   mismatches = 0;
     logic checking = 1'b0;
     logic comparing = 1'b0;
+    logic matching = 1'b1;
 
     // ready pattern state
     int          credit = 0;
@@ -62,6 +64,7 @@ module fde_tb_sink
         mismatches = 0;
         block_open = 1'b0;
         comparing  = 1'b1;
+        matching   = 1'b1;
     endtask
 
     task automatic wait_taken(input int limit_cycles, output logic timed_out);
@@ -85,6 +88,16 @@ module fde_tb_sink
             end
         end
     endtask
+
+    // ready in share cycles of every period
+    function automatic logic credit_ready(input int share, input int period);
+        credit = credit + share;
+        if (credit >= period) begin
+            credit = credit - period;
+            return 1'b1;
+        end
+        return 1'b0;
+    endfunction
 
     always @(posedge clk) begin
         logic [17:0] word;
@@ -113,9 +126,12 @@ module fde_tb_sink
             end
         end
         if (comparing && tvalid === 1'b1 && tready) begin
+            if (taken < MAX_SYMBOLS) begin
+                received[taken] = word;
+            end
             if (taken >= count) begin
                 fde_tb_pkg::fail($sformatf("m_axis: symbol 0x%05h beyond the %0d of the case", word, count));
-            end else if (word !== expected[taken]) begin
+            end else if (matching && word !== expected[taken]) begin
                 mismatches++;
                 if (mismatches <= ERROR_PRINT_LIMIT) begin
                     fde_tb_pkg::fail($sformatf("m_axis: symbol %0d is 0x%05h, expected 0x%05h (tuser, tlast, tdata)",
@@ -139,15 +155,13 @@ module fde_tb_sink
             READY_ALWAYS: begin
                 tready <= 1'b1;
             end
-            // one symbol every 1.95 cycles, ready in 20 cycles of every 39
+            // the slowest sink allowed, 768 symbols in 1,500 cycles
             READY_THROTTLED: begin
-                credit = credit + 20;
-                if (credit >= 39) begin
-                    credit = credit - 39;
-                    tready <= 1'b1;
-                end else begin
-                    tready <= 1'b0;
-                end
+                tready <= credit_ready(64, 125);
+            end
+            // slower than allowed, a block in 2,304 cycles
+            READY_SLOW: begin
+                tready <= credit_ready(1, 3);
             end
             READY_AFTER_VALID: begin
                 if (tready || tvalid !== 1'b1) begin

@@ -247,11 +247,15 @@ module hamadan_fde_tb;
         end
     endfunction
 
-    task automatic write_register(input logic [15:0] address, input logic [31:0] value);
-        u_ahb.write(address, value);
+    function automatic void shadow_write(input logic [15:0] address, input logic [31:0] value);
         if (is_writable(address)) begin
             shadow[address[5:2]] = stored_value(address, value, shadow[ADDR_TRAIN[5:2]], shadow[ADDR_DELAY[5:2]]);
         end
+    endfunction
+
+    task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+        u_ahb.write(address, value);
+        shadow_write(address, value);
     endtask
 
     // Reads every read/write register and ID back. The register at target may also hold
@@ -307,8 +311,8 @@ module hamadan_fde_tb;
     int          case_spacing;
     int          block_count;
     int          training_blocks;
-    int          job_blocks;
-    int          skipped_jobs;
+    int          jobs_run;
+    int          jobs_skipped;
     logic [31:0] case_ctrl;
 
     function automatic string case_file(input string file);
@@ -336,8 +340,8 @@ module hamadan_fde_tb;
 
         // blocks end where their new samples add up to the input
         training_blocks = 0;
-        job_blocks = 0;
-        skipped_jobs = 0;
+        jobs_run = 0;
+        jobs_skipped = 0;
         $readmemh(case_file("blocks.hex"), block_words);
         begin
             int total;
@@ -345,15 +349,9 @@ module hamadan_fde_tb;
             block_count = 0;
             while (total < sample_count && block_count < MAX_BLOCKS) begin
                 total += int'(block_words[block_count][9:0]);
-                if (block_words[block_count][31]) begin
-                    training_blocks++;
-                end
-                if (block_words[block_count][30]) begin
-                    job_blocks++;
-                end
-                if (block_words[block_count][29]) begin
-                    skipped_jobs++;
-                end
+                training_blocks += int'(block_words[block_count][31]);
+                jobs_run += int'(block_words[block_count][30]);
+                jobs_skipped += int'(block_words[block_count][29]);
                 block_count++;
             end
             if (total != sample_count) begin
@@ -370,8 +368,8 @@ module hamadan_fde_tb;
 
         u_source.load(case_file("input.hex"), sample_count);
         u_sink.load(case_file("output.hex"), symbol_count);
-        $display("case %s: %0d blocks (%0d training), %0d samples, %0d symbols",
-                 name, block_count, training_blocks, sample_count, symbol_count);
+        $display("case %s: %0d blocks (%0d training, %0d jobs, %0d skipped), %0d samples, %0d symbols",
+                 name, block_count, training_blocks, jobs_run, jobs_skipped, sample_count, symbol_count);
     endtask
 
     // REF keeps its contents over a clk_dsp reset, so a case reloads it only when it changes
@@ -438,7 +436,42 @@ module hamadan_fde_tb;
         end
     endtask
 
+    // Each call of a task is inlined by Verilator, and the whole bench becomes one function,
+    // so the heaviest tasks run in a process of their own and their callers only wait.
+    logic memories_requested = 1'b0;
+    logic case_requested = 1'b0;
+    string       requested_case;
+    ready_mode_t requested_mode;
+
     task automatic check_case_memories();
+        memories_requested = 1'b1;
+        wait (!memories_requested);
+    endtask
+
+    task automatic run_case(input string name, input ready_mode_t ready_mode);
+        requested_case = name;
+        requested_mode = ready_mode;
+        case_requested = 1'b1;
+        wait (!case_requested);
+    endtask
+
+    initial begin
+        forever begin
+            wait (memories_requested);
+            compare_case_memories();
+            memories_requested = 1'b0;
+        end
+    end
+
+    initial begin
+        forever begin
+            wait (case_requested);
+            run_whole_case(requested_case, requested_mode);
+            case_requested = 1'b0;
+        end
+    end
+
+    task automatic compare_case_memories();
         if (reference_count > 0) begin
             memory_expected = reference;
             check_window({case_name, " REF"}, BASE_REF, BINS);
@@ -477,19 +510,23 @@ module hamadan_fde_tb;
         u_sink.comparing = 1'b0;
     endtask
 
-    // block count and events of a case run from a clk_dsp reset
-    task automatic check_case_status();
+    function automatic logic [31:0] case_status();
+        return (32'(block_count) << 16) | (32'(jobs_skipped) << 8);
+    endfunction
+
+    // block and skip counts and events of a case run from a clk_dsp reset
+    task automatic check_case_status(input logic train_done_kept = 1'b1);
         logic [31:0] events;
         events = (32'd1 << IRQ_INIT_DONE) | (32'd1 << IRQ_BLOCK_DONE);
-        if (job_blocks > 0) begin
+        if (jobs_run > 0 && train_done_kept) begin
             events |= 32'd1 << IRQ_TRAIN_DONE;
         end
-        u_ahb.expect_read(ADDR_STATUS, 32'(block_count) << 16 | 32'(skipped_jobs) << 8, {case_name, " STATUS"});
+        u_ahb.expect_read(ADDR_STATUS, case_status(), {case_name, " STATUS"});
         u_ahb.expect_read(ADDR_IRQ_STATUS, events, {case_name, " IRQ_STATUS"});
     endtask
 
     // A case from a clean clk_dsp reset: reference, registers, samples, symbols, memories.
-    task automatic run_case(input string name, input ready_mode_t ready_mode);
+    task automatic run_whole_case(input string name, input ready_mode_t ready_mode);
         dsp_reset(0.0);
         load_case(name);
         write_reference();
@@ -504,43 +541,188 @@ module hamadan_fde_tb;
     realtime stream_from_ns = 0.0;
     realtime stream_to_ns = 0.0;
 
-    task automatic test_workload();
-        int worst;
-        int end_sample;
-        int cycles;
-        load_case("workload");
-        write_reference();
-        write_case_registers();
+    // job ends, seen as TRAIN_DONE on irq and counted in clk_dsp cycles
+    int   job_end_cycle [MAX_BLOCKS];
+    int   job_ends = 0;
+    logic watching_jobs = 1'b0;
 
-        // one sample every 11.15 cycles, the symbol rate at 120 MHz
-        stream_start(READY_THROTTLED, 1115, 1'b1);
+    // irq passes a synchronizer of up to three hclk cycles, so a job end is seen up to
+    // eight clk_dsp cycles late and the engine-free figure errs on the long side.
+    task automatic watch_job_ends();
+        while (watching_jobs) begin
+            @(posedge clk_dsp);
+            if (irq === 1'b1) begin
+                if (job_ends < MAX_BLOCKS) begin
+                    job_end_cycle[job_ends] = u_sink.cycle;
+                end
+                job_ends++;
+                u_ahb.write(ADDR_IRQ_STATUS, 32'd1 << IRQ_TRAIN_DONE);
+            end
+        end
+    endtask
+
+    function automatic int window_end_cycle(input int block);
+        int end_sample;
+        end_sample = 0;
+        for (int index = 0; index <= block; index++) begin
+            end_sample += int'(block_words[index][9:0]);
+        end
+        return u_source.accepted_cycle[end_sample - 1];
+    endfunction
+
+    // Streams the loaded case at its spacing with s_axis_tready held and the job ends watched.
+    task automatic stream_watching_jobs(input ready_mode_t ready_mode);
+        write_register(ADDR_IRQ_ENABLE, 32'd1 << IRQ_TRAIN_DONE);
+        job_ends = 0;
+        stream_start(ready_mode, case_spacing, 1'b1);
         while (u_source.sent == 0) begin
             @(posedge clk_dsp);
         end
         stream_from_ns = $realtime;
-        stream_finish();
-        stream_to_ns = $realtime;
-        check_case_status();
-
-        worst = 0;
-        end_sample = 0;
-        for (int block = 0; block < block_count && block < u_sink.blocks; block++) begin
-            end_sample += int'(block_words[block][9:0]);
-            cycles = u_sink.last_taken_cycle[block] - u_source.accepted_cycle[end_sample - 1];
-            $display("block %0d: %0d new samples, training %0d, %0d cycles to its last symbol, %0d from first offered",
-                     block, block_words[block][9:0], block_words[block][31], cycles,
-                     u_sink.last_taken_cycle[block] - u_sink.first_offered_cycle[block]);
-            if (cycles > worst) begin
-                worst = cycles;
+        watching_jobs = 1'b1;
+        fork
+            watch_job_ends();
+            begin
+                stream_finish();
+                watching_jobs = 1'b0;
             end
+        join
+        stream_to_ns = $realtime;
+        check_case_status(1'b0);
+        if (job_ends != jobs_run) begin
+            fail($sformatf("%s: %0d jobs ended, the case runs %0d", case_name, job_ends, jobs_run));
         end
+    endtask
+
+    // Every job must end inside its own training window. A job that ends between two
+    // window ends was started behind the first block, so the engine is free for the next
+    // window only when both are done. Returns the worst time to that point.
+    task automatic check_job_ends(output int worst);
+        int window_end;
+        int next_end;
+        int free;
+        int jobs_in_window;
+        worst = 0;
+        for (int block = 0; block < block_count && block < u_sink.blocks; block++) begin
+            window_end = window_end_cycle(block);
+            next_end = block + 1 < block_count ? window_end_cycle(block + 1) : u_sink.cycle;
+            free = u_sink.last_taken_cycle[block];
+            jobs_in_window = 0;
+            for (int job = 0; job < job_ends && job < MAX_BLOCKS; job++) begin
+                if (job_end_cycle[job] > window_end && job_end_cycle[job] < next_end) begin
+                    free = job_end_cycle[job] > free ? job_end_cycle[job] : free;
+                end
+                if (job_end_cycle[job] < window_end && (block == 0 || job_end_cycle[job] > window_end_cycle(block - 1))) begin
+                    jobs_in_window++;
+                end
+            end
+            if (jobs_in_window != int'(block_words[block][30])) begin
+                fail($sformatf("%s block %0d: %0d jobs ended inside its window, the case runs %0d", case_name, block,
+                               jobs_in_window, block_words[block][30]));
+            end
+            $display("block %0d: %0d new samples, training %0d, job %0d, %0d cycles to its last symbol, %0d from first offered, engine free after %0d",
+                     block, block_words[block][9:0], block_words[block][31], block_words[block][30],
+                     u_sink.last_taken_cycle[block] - window_end,
+                     u_sink.last_taken_cycle[block] - u_sink.first_offered_cycle[block], free - window_end);
+            worst = free - window_end > worst ? free - window_end : worst;
+        end
+    endtask
+
+    task automatic test_workload();
+        int worst;
+        load_case("workload");
+        write_reference();
+        write_case_registers();
+        if (case_spacing != 1115) begin
+            fail("the workload case does not stream at the symbol rate");
+        end
+        stream_watching_jobs(READY_THROTTLED);
+        check_job_ends(worst);
         $display("FIGURE block_cycles %0d", worst);
         $display("FIGURE workload_from_ns %0d", int'(stream_from_ns));
         $display("FIGURE workload_to_ns %0d", int'(stream_to_ns));
         if (worst > 8560) begin
-            fail($sformatf("worst block takes %0d cycles, more than 8560", worst));
+            fail($sformatf("the engine is free for the next window %0d cycles after a window completes, more than 8560", worst));
         end
         check_case_memories();
+    endtask
+
+    // The largest offset, whose jobs start at window point 748, with the sink at its
+    // slowest allowed rate. Each job must still end inside its window.
+    task automatic test_largest_offset();
+        int worst;
+        dsp_reset(0.0);
+        load_case("largest_offset");
+        write_reference();
+        write_case_registers();
+        stream_watching_jobs(READY_THROTTLED);
+        check_job_ends(worst);
+        $display("largest_offset: the engine is free for the next window within %0d cycles", worst);
+        if (worst > 8560) begin
+            fail($sformatf("largest_offset: the engine is free for the next window %0d cycles after a window completes",
+                           worst));
+        end
+        check_case_memories();
+    endtask
+
+    // TRAIN and DELAY back to their reset values, DELAY first as 0
+    task automatic restore_training_registers();
+        write_register(ADDR_DELAY, 32'd0);
+        write_register(ADDR_TRAIN, reset_value(ADDR_TRAIN));
+        write_register(ADDR_DELAY, reset_value(ADDR_DELAY));
+        u_ahb.expect_read(ADDR_TRAIN, reset_value(ADDR_TRAIN), "TRAIN restored");
+        u_ahb.expect_read(ADDR_DELAY, reset_value(ADDR_DELAY), "DELAY restored");
+    endtask
+
+    task automatic bound_example(input logic [15:0] address, input logic [31:0] value, input logic [31:0] stored);
+        write_register(address, value);
+        u_ahb.expect_read(address, stored, $sformatf("write of 0x%08h from the reset values", value));
+        restore_training_registers();
+    endtask
+
+    function automatic logic within_training_bounds(input logic [31:0] train, input logic [31:0] delay);
+        int length;
+        int offset;
+        int guard;
+        length = int'(train[9:0]);
+        offset = int'(train[25:16]);
+        guard = int'(delay[24:16]);
+        return length >= 64 && length <= 578 && int'(delay[7:0]) <= offset && offset + length + guard <= 748
+               && guard <= 256 - int'(delay[7:0]) && train[31:26] == 0 && train[15:10] == 0
+               && delay[31:25] == 0 && delay[15:8] == 0;
+    endfunction
+
+    // The bound examples of the interface specification, then random writes of both
+    // registers, each read back as the bounds give it and always inside them.
+    task automatic test_training_bounds();
+        logic [15:0] address;
+        logic [31:0] value;
+        logic [31:0] train;
+        logic [31:0] delay;
+        bound_example(ADDR_TRAIN, 32'h0100_0242, 32'h006A_0242);
+        bound_example(ADDR_TRAIN, 32'h0000_000A, 32'h0020_0040);
+        bound_example(ADDR_DELAY, 32'h0040_0050, 32'h0040_0040);
+        bound_example(ADDR_DELAY, 32'h012C_0020, 32'h006A_0020);
+        for (int trial = 0; trial < 120; trial++) begin
+            address = trial % 3 == 0 ? ADDR_DELAY : ADDR_TRAIN;
+            value = $urandom();
+            // every other write stays near the bounds, where most settings lie
+            if (trial % 2 == 0) begin
+                value = address == ADDR_DELAY ? {7'd0, 9'($urandom_range(0, 300)), 8'd0, 8'($urandom_range(0, 120))}
+                                              : {6'd0, 10'($urandom_range(0, 500)), 6'd0, 10'($urandom_range(40, 620))};
+            end
+            write_register(address, value);
+            u_ahb.read(ADDR_TRAIN, train);
+            u_ahb.read(ADDR_DELAY, delay);
+            if (train !== shadow[ADDR_TRAIN[5:2]] || delay !== shadow[ADDR_DELAY[5:2]]) begin
+                fail($sformatf("TRAIN 0x%08h and DELAY 0x%08h, expected 0x%08h and 0x%08h", train, delay,
+                               shadow[ADDR_TRAIN[5:2]], shadow[ADDR_DELAY[5:2]]));
+            end
+            if (!within_training_bounds(train, delay)) begin
+                fail($sformatf("TRAIN 0x%08h and DELAY 0x%08h lie outside the training bounds", train, delay));
+            end
+        end
+        restore_training_registers();
     endtask
 
     // registers and windows
@@ -563,6 +745,7 @@ module hamadan_fde_tb;
         if (irq !== 1'b0) begin
             fail("irq high with IRQ_ENABLE clear");
         end
+        test_training_bounds();
 
         // read and write, with unlisted bits reading 0
         patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555, 32'h1357_9BDF};
@@ -797,7 +980,7 @@ module hamadan_fde_tb;
                 other_wait = 1'b0;
             end
         join
-        shadow[ADDR_DELAY[5:2]] = stored_value(ADDR_DELAY, 32'h0000_0077, shadow[ADDR_TRAIN[5:2]], shadow[ADDR_DELAY[5:2]]);
+        shadow_write(ADDR_DELAY, 32'h0000_0077);
         check_registers("after transfer kinds", 16'hFFFF, 32'd0);
     endtask
 
@@ -833,7 +1016,7 @@ module hamadan_fde_tb;
 
     function automatic string if_final(input string file);
         string name;
-        name = (est_passes == job_blocks) ? file : "";
+        name = (est_passes == jobs_run) ? file : "";
         return name;
     endfunction
 
@@ -865,14 +1048,14 @@ module hamadan_fde_tb;
                     2: collide(BASE_WMEM1 + 16'h0408, 1'b0, STATUS_EST_BUSY, "WMEM1 read in an estimator pass",
                                if_final("wmem1.hex"));
                     3: begin
-                        if (est_passes == job_blocks) begin
+                        if (est_passes == jobs_run) begin
                             collide(ADDR_CTRL, 1'b1, STATUS_EST_BUSY, "CTRL write clearing EST_ENABLE", "");
                             shadow[ADDR_CTRL[5:2]] = shadow[ADDR_CTRL[5:2]] & 32'h2;
                         end
                     end
                     default: ;
                 endcase
-                if (collision_est < 3 || est_passes == job_blocks) begin
+                if (collision_est < 3 || est_passes == jobs_run) begin
                     collision_est++;
                 end
             end else if (status[STATUS_BIN_BUSY] && !previous[STATUS_BIN_BUSY] && collision_bin < 2) begin
@@ -980,7 +1163,7 @@ module hamadan_fde_tb;
 
         reference_traffic(name);
         u_ahb.read(ADDR_IRQ_STATUS, rdata);
-        if (rdata[IRQ_BLOCK_DONE] !== 1'b1 || rdata[IRQ_TRAIN_DONE] !== (job_blocks > 0)) begin
+        if (rdata[IRQ_BLOCK_DONE] !== 1'b1 || rdata[IRQ_TRAIN_DONE] !== (jobs_run > 0)) begin
             fail($sformatf("IRQ_STATUS 0x%08h after the case", rdata));
         end
         write_register(ADDR_IRQ_ENABLE, 32'h0000_0003);
@@ -992,6 +1175,263 @@ module hamadan_fde_tb;
         repeat (2) @(posedge clk_dsp);
         expect_irq(1'b0, "after the clk_dsp domain entered reset");
         dsp_reset_end(0.0, 4);
+    endtask
+
+    // estimation jobs
+    typedef enum int {
+        PHASE_FILL,
+        PHASE_FORWARD,
+        PHASE_ESTIMATOR
+    } job_phase_t;
+
+    // A job's fill takes about 270 to 500 cycles, by its span, and its forward transforms
+    // 1,322 more, so this many cycles after JOB_BUSY is seen always lie in the transforms.
+    localparam int FORWARD_PHASE_CYCLES = 900;
+    localparam int JOB_WAIT_CYCLES = 100000;
+
+    function automatic string phase_name(input job_phase_t phase);
+        string name;
+        case (phase)
+            PHASE_FILL:    name = "fill";
+            PHASE_FORWARD: name = "forward transforms";
+            default:       name = "estimator pass";
+        endcase
+        return name;
+    endfunction
+
+    function automatic int skip_count(input logic [31:0] status);
+        return int'(status[15:8]);
+    endfunction
+
+    task automatic read_skip_count(output int count);
+        logic [31:0] status;
+        u_ahb.read(ADDR_STATUS, status);
+        count = skip_count(status);
+    endtask
+
+    task automatic wait_status_high(input int bit_index, input int limit_cycles, output logic seen);
+        logic [31:0] status;
+        int start;
+        start = u_sink.cycle;
+        seen = 1'b0;
+        while (!seen && u_sink.cycle - start < limit_cycles) begin
+            u_ahb.read(ADDR_STATUS, status);
+            seen = status[bit_index];
+        end
+    endtask
+
+    task automatic wait_job_phase(input job_phase_t phase, output logic reached);
+        wait_status_high(STATUS_JOB_BUSY, JOB_WAIT_CYCLES, reached);
+        if (!reached) begin
+            fail({case_name, ": no estimation job started"});
+            return;
+        end
+        if (phase == PHASE_FORWARD) begin
+            repeat (FORWARD_PHASE_CYCLES) @(posedge clk_dsp);
+        end else if (phase == PHASE_ESTIMATOR) begin
+            wait_status_high(STATUS_EST_BUSY, 3000, reached);
+            if (!reached) begin
+                fail({case_name, ": the job reached no estimator pass"});
+            end
+        end
+    endtask
+
+    // The write is answered at once in a job's fill or forward transforms, with the job
+    // still running, and only after the pass in its estimator pass.
+    task automatic clear_enable_in(input job_phase_t phase);
+        logic reached;
+        logic error;
+        logic [31:0] rdata;
+        logic [31:0] status;
+        int waits;
+        wait_job_phase(phase, reached);
+        u_ahb.access(1'b1, ADDR_CTRL, shadow[ADDR_CTRL[5:2]] & ~32'h1, SIZE_WORD, rdata, error);
+        waits = u_ahb.response_waits[0];
+        shadow_write(ADDR_CTRL, shadow[ADDR_CTRL[5:2]] & ~32'h1);
+        u_ahb.read(ADDR_STATUS, status);
+        if (error) begin
+            fail($sformatf("CTRL write in the job's %s ended with ERROR", phase_name(phase)));
+        end else if (phase != PHASE_ESTIMATOR && (waits > 9 || !status[STATUS_JOB_BUSY] || status[STATUS_EST_BUSY])) begin
+            fail($sformatf("CTRL write in the job's %s took %0d wait states, STATUS then 0x%08h", phase_name(phase),
+                           waits, status));
+        end else if (phase == PHASE_ESTIMATOR && (waits < 100 || status[STATUS_EST_BUSY])) begin
+            fail($sformatf("CTRL write in the estimator pass answered after %0d wait states, STATUS then 0x%08h",
+                           waits, status));
+        end
+        $display("EST_ENABLE cleared in the job's %s, %0d wait states", phase_name(phase), waits);
+    endtask
+
+    task automatic start_case(input string name, input ready_mode_t ready_mode);
+        dsp_reset(0.0);
+        load_case(name);
+        write_reference();
+        write_case_registers();
+        wait_init_done();
+        stream_start(ready_mode, case_spacing, 1'b0);
+    endtask
+
+    task automatic write_window(input logic [15:0] base, input int pattern);
+        logic aborted;
+        u_ahb.clear();
+        for (int index = 0; index < BINS; index++) begin
+            u_ahb.add_write(base + 16'(4 * index), window_pattern(pattern, index));
+        end
+        u_ahb.run(aborted);
+        check_queue("window write", aborted);
+    endtask
+
+    task automatic read_window(input logic [15:0] base, output logic [31:0] words [BINS]);
+        logic aborted;
+        u_ahb.clear();
+        for (int index = 0; index < BINS; index++) begin
+            u_ahb.add_read(base + 16'(4 * index));
+        end
+        u_ahb.run(aborted);
+        check_queue("window read", aborted);
+        for (int index = 0; index < BINS; index++) begin
+            words[index] = u_ahb.response_rdata[index];
+        end
+    endtask
+
+    task automatic check_pattern(input string what, input logic [15:0] base, input int pattern);
+        for (int index = 0; index < BINS; index++) begin
+            memory_expected[index] = window_pattern(pattern, index);
+        end
+        check_window(what, base, BINS);
+    endtask
+
+    task automatic check_filled(input string what, input logic [15:0] base, input logic [31:0] word);
+        memory_expected = '{default: word};
+        check_window(what, base, BINS);
+    endtask
+
+    // memories as the initialization pass leaves them, W0 = 1 and the rest zero
+    task automatic check_initial_memories(input string what);
+        check_filled({what, " WMEM0"}, BASE_WMEM0, 32'h0000_2000);
+        check_filled({what, " WMEM1"}, BASE_WMEM1, 32'd0);
+        check_filled({what, " EMEM0"}, BASE_EMEM0, 32'd0);
+        check_filled({what, " EMEM1"}, BASE_EMEM1, 32'd0);
+    endtask
+
+    // Clears EST_ENABLE in a phase of the case's first job, then loads another reference and
+    // writes weights of our own. No job may change EMEM or WMEM after the write's OKAY, and
+    // a job cleared before its estimator pass is counted as skipped.
+    logic [31:0] emem0_kept [BINS];
+    logic [31:0] emem1_kept [BINS];
+
+    task automatic enable_cleared_in_job(input string name, input job_phase_t phase);
+        string what;
+        logic [31:0] status;
+        logic [31:0] events;
+        logic dropped;
+        what = $sformatf("%s, EST_ENABLE cleared in the %s", name, phase_name(phase));
+        dropped = phase != PHASE_ESTIMATOR;
+        start_case(name, READY_ALWAYS);
+        clear_enable_in(phase);
+
+        // the case's symbols stand only up to the job
+        u_sink.matching = 1'b0;
+        read_window(BASE_EMEM0, emem0_kept);
+        read_window(BASE_EMEM1, emem1_kept);
+        write_window(BASE_REF, 7);
+        loaded_reference = "";
+        write_window(BASE_WMEM0, 8);
+        write_window(BASE_WMEM1, 9);
+        stream_finish();
+
+        u_ahb.read(ADDR_STATUS, status);
+        if (skip_count(status) != jobs_skipped + int'(dropped) || status[31:16] != 16'(block_count)) begin
+            fail($sformatf("%s: STATUS 0x%08h, expected %0d skipped jobs", what, status, jobs_skipped + int'(dropped)));
+        end
+        u_ahb.read(ADDR_IRQ_STATUS, events);
+        if (events[IRQ_TRAIN_DONE] !== !dropped) begin
+            fail($sformatf("%s: IRQ_STATUS 0x%08h", what, events));
+        end
+        check_pattern({what, ", REF"}, BASE_REF, 7);
+        check_pattern({what, ", WMEM0"}, BASE_WMEM0, 8);
+        check_pattern({what, ", WMEM1"}, BASE_WMEM1, 9);
+        memory_expected = emem0_kept;
+        check_window({what, ", EMEM0"}, BASE_EMEM0, BINS);
+        memory_expected = emem1_kept;
+        check_window({what, ", EMEM1"}, BASE_EMEM1, BINS);
+        if (dropped) begin
+            check_filled({what, ", EMEM0"}, BASE_EMEM0, 32'd0);
+            check_filled({what, ", EMEM1"}, BASE_EMEM1, 32'd0);
+        end
+    endtask
+
+    // A clk_dsp reset stops the job and leaves nothing that is used afterwards, and the
+    // case then runs again from that reset with the reference kept. An hresetn alone
+    // leaves the job running.
+    task automatic reset_in_job(input string name, input logic dsp_side, input job_phase_t phase);
+        string what;
+        logic reached;
+        what = $sformatf("%s reset in the %s of a job", side_name(dsp_side), phase_name(phase));
+        start_case(name, READY_ALWAYS);
+        wait_job_phase(phase, reached);
+        if (dsp_side) begin
+            u_sink.comparing = 1'b0;
+            dsp_reset_begin();
+            u_source.stop();
+            dsp_reset_end(0.0, 4);
+            wait_init_done();
+            u_ahb.expect_read(ADDR_STATUS, 32'd0, {what, ", STATUS"});
+            check_registers(what, 16'hFFFF, 32'd0);
+            check_initial_memories(what);
+            memory_expected = reference;
+            check_window({what, ", REF"}, BASE_REF, BINS);
+            write_case_registers();
+            stream_start(READY_ALWAYS, case_spacing, 1'b0);
+        end else begin
+            ahb_reset_begin();
+            ahb_reset_end();
+            check_registers(what, 16'hFFFF, 32'd0);
+        end
+        stream_finish();
+        check_case_status();
+        check_case_memories();
+        $display("%s: the case passed", what);
+    endtask
+
+    // An hresetn that catches a CTRL write clearing EST_ENABLE in a job's fill. The write may
+    // or may not take place, and the job then follows what CTRL holds.
+    task automatic ahb_reset_catches_clear(input string name, input int reset_cycles);
+        logic aborted;
+        logic reached;
+        logic [31:0] ctrl;
+        logic [31:0] status;
+        start_case(name, READY_ALWAYS);
+        wait_job_phase(PHASE_FILL, reached);
+        fork
+            begin
+                u_ahb.clear();
+                u_ahb.add_write(ADDR_CTRL, shadow[ADDR_CTRL[5:2]] & ~32'h1);
+                u_ahb.run(aborted);
+            end
+            begin
+                repeat (reset_cycles) @(posedge hclk);
+                #3.0;
+                ahb_reset_begin();
+                ahb_reset_end();
+            end
+        join
+        u_ahb.read(ADDR_CTRL, ctrl);
+        $display("hresetn %0d hclk cycles into a CTRL write in a job's fill: EST_ENABLE %0s", reset_cycles,
+                 ctrl[0] ? "kept" : "cleared");
+        if (ctrl[0]) begin
+            stream_finish();
+            check_case_status();
+            check_case_memories();
+            return;
+        end
+        shadow_write(ADDR_CTRL, ctrl);
+        u_sink.matching = 1'b0;
+        stream_finish();
+        u_ahb.read(ADDR_STATUS, status);
+        if (skip_count(status) != jobs_skipped + 1) begin
+            fail($sformatf("a job whose enable an hresetn-caught write cleared: STATUS 0x%08h", status));
+        end
+        check_initial_memories("after a job dropped by a write that hresetn caught");
     endtask
 
     // resets
@@ -1282,6 +1722,236 @@ module hamadan_fde_tb;
         join
         wait_init_done();
         check_registers("after both resets", ADDR_DELAY, 32'h33);
+
+        // each reset in each phase of an estimation job, on the short case whose only job
+        // serves block 0
+        for (int phase = PHASE_FILL; phase <= PHASE_ESTIMATOR; phase++) begin
+            reset_in_job("first_train", 1'b1, job_phase_t'(phase));
+            reset_in_job("first_train", 1'b0, job_phase_t'(phase));
+        end
+        ahb_reset_catches_clear("first_train", 1);
+        ahb_reset_catches_clear("first_train", 8);
+    endtask
+
+    task automatic test_jobs();
+        int skips;
+
+        // every register at its reset value but CTRL
+        dsp_reset(0.0);
+        wait_init_done();
+        check_registers("reset values", 16'hFFFF, 32'd0);
+        run_case("reset_values", READY_ALWAYS);
+        if (jobs_run == 0) begin
+            fail("case reset_values runs no job");
+        end
+
+        // an unexpected segment too late in its window
+        run_case("unexpected_skip", READY_ALWAYS);
+        read_skip_count(skips);
+        $display("unexpected_skip: SKIP_COUNT %0d", skips);
+
+        // A sink slower than allowed frees the groups too late in each training window, so
+        // both jobs are skipped and counted, and no symbol is lost.
+        start_case("reset_values", READY_SLOW);
+        u_sink.matching = 1'b0;
+        stream_finish();
+        jobs_skipped = jobs_run;
+        jobs_run = 0;
+        check_case_status();
+        check_initial_memories("reset_values with a slow sink");
+
+        // A segment that its period places at OFFSET is an expected one, whose job must run.
+        // The first of the case is unexpected and may be skipped.
+        run_case("short_segment", READY_ALWAYS);
+        read_skip_count(skips);
+        expect_or_listed("short-segment-jobs", skips <= 1,
+                         $sformatf("short_segment: %0d of 2 jobs skipped, the expected segment's among them", skips));
+
+        enable_cleared_in_job("reset_values", PHASE_FILL);
+        enable_cleared_in_job("reset_values", PHASE_FORWARD);
+        enable_cleared_in_job("reset_values", PHASE_ESTIMATOR);
+    endtask
+
+    // Error of the estimate in EMEM0 against 8192 (1 + 0.5 z^-echo) advanced by D, in dB
+    // of the exact estimate's power, as the specification's table of estimate errors gives it
+    logic [31:0] estimate_words [BINS];
+
+    task automatic estimate_error(input int echo, output real error_db);
+        real pi;
+        real error;
+        real power;
+        real echo_angle;
+        real rotation;
+        real exact_real;
+        real exact_imag;
+        real part_real;
+        real part_imag;
+        int delay;
+        pi = 3.14159265358979;
+        delay = int'(shadow[ADDR_DELAY[5:2]][7:0]);
+        read_window(BASE_EMEM0, estimate_words);
+        error = 0.0;
+        power = 0.0;
+        for (int bin = 0; bin < BINS; bin++) begin
+            echo_angle = -2.0 * pi * bin * echo / BINS;
+            rotation = 2.0 * pi * bin * delay / BINS;
+            part_real = 1.0 + 0.5 * $cos(echo_angle);
+            part_imag = 0.5 * $sin(echo_angle);
+            exact_real = 8192.0 * (part_real * $cos(rotation) - part_imag * $sin(rotation));
+            exact_imag = 8192.0 * (part_real * $sin(rotation) + part_imag * $cos(rotation));
+            error += (real'($signed(estimate_words[bin][15:0])) - exact_real) ** 2
+                     + (real'($signed(estimate_words[bin][31:16])) - exact_imag) ** 2;
+            power += exact_real ** 2 + exact_imag ** 2;
+        end
+        error_db = 10.0 * $log10(error / power);
+    endtask
+
+    // The loss of a guarded estimate, whose case has no data beside the segments, against
+    // the specification's figure for LEN 578, GUARD 138 and an echo at 100 symbols.
+    localparam real SPECIFIED_LOSS_DB = -29.9;
+
+    task automatic test_guarded_estimates();
+        real error_db;
+        run_case("guard_echo", READY_ALWAYS);
+        estimate_error(150, error_db);
+        $display("FIGURE estimate_error_db guard_echo %0.1f", error_db);
+
+        run_case("guard_loss", READY_ALWAYS);
+        estimate_error(100, error_db);
+        $display("FIGURE estimate_error_db guard_loss %0.1f", error_db);
+        if (error_db > SPECIFIED_LOSS_DB + 0.15 || error_db < SPECIFIED_LOSS_DB - 0.15) begin
+            fail($sformatf("guard_loss: the estimate is %0.2f dB off the channel, the specification gives %0.1f dB",
+                           error_db, SPECIFIED_LOSS_DB));
+        end
+    endtask
+
+    // decision miss rates, with the estimator enabled and disabled
+    logic [3:0]  sent [MAX_SAMPLES + 256];
+    logic [31:0] miss_figures [4];
+
+    function automatic logic listed_in_pending(input string key);
+        int file;
+        string line;
+        string first;
+        logic listed;
+        listed = 1'b0;
+        file = $fopen("tb/pending", "r");
+        if (file == 0) begin
+            return 1'b0;
+        end
+        while (!listed && $fgets(line, file) > 0) begin
+            listed = $sscanf(line, "%s", first) == 1 && first == key;
+        end
+        $fclose(file);
+        return listed;
+    endfunction
+
+    // A check whose miss tb/pending lists under key is printed as a note. Once it is met,
+    // the row must go, as in signoff/pending.
+    task automatic expect_or_listed(input string key, input logic met, input string text);
+        logic listed;
+        listed = listed_in_pending(key);
+        if (met && listed) begin
+            fail($sformatf("%s is met, so its row must leave tb/pending", key));
+        end else if (!met && listed) begin
+            $display("note: listed miss %s: %s", key, text);
+        end else if (!met) begin
+            fail(text);
+        end
+    endtask
+
+    // Counts the decisions that miss the sent symbol from the block after the second
+    // training block, or after the only one. From the block whose job ran first, the
+    // output is delayed by D.
+    task automatic count_misses(input logic estimated, output int misses, output int counted);
+        int first;
+        int seen;
+        int position;
+        int delay;
+        int length;
+        first = block_count;
+        seen = 0;
+        for (int block = 0; block + 1 < block_count; block++) begin
+            if (block_words[block][31] && seen < 2) begin
+                first = block + 1;
+                seen++;
+            end
+        end
+        misses = 0;
+        counted = 0;
+        position = 0;
+        delay = 0;
+        for (int block = 0; block < block_count; block++) begin
+            length = int'(block_words[block][9:0]);
+            if (estimated && block_words[block][30]) begin
+                delay = int'(shadow[ADDR_DELAY[5:2]][7:0]);
+            end
+            for (int n = position; n < position + length && block >= first && n < MAX_SYMBOLS; n++) begin
+                misses += int'(u_sink.received[n][14:12] != 3'(sent[n - delay + 256]));
+                counted++;
+            end
+            position += length;
+        end
+    endtask
+
+    // The case as written, then again with EST_ENABLE clear, each against the model's
+    // symbols and its count of missed decisions. Enabled must miss less on a multipath
+    // channel, unless the case is a listed miss.
+    task automatic miss_rates(input string name);
+        int misses [2];
+        int counted [2];
+        real rate [2];
+        run_case_stream(name, 1'b1);
+        $readmemh({"tests/cases/misses/", name, "/sent.hex"}, sent, 0, sample_count + 255);
+        $readmemh({"tests/cases/misses/", name, "/figures.hex"}, miss_figures);
+        count_misses(1'b1, misses[0], counted[0]);
+        run_case_stream(name, 1'b0);
+        count_misses(1'b0, misses[1], counted[1]);
+        for (int variant = 0; variant < 2; variant++) begin
+            rate[variant] = counted[variant] == 0 ? 0.0 : 100.0 * misses[variant] / counted[variant];
+            if (misses[variant] != int'(miss_figures[variant]) || counted[variant] != int'(miss_figures[2])) begin
+                fail($sformatf("%s: %0d of %0d decisions missed with the estimator %s, the model misses %0d of %0d",
+                               name, misses[variant], counted[variant], variant == 0 ? "enabled" : "disabled",
+                               miss_figures[variant], miss_figures[2]));
+            end
+        end
+        $display("FIGURE miss_rate_enabled %s %0.1f", name, rate[0]);
+        $display("FIGURE miss_rate_disabled %s %0.1f", name, rate[1]);
+        if (miss_figures[3][0]) begin
+            expect_or_listed({"miss-rate-", name}, misses[0] < misses[1],
+                             $sformatf("%s: %0.1f%% of decisions missed with the estimator enabled, %0.1f%% disabled",
+                                       name, rate[0], rate[1]));
+        end
+    endtask
+
+    // One case from a clean reset, with its status but without its memories. Disabled,
+    // the model's symbols are those of the case with EST_ENABLE clear, and no job starts
+    // or counts.
+    task automatic run_case_stream(input string name, input logic enabled);
+        dsp_reset(0.0);
+        load_case(name);
+        write_case_registers();
+        if (enabled) begin
+            write_reference();
+        end else begin
+            u_sink.load({"tests/cases/misses/", name, "/disabled.hex"}, symbol_count);
+            write_register(ADDR_CTRL, case_ctrl & ~32'h1);
+            jobs_run = 0;
+            jobs_skipped = 0;
+        end
+        stream_start(READY_ALWAYS, enabled ? case_spacing : 0, 1'b0);
+        stream_finish();
+        check_case_status();
+    endtask
+
+    task automatic test_misses();
+        string names [16];
+        names = '{"workload", "first_train", "straddle", "two_marks", "overlap", "odd_start", "sigma_floor",
+                  "sigma_max", "single_bin", "pre_echo", "long_echo", "guard_echo", "largest_offset",
+                  "unexpected_skip", "odd_offset", "reset_values"};
+        foreach (names[index]) begin
+            miss_rates(names[index]);
+        end
     endtask
 
     task automatic test_stalls();
@@ -1329,6 +1999,8 @@ module hamadan_fde_tb;
                 run_case("two_marks", READY_ALWAYS);
                 run_case("overlap", READY_ALWAYS);
                 run_case("odd_start", READY_ALWAYS);
+                run_case("odd_offset", READY_ALWAYS);
+                test_largest_offset();
             end
             "bounds": begin
                 run_case("sigma_floor", READY_ALWAYS);
@@ -1340,6 +2012,13 @@ module hamadan_fde_tb;
             "echoes": begin
                 run_case("pre_echo", READY_ALWAYS);
                 run_case("long_echo", READY_ALWAYS);
+                test_guarded_estimates();
+            end
+            "jobs": begin
+                test_jobs();
+            end
+            "misses": begin
+                test_misses();
             end
             "case": begin
                 if (!$value$plusargs("case=%s", single_case)) begin
