@@ -70,12 +70,14 @@ Second review
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | No. | Severity | Failing case                       | Fix                                | Covered by                 |
 +=====+==========+====================================+====================================+============================+
-| S1  | high     | The raw estimate is formed from    | An estimation job before the       | model tests of the         |
-|     |          | the whole window, so the data      | training window completes copies   | estimate error and the     |
-|     |          | symbols around the segment add an  | the segment with its guards from   | miss rates, bench runs     |
-|     |          | error only a few dB below the      | the rings, zeros the rest, and     | ``training`` and           |
-|     |          | channel, and more for short        | transforms it for the estimator    | ``echoes``                 |
-|     |          | segments.                          | (amendment below).                 |                            |
+| S1  | high     | The raw estimate is formed from    | An estimation job before the       | ``misses`` (every training |
+|     |          | the whole window, so the data      | training window completes copies   | case with the estimator    |
+|     |          | symbols around the segment add an  | the segment with its guards from   | enabled and disabled, the  |
+|     |          | error only a few dB below the      | the rings, zeros the rest, and     | cases where it does not    |
+|     |          | channel, and more for short        | transforms it for the estimator    | help listed in             |
+|     |          | segments.                          | (amendment below).                 | tb/pending), ``jobs``,     |
+|     |          |                                    |                                    | ``training``, ``echoes``,  |
+|     |          |                                    |                                    | model tests                |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | S2  | high     | An asynchronous ``dsp_rst_n``      | The ``clk_dsp`` reset is asserted  | ``resets`` (reference read |
 |     |          | assertion clears the registers at  | on a clock edge too, and the       | back after a reset during  |
@@ -109,24 +111,26 @@ of the frozen design.
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | No. | Severity | Failing case                       | Fix                                | Covered by                 |
 +=====+==========+====================================+====================================+============================+
-| A1  | high     | With ``TRAIN`` at its old reset    | ``TRAIN`` and ``DELAY`` are        | case reset_values          |
-|     |          | values (OFFSET 256, LEN 578) a     | bounded together (OFFSET >= D,     |                            |
-|     |          | field sync ends at window point    | OFFSET + LEN + GUARD <= 748), a    |                            |
-|     |          | 833, too late for its job, so no   | write stores the nearest bound,    |                            |
-|     |          | sync is ever estimated.            | and the reset values (OFFSET 64,   |                            |
-|     |          |                                    | LEN 578, D 32, GUARD 64) meet it.  |                            |
+| A1  | high     | With ``TRAIN`` at its old reset    | ``TRAIN`` and ``DELAY`` are        | ``jobs`` (reset values     |
+|     |          | values (OFFSET 256, LEN 578) a     | bounded together (OFFSET >= D,     | read back, then case       |
+|     |          | field sync ends at window point    | OFFSET + LEN + GUARD <= 748), a    | reset_values with both     |
+|     |          | 833, too late for its job, so no   | write stores the nearest bound,    | jobs run), ``regs`` (the   |
+|     |          | sync is ever estimated.            | and the reset values (OFFSET 64,   | bound examples and random  |
+|     |          |                                    | LEN 578, D 32, GUARD 64) meet it.  | writes of TRAIN and DELAY) |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
-| A2  | high     | Clearing the estimator enable      | The enable is sampled again when   | bench cases that clear the |
-|     |          | during a job's fill is answered at | the job reaches its estimator      | enable in each phase of a  |
-|     |          | once, and the job's estimator pass | pass, which is dropped and counted | job and then reload REF    |
-|     |          | then reads a half-reloaded         | in ``SKIP_COUNT`` if the bit is    | and write weights          |
-|     |          | reference or overwrites weights    | clear.                             |                            |
-|     |          | that software has written.         |                                    |                            |
+| A2  | high     | Clearing the estimator enable      | The enable is sampled again when   | ``jobs`` (the enable       |
+|     |          | during a job's fill is answered at | the job reaches its estimator      | cleared in the fill, the   |
+|     |          | once, and the job's estimator pass | pass, which is dropped and counted | forward transforms and the |
+|     |          | then reads a half-reloaded         | in ``SKIP_COUNT`` if the bit is    | estimator pass, then REF   |
+|     |          | reference or overwrites weights    | clear.                             | reloaded and WMEM written  |
+|     |          | that software has written.         |                                    | and read back), ``resets`` |
+|     |          |                                    |                                    | (hresetn catching that     |
+|     |          |                                    |                                    | write)                     |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
-| A3  | high     | Zeroing every point after the      | The job copies a guarded span, D   | model test of the estimate |
-|     |          | segment cuts off the echo of its   | points before the segment and      | error, case guard_echo     |
-|     |          | end, an error that is the same in  | ``DELAY.GUARD`` after it, and the  |                            |
-|     |          | every estimate and that smoothing  | sink's rate is tightened to a      |                            |
-|     |          | keeps.                             | block in 1,500 cycles to leave the |                            |
-|     |          |                                    | job its time.                      |                            |
+| A3  | high     | Zeroing every point after the      | The job copies a guarded span, D   | ``echoes`` (case           |
+|     |          | segment cuts off the echo of its   | points before the segment and      | guard_loss against the     |
+|     |          | end, an error that is the same in  | ``DELAY.GUARD`` after it, and the  | specified loss of -29.9    |
+|     |          | every estimate and that smoothing  | sink's rate is tightened to a      | dB, case guard_echo),      |
+|     |          | keeps.                             | block in 1,500 cycles to leave the | model test of the estimate |
+|     |          |                                    | job its time.                      | error                      |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
