@@ -65,7 +65,7 @@
     "inc": [],
     "data": [
       "tests/cases",
-      "tb/pending"
+      "signoff/pending"
     ],
     "seconds": 20,
     "timescale": "1ns/1ps",

@@ -75,9 +75,9 @@ Second review
 |     |          | symbols around the segment add an  | the segment with its guards from   | enabled and disabled, the  |
 |     |          | error only a few dB below the      | the rings, zeros the rest, and     | cases where it does not    |
 |     |          | channel, and more for short        | transforms it for the estimator    | help listed in             |
-|     |          | segments.                          | (amendment below).                 | tb/pending), ``jobs``,     |
-|     |          |                                    |                                    | ``training``, ``echoes``,  |
-|     |          |                                    |                                    | model tests                |
+|     |          | segments.                          | (amendment below).                 | signoff/pending),          |
+|     |          |                                    |                                    | ``jobs``, ``training``,    |
+|     |          |                                    |                                    | ``echoes``, model tests    |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | S2  | high     | An asynchronous ``dsp_rst_n``      | The ``clk_dsp`` reset is asserted  | ``resets`` (reference read |
 |     |          | assertion clears the registers at  | on a clock edge too, and the       | back after a reset during  |

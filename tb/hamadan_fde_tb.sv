@@ -1835,7 +1835,7 @@ module hamadan_fde_tb;
         string first;
         logic listed;
         listed = 1'b0;
-        file = $fopen("tb/pending", "r");
+        file = $fopen("signoff/pending", "r");
         if (file == 0) begin
             return 1'b0;
         end
@@ -1846,13 +1846,13 @@ module hamadan_fde_tb;
         return listed;
     endfunction
 
-    // A check whose miss tb/pending lists under key is printed as a note. Once it is met,
-    // the row must go, as in signoff/pending.
+    // A check whose miss signoff/pending lists under key is printed as a note. Once it is
+    // met, its row must go, as for the rows that sign-off reads.
     task automatic expect_or_listed(input string key, input logic met, input string text);
         logic listed;
         listed = listed_in_pending(key);
         if (met && listed) begin
-            fail($sformatf("%s is met, so its row must leave tb/pending", key));
+            fail($sformatf("%s is met, so its row must leave signoff/pending", key));
         end else if (!met && listed) begin
             $display("note: listed miss %s: %s", key, text);
         end else if (!met) begin
