@@ -1814,11 +1814,11 @@ module hamadan_fde_tb;
         real error_db;
         run_case("guard_echo", READY_ALWAYS);
         estimate_error(150, error_db);
-        $display("FIGURE estimate_error_db guard_echo %0.1f", error_db);
+        $display("FIGURE estimate_error_db_guard_echo %0.1f", error_db);
 
         run_case("guard_loss", READY_ALWAYS);
         estimate_error(100, error_db);
-        $display("FIGURE estimate_error_db guard_loss %0.1f", error_db);
+        $display("FIGURE estimate_error_db_guard_loss %0.1f", error_db);
         if (error_db > SPECIFIED_LOSS_DB + 0.15 || error_db < SPECIFIED_LOSS_DB - 0.15) begin
             fail($sformatf("guard_loss: the estimate is %0.2f dB off the channel, the specification gives %0.1f dB",
                            error_db, SPECIFIED_LOSS_DB));
@@ -1915,8 +1915,8 @@ module hamadan_fde_tb;
                                miss_figures[variant], miss_figures[2]));
             end
         end
-        $display("FIGURE miss_rate_enabled %s %0.1f", name, rate[0]);
-        $display("FIGURE miss_rate_disabled %s %0.1f", name, rate[1]);
+        $display("FIGURE miss_rate_enabled_%0s %0.1f", name, rate[0]);
+        $display("FIGURE miss_rate_disabled_%0s %0.1f", name, rate[1]);
         if (miss_figures[3][0]) begin
             expect_or_listed({"miss-rate-", name}, misses[0] < misses[1],
                              $sformatf("%s: %0.1f%% of decisions missed with the estimator enabled, %0.1f%% disabled",
