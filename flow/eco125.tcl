@@ -167,11 +167,11 @@ proc build_rows {} {
 # fit between the fixed spans around them, else the nearest free gap within reach in its
 # own row or the two rows on either side as {y x}, else nothing. The reach is 10 um, and
 # 60 um for a cell that drives over 50 fF of wire.
-proc room {inst width} {
+# The width that a cell at a new width and its neighbours up to the fixed spans on each
+# side lack in their row, with the first and last neighbour's place: {need left right}.
+proc row_window {inst width} {
     set db_inst [sta::sta_to_db_inst $inst]
-    set box [$db_inst getBBox]
-    set y [$box yMin]
-    set spans [dict get $::rows $y]
+    set spans [dict get $::rows [[$db_inst getBBox] yMin]]
     set index [lsearch -exact -index 2 $spans [$db_inst getName]]
     if {$index < 0} {
         return
@@ -189,9 +189,20 @@ proc room {inst width} {
     }
     set from [expr {$left == $index - $::row_neighbours ? [lindex $spans $left 0] : [lindex $spans $left-1 1]}]
     set to [expr {$right == $index + $::row_neighbours ? [lindex $spans $right 1] : [lindex $spans $right+1 0]}]
-    if {$to - $from >= $used} {
+    list [expr {$used - ($to - $from)}] $left $right
+}
+
+proc room {inst width} {
+    set window [row_window $inst $width]
+    if {$window eq ""} {
+        return
+    }
+    if {[lindex $window 0] <= 0} {
         return shift
     }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set box [$db_inst getBBox]
+    set y [$box yMin]
 
     # A driver of a long wire may go further, since its wires change little by it.
     set x [$box xMin]
@@ -252,6 +263,64 @@ proc take_room {inst cell place} {
     dict set ::rows $row_y [lsort -integer -index 0 $row]
 }
 
+# Cells of the same function and smaller area, largest first
+proc smaller_cells {inst} {
+    set cell [get_property $inst liberty_cell]
+    set area [get_property $cell area]
+    set found {}
+    foreach other [sta::find_equiv_cells $cell] {
+        if {[get_property $other area] < $area && ![get_property $other dont_use]
+            && ![string match *dlygate* [get_name $other]]} {
+            lappend found [list [get_property $other area] [get_name $other]]
+        }
+    }
+    lmap item [lsort -real -decreasing -index 0 $found] {lindex $item 1}
+}
+
+# Makes room in a full row by giving neighbours with slack to spare a smaller size, and
+# returns them as {name cell original} lists, or nothing, with every size taken back, if
+# that does not free the width.
+proc free_room {inst width} {
+    set window [row_window $inst $width]
+    if {$window eq ""} {
+        return
+    }
+    lassign $window need left right
+    set db_inst [sta::sta_to_db_inst $inst]
+    set spans [dict get $::rows [[$db_inst getBBox] yMin]]
+    lassign [timing_state] wns tns hold
+    set hold_floor [expr {min($::eco_hold_floor, $hold)}]
+    set sized {}
+    for {set i $left} {$i <= $right && $need > 0} {incr i} {
+        set name [lindex $spans $i 2]
+        if {$name eq [$db_inst getName] || [dict exists $::eco_sized $name]} {
+            continue
+        }
+        set neighbour [get_cells -quiet $name]
+        if {$neighbour eq "" || ![sizable $neighbour]} {
+            continue
+        }
+        set original [get_name [get_property $neighbour liberty_cell]]
+        foreach cell [smaller_cells $neighbour] {
+            replace_cell $neighbour $cell
+            lassign [timing_state] new_wns new_tns new_hold
+            if {$new_tns >= $tns - 0.0005 && $new_wns >= $wns - 1e-6 && $new_hold >= $hold_floor} {
+                lappend sized [list $name $cell $original]
+                set need [expr {$need - [cell_width $original] + [cell_width $cell]}]
+                break
+            }
+            replace_cell $neighbour $original
+        }
+    }
+    if {$need > 0} {
+        foreach item $sized {
+            replace_cell [get_cells [lindex $item 0]] [lindex $item 2]
+        }
+        return
+    }
+    return $sized
+}
+
 # Tries each larger size of a cell that fits its row, and keeps the one that gains the
 # most setup TNS at the slow corner, without a worse setup WNS and without hold under
 # its floor.
@@ -275,6 +344,29 @@ proc size_cell {inst} {
         }
     }
     replace_cell $inst $best
+
+    # With no room for any larger size, the next size up gets room from its neighbours.
+    set next [lindex [larger_cells $inst] 0]
+    if {$best eq $original && $next ne "" && [room $inst [cell_width $next]] eq ""} {
+        set freed [free_room $inst [cell_width $next]]
+        if {[llength $freed]} {
+            replace_cell $inst $next
+            lassign [timing_state] new_wns new_tns new_hold
+            if {$new_tns > $tns + 0.0005 && $new_wns >= $wns - 1e-6 && $new_hold >= $hold_floor} {
+                set best $next
+                set best_place shift
+                foreach item $freed {
+                    take_room [get_cells [lindex $item 0]] [lindex $item 1] shift
+                    dict set ::eco_sized [lindex $item 0] [lindex $item 1]
+                }
+            } else {
+                replace_cell $inst $original
+                foreach item $freed {
+                    replace_cell [get_cells [lindex $item 0]] [lindex $item 2]
+                }
+            }
+        }
+    }
     if {$best ne $original} {
         take_room $inst $best $best_place
         dict set ::eco_sized [get_full_name $inst] $best
