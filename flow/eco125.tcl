@@ -449,26 +449,31 @@ proc limit_violations {} {
     dict keys $found
 }
 
-foreach name [limit_violations] {
-    set inst [get_cells $name]
-    if {![sizable $inst]} {
-        puts "limit: $name is kept from sizing"
-        continue
-    }
-    foreach cell [larger_cells $inst] {
-        set place [room $inst [cell_width $cell]]
-        if {$place eq ""} {
+proc mend_limits {} {
+    foreach name [limit_violations] {
+        set inst [get_cells $name]
+        if {![sizable $inst]} {
+            puts "limit: $name is kept from sizing"
             continue
         }
-        replace_cell $inst $cell
-        if {$name ni [limit_violations]} {
-            take_room $inst $cell $place
-            dict set eco_sized $name $cell
-            break
+        set original [get_name [get_property $inst liberty_cell]]
+        foreach cell [larger_cells $inst] {
+            set place [room $inst [cell_width $cell]]
+            if {$place eq ""} {
+                continue
+            }
+            replace_cell $inst $cell
+            if {$name ni [limit_violations]} {
+                take_room $inst $cell $place
+                dict set ::eco_sized $name $cell
+                break
+            }
+            replace_cell $inst $original
         }
     }
+    puts "limits: [llength [limit_violations]] drivers still over, [dict size $::eco_sized] cells sized"
 }
-puts "limits: [llength [limit_violations]] drivers still over, [dict size $eco_sized] cells sized"
+mend_limits
 
 # Setup by class, with the setup uncertainty raised by the margin while the cells are
 # sized: the read-back, the lane multipliers, SRAM reads, ports, then the rest. The
@@ -481,6 +486,9 @@ foreach pass {1 2} {
     }
 }
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
+
+# Smaller neighbours can break a limit, which is mended as before.
+mend_limits
 
 # Hold last, at both corners, with no logic rebuilt, no tie merged and no port buffer
 # dropped. The layout's own setup repair is left out: it times the nets that sizing
