@@ -1,0 +1,49 @@
+Hand-off views of both steppings
+================================
+
+Chip integration gets the block as a set of views for each stepping, written by
+``make handoff`` into ``build/handoff/120`` and ``build/handoff/125``. Nothing there is
+committed. The 120 MHz views below come from run L and the 125 MHz views from the third
+trial round of ``runs/eco125.rst``, so neither set is signed off yet.
+
+======================================= ================================================
+File                                    Contents
+======================================= ================================================
+``hamadan_fde.gds``                     the routed layout merged with the cells' and the
+                                        SRAMs' own layouts (``scripts/merge_gds.py``)
+``hamadan_fde.lef``                     abstract: signal pins on Metal2 and Metal3,
+                                        ``VDD`` and ``VSS`` straps on TopMetal1,
+                                        blockages over the die on Metal1 to Metal5
+``hamadan_fde_slow.lib``, ``_typical``, timing models of the functional mode, one
+``_fast``                               session a corner, on sign-off's SPEF of that corner
+``hamadan_fde.v``                       the layout netlist
+``hamadan_fde_<corner>.spef``           sign-off's extraction at slow, typical and fast
+``hamadan_fde_func.sdc``,               the constraints of each mode as the timer holds
+``hamadan_fde_scan_shift.sdc``          them, with every budget as a number
+======================================= ================================================
+
+The constraints are read before the clock tree counts, so the port budgets count from
+the clock's own edge (for example ``set_input_delay 3.2000 -clock clk_dsp -max`` on the
+sample port at 125 MHz) and name no register inside the block. Inside the block they
+count from the mean clock arrival at the registers, which sign-off of the first trial
+round read as 3.03 ns at the slow corner, 1.92 ns at the typical one and 1.28 ns at
+the fast one. The chip's
+tree must deliver the front end's and the trellis decoder's clock at that point.
+
+The models are written from the functional constraints without their driving cells, so
+that each input's arcs start at the block's pin. Each corner has its own session,
+because with several corners loaded the fast model takes the slow clock-to-output. In
+the 125 MHz views the clock-to-output of ``m_axis_tvalid`` (rise, smallest load) reads
+4.30 ns slow, 2.64 ns typical and 1.70 ns fast. ``scripts/handoff_lef.py`` keeps the
+blockages on Metal1 to Metal5 alone, so that the chip can reach the supply straps, and
+fails if a pin or a blockage lies on another layer.
+
+The abstract and the three models of each stepping were read once in the layout tool
+and once in the static timer (``make handoff-read``). Both found the 200 signal pins and
+the two supplies, and the warnings are listed in ``tools/README.rst``. The models leave
+out the 8.0 ns bound from ``dsp_rst_n`` to the reset synchronizer, so the chip's timing
+sees that input without it.
+
+Not checked: the GDS against the abstract, the models against a flat timing of the
+netlist and SPEF at the chip's level, and the scan shift mode, which has constraints but
+no model.
