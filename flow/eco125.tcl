@@ -72,7 +72,11 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew ca
 # times it. Buffers and moved cells get new wires, which the next extraction reads, so
 # the repairs aim 50 ps past the target to leave room for them.
 set eco_setup_margin 0.05
-set eco_hold_floor 0.02
+
+# A size is taken only while hold stays at 0.04 ns or more at both corners, near the
+# 0.05 ns that the 120 MHz database has at the fast corner. At 0.02 ns the third trial
+# round gave sign-off's fast corner exactly 0.020 ns of hold.
+set eco_hold_floor 0.04
 set round_limit $env(ROUND_LIMIT)
 set eco_sized {}
 
