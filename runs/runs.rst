@@ -33,3 +33,7 @@ The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran
 the units were still being committed, so each of them also took a newer RTL, and run D
 is the first on a committed RTL (6fbaa9c). Run E took 30 s because synthesis and the
 floorplan were reused. ``place_e.png`` shows run E.
+
+Three records stand beside the table. ``correlation.rst`` compares the flow's timer with
+sign-off on run L, and ``eco125.rst`` tables the 125 MHz ECO's trial rounds on run L
+with sign-off's figures at 8.0 ns. ``handoff.rst`` describes the hand-off views.
