@@ -2,13 +2,13 @@
 =========================================
 
 The 125 MHz stepping is reached by ECO rounds on the routed 120 MHz database, as the
-plan's section on sign-off and the ECO asks. A round resizes cells, adds buffers and
-moves cells to legal places, and nothing else: logic, macro placement and the clock
-tree stay frozen, no flop is added, and all rounds together touch at most 3% of the
-frozen database's instances. The rounds below ran on run L, which is the current
-flow's routed database at 120 MHz but not the closed one. They are trials of the
-scripts and do not count as the ECO. The rounds that count will run the same commands
-on the closed 120 MHz database.
+plan's section on sign-off and the ECO asks. A round resizes cells, adds hold buffers
+where hold fails and moves cells to legal places, and nothing else: logic, macro
+placement and the clock tree stay frozen, no flop is added, and all rounds together
+touch at most 3% of the frozen database's instances. The rounds below ran on run L,
+which is the current flow's routed database at 120 MHz but not the closed one. They are
+trials of the scripts and do not count as the ECO. The rounds that count will run the
+same commands on the closed 120 MHz database.
 
 Targets
 -------
@@ -41,6 +41,20 @@ Commands
     make eco125-round ROUND=2 THREADS=4
     make eco125-touched-damaged             # the count on a copy with one cell too many
     make eco125-period-binds                # 8.333 ns must fail the stepping's sdc check
+
+A round (``flow/eco125.tcl``) reads the database of the round before and sign-off's
+SPEF of it at both corners, with the 8.0 ns constraints. Registers, clock cells, macros
+and the cells on nets of over 200 um of wire are locked and kept from repair. After the
+fill is taken out and an incremental global route is opened, the drivers of loads and
+slews over their limits are sized up. Setup is then repaired class by class (read-back,
+lane multipliers, SRAM reads, ports, the rest), twice over, by sizing the cells along
+each failing endpoint's worst path with the setup uncertainty raised by 50 ps. A larger
+size is kept only if it gains setup TNS without a worse WNS or hold under 0.04 ns, and
+only if its row has room, which neighbours with slack can make by a smaller size of
+their own. Hold is repaired last. The new sizes are legalized with everything else that
+is locked staying put, the wires of every net on a changed cell are destroyed, the
+incremental route is closed, and the router, fill and writing of the database, DEF and
+netlist follow.
 
 A round's sign-off is ``--only timing,frozen,placement,routing,antenna`` (11 to 12
 minutes, about 20 GB). The layout part of a round takes under a minute, and its
@@ -81,6 +95,7 @@ trial 1b -0.119   -0.72    +0.398   +0.060   765      765      0.40%    equivale
 trial 1  -0.137   -0.86    +0.380   +0.052   627      627      0.33%    equivalent  FAIL (slack)
 trial 2  -0.137   -1.06    +0.380   +0.052   77       664      0.35%    equivalent  FAIL (slack)
 trial 3  -0.140   -0.78    +0.152   +0.020   37       693      0.36%    equivalent  FAIL (slack)
+trial 4  -0.141   -0.72    +0.272   +0.052   17       698      0.37%    equivalent  FAIL (slack)
 ======== ======== ======== ======== ======== ======== ======== ======== =========== ==================
 
 Every row is a trial on run L. Setup and hold are sign-off's, in the functional mode
@@ -105,7 +120,7 @@ limit (2.641 against 2.507 ns). The rounds now keep every cell on a net of over 
 locked, and ``reports/rerouted.txt`` lists each rerouted net's growth (at most +48 um
 in trial 1).
 
-Trials 1 to 3 are rounds 1 to 3, each from the one before, with every cell on a net of
+Trials 1 to 4 are rounds 1 to 4, each from the one before, with every cell on a net of
 over 200 um locked.
 Trial 1 sized 187 cells and moved 440 neighbours by a few microns, and sign-off read
 -0.137 ns with 21 endpoints failing by 0.86 ns in all, against 134 by 12.76 ns at the
@@ -129,7 +144,9 @@ where a row has no room, and with loads and slews mended again after the sizing.
 came to -0.78 ns over 14 endpoints. Those
 smaller neighbours took hold at the fast corner down to the 0.02 ns floor that the
 sizing kept then (+0.020 ns at sign-off, and +0.152 ns at the slow corner), so the
-floor is now 0.04 ns. No round with that floor has run yet.
+floor is now 0.04 ns. Trial 4 is the current scripts' round on trial 3. Its hold repair
+brought the fast corner back to +0.052 ns, and 11 endpoints still fail by 0.72 ns in
+all, with 698 instances touched over the four rounds (12% of the 5,698 allowed).
 
 The rounds converge at about -0.14 ns on run L. What is left lies in two places. The
 SRAM reads of ``u_emem1`` (``rdata[0]`` and ``rdata[7]``) leave the macro through

@@ -3,7 +3,7 @@ Hand-off views of both steppings
 
 Chip integration gets the block as a set of views for each stepping, written by
 ``make handoff`` into ``build/handoff/120`` and ``build/handoff/125``. Nothing there is
-committed. The 120 MHz views below come from run L and the 125 MHz views from the third
+committed. The 120 MHz views below come from run L and the 125 MHz views from the fourth
 trial round of ``runs/eco125.rst``, so neither set is signed off yet.
 
 ======================================= ================================================
@@ -25,7 +25,7 @@ File                                    Contents
 The constraints are read before the clock tree counts, so the port budgets count from
 the clock's own edge (for example ``set_input_delay 3.2000 -clock clk_dsp -max`` on the
 sample port at 125 MHz) and name no register inside the block. Inside the block they
-count from the mean clock arrival at the registers, which sign-off of the first trial
+count from the mean clock arrival at the registers, which sign-off of the fourth trial
 round read as 3.03 ns at the slow corner, 1.92 ns at the typical one and 1.28 ns at
 the fast one. The chip's
 tree must deliver the front end's and the trellis decoder's clock at that point.
