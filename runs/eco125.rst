@@ -44,16 +44,16 @@ Commands
 
 A round (``flow/eco125.tcl``) reads the database of the round before and sign-off's SPEF
 of it at both corners, with the 8.0 ns constraints. Registers, clock cells and macros
-are kept from repair and locked in place, and so are the cells on nets of over 200 um of
-wire, unless they are resized themselves. After the fill is taken out and an incremental
-global route is opened, the drivers of loads and slews over their limits are sized up.
-Setup is then repaired class by class (read-back, lane multipliers, SRAM reads, ports,
-the rest), twice over, by sizing the cells along each failing endpoint's worst path with
-the setup uncertainty raised by 50 ps. A larger size is kept only if it gains setup TNS
-without a worse WNS or hold under 0.04 ns, and only if its row has room, which
-neighbours with slack can make by a smaller size of their own. Hold is repaired last.
-The new sizes are legalized with the locked cells staying put. Other neighbours may
-shift within the room that was found for a size, and they count as moved, because
+are kept from repair and locked in place. Cells on nets of over 200 um of wire stay in
+place too, unless they are resized themselves. After the fill is taken out and an
+incremental global route is opened, the drivers of loads and slews over their limits are
+sized up. Setup is then repaired class by class (read-back, lane multipliers, SRAM
+reads, ports, the rest), twice over, by sizing the cells along each failing endpoint's
+worst path with the setup uncertainty raised by 50 ps. A larger size is kept only if it
+gains setup TNS without a worse WNS or hold under 0.04 ns, and only if its row has room,
+which neighbours with slack can make by a smaller size of their own. Hold is repaired
+last. The new sizes are legalized with the locked cells staying put. Other neighbours
+may shift within the room that was found for a size, and they count as moved, because
 locking every unchanged cell (trial 1a below) pushed resized cells far from their nets.
 The wires of every net on a changed cell are then destroyed, the incremental route is
 closed, and the router, fill and writing of the database, DEF and netlist follow.
