@@ -48,3 +48,7 @@ of hold, no router violation, 4.330 mm2 and 61.4% (``route_m.rst``).
 
 The canceller's register comparison, with its two trials on synthesized netlists, is
 recorded in ``register_pairing.rst``.
+
+Three records stand beside the table. ``correlation.rst`` compares the flow's timer with
+sign-off on run L, and ``eco125.rst`` tables the 125 MHz ECO's trial rounds on run L
+with sign-off's figures at 8.0 ns. ``handoff.rst`` describes the hand-off views.
