@@ -24,10 +24,10 @@ Estimator off             53.8%   38.1%   33.6%   34.9%   30.3%   0.0%    0.0%
 With the estimator off, the canceller adapts on its own and its decisions are clean
 from period 18 on. With it on, the weights from the segment's estimate leave the
 equalized output too noisy for the canceller to converge, and after 24 syncs the
-decisions still miss on about 40% of symbols at either smoothing. The smoothing does
-average the leak of the data in the guards down, but the workload's second branch has
-an echo at 110 symbols, past the reset guard of 64, and that loss is the same in
-every estimate. The estimate of the amendment is therefore not yet good enough to
+decisions still miss on about 40% of symbols at either smoothing. The workload's second
+branch has an echo at 110 symbols, past the reset guard of 64, whose loss is the same in
+every estimate and is not averaged down. Whether that loss or the leak of the data in
+the guards is the larger part was not measured. The estimate of the amendment is therefore not yet good enough to
 enable in a receiver, and design review case S1 stays open.
 
 Not run: other guards, noise levels or channels, and any run on the RTL (the bench
