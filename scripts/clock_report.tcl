@@ -5,7 +5,10 @@ source flow/settings.tcl
 set layout $env(LAYOUT_IN)
 set max_insertion [expr {[info exists env(MAX_INSERTION_NS)] ? $env(MAX_INSERTION_NS) : 3.0}]
 set max_skew [expr {[info exists env(MAX_SKEW_NS)] ? $env(MAX_SKEW_NS) : 0.6}]
-set max_utilization [expr {[info exists env(MAX_UTILIZATION)] ? $env(MAX_UTILIZATION) : 62.0}]
+# The die was sized for 62% at the area of run L; the finished layout may land within a
+# point of it either way.
+set min_utilization [expr {[info exists env(MIN_UTILIZATION)] ? $env(MIN_UTILIZATION) : 61.0}]
+set max_utilization [expr {[info exists env(MAX_UTILIZATION)] ? $env(MAX_UTILIZATION) : 63.0}]
 set faults {}
 
 read_timing_libraries
@@ -72,6 +75,8 @@ puts [format "utilization %.1f%% (%.3f mm2 of cells, %.3f mm2 of core outside th
     $utilization [expr {$cell_area / 1e6}] [expr {($core_area - $macro_area) / 1e6}]]
 if {$utilization > $max_utilization} {
     lappend faults [format "utilization %.1f%% is above %.1f%%" $utilization $max_utilization]
+} elseif {$utilization < $min_utilization} {
+    lappend faults [format "utilization %.1f%% is below %.1f%%" $utilization $min_utilization]
 }
 
 # Arrival of the rising edge, late, at every register and macro clock pin. Gated
