@@ -151,7 +151,11 @@ proc widen_macro_hold {margin} {
 
 # global route
 set route_adjustments {Metal2 0.2}
-set route_setup_floor -0.3
+
+# Detailed routing starts only within 1 ns of setup at global route. Runs O, U and W read
+# -0.75, -0.10 and -0.55 ns there and ended at +0.34, +0.27 and +0.32 ns after the routed
+# repair, while the runs that missed by 1.5 ns and more (J, M, Q, V) had no such reach.
+set route_setup_floor -1.0
 
 # extraction, as sign-off does it
 set extraction_rules $platform/rcx_patterns.rules
