@@ -34,6 +34,13 @@ O     global route  -0.75 -4.56 +0.08 19       --  --    --    --   route_m.rst
 P     global route  -1.01 -22.0 +0.05 19       --  --    --    --   route_m.rst
 Q     global route  -2.63 -39.7 +0.10 19       --  --    --    --   route_m.rst
 R     global route  -0.63 -15.5 +0.10 1        --  --    --    140  clock_tree.rst
+S     global route  -0.55 -6.83 +0.10 1        --  --    --    270  route_s.rst
+T     global route  -0.78 -16.8 +0.10 0        --  --    --    270  route_s.rst
+U     finish, GDS   +0.24 0.00  +0.12 0        0   4.408 63.4% 1070 route_s.rst
+V     global route  -1.15 -43.7 +0.10 0        --  --    --    330  route_s.rst
+W     finish, GDS   +0.32 0.00  +0.12 1        0   4.384 62.8% --   route_w.rst
+X     finish, GDS   +0.17 0.00  +0.12 1        0   --    --    --   route_w.rst
+Y     finish, GDS   +0.24 0.00  +0.12 0        0   --    --    --   route_w.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
