@@ -189,3 +189,30 @@ proved equal to run L's by ``make eco125-eqcheck`` only. The SRAM read of
 ``u_emem1.rdata[0]`` stays at about -0.12 ns, because its ``buf_2`` stands in a row
 that is full from one register to the next, and within 60 um in the two rows on
 either side. The rounds that count have still to run on the closed 120 MHz database.
+
+Trial on run W
+--------------
+
+One round ran on run W's routed database (``route_w.rst``), the integrated design on the
+outline of the RTL freeze, with sign-off's SPEF of run W at 8.0 ns. Run W is not closed
+at 120 MHz, so this round is a trial as well.
+
+=============================== ============ ============
+Figure                          Start        Round 1
+=============================== ============ ============
+Setup WNS, slow (ns)            -0.636       -0.776
+Setup TNS, slow (ns)            -27.0        -23.5
+Setup endpoints missing         about 150    95
+Hold WNS, fast (ns)             +0.025       +0.041
+Instances touched               --           592 (0.32%)
+Equivalence to run W            --           proved
+Sign-off (slack and layout)     --           FAIL (slack)
+=============================== ============ ============
+
+The start is the flow's timer on sign-off's SPEF of run W, and round 1 is sign-off's
+own reading. The base of run W is 185,543 instances without fill, decaps and taps,
+which allows 5,566. The misses are the bin pass's sums across rows 2 and 3 and its
+multiplier of branch 1 (``u_bin.y1_q`` to ``u_bin.p1_re``). Sizing took TNS down but
+left the worst path 0.14 ns worse at sign-off, after the reroute of its changed nets.
+The round's own estimate had read -0.942 ns. Sign-off's frozen, electrical,
+placement, routing and antenna checks passed on the round. No second round ran.
