@@ -202,7 +202,7 @@ Figure                          Start        Round 1
 =============================== ============ ============
 Setup WNS, slow (ns)            -0.636       -0.776
 Setup TNS, slow (ns)            -27.0        -23.5
-Setup endpoints missing         about 150    95
+Setup endpoints missing         not counted  95
 Hold WNS, fast (ns)             +0.025       +0.041
 Instances touched               --           592 (0.32%)
 Equivalence to run W            --           proved
