@@ -19,8 +19,20 @@ between them. In scan shift both clocks run at 25 MHz on their own ports.
 The stream ports have no retiming registers. The front end and the trellis decoder
 must therefore be clocked from the same point of the ``clk_dsp`` tree as the block and
 balanced to the block's mean clock arrival. Inside the block the insertion delay is at
-most 3.0 ns and the skew at most 0.6 ns. The measured insertion delay comes with the
-block's timing views.
+most 3.0 ns and the skew at most 0.6 ns. The mean arrival at the block's registers, the
+point to balance the front end and the trellis decoder to, was measured by sign-off on
+run W:
+
+===================== =========== =========== ===========
+Clock                 Slow        Typical     Fast
+===================== =========== =========== ===========
+``clk_dsp``           2.199 ns    1.446 ns    1.008 ns
+``hclk``              1.091 ns    0.705 ns    0.482 ns
+===================== =========== =========== ===========
+
+The latest ``clk_dsp`` arrival is 2.332 ns at the slow corner with the 5% late derate,
+and the skew over all 12,318 sinks, the 23 SRAM clock pins included, is 0.560 ns (the
+project's clock report on run W). The block's timing views carry the same arrivals.
 
 Resets
 ------
@@ -124,3 +136,20 @@ alternating every 151.2 um (VDD at 75.6 um from the block's south edge, VSS at
 chip grid at that pitch or finer keeps the block within its own budget of 3% static
 drop on each rail, measured from those crossings. The chip's drop up to the crossings
 adds to it, so the chip must budget its own share on top.
+
+Steppings and views
+-------------------
+
+The 120 MHz stepping is the database that ``make`` builds from the frozen RTL and
+scripts. The 125 MHz stepping is a timing ECO on that routed database, made by resizing,
+buffering and legal moves in rounds (``make eco125-round ROUND=N``), with logic, macros
+and the clock tree unchanged. It is chosen by taking the views of its last signed-off
+round. Neither stepping is signed off yet, and no 125 MHz round has closed (README).
+
+``make handoff`` writes the views of each stepping into ``build/handoff/120`` and
+``build/handoff/125``: the GDS merged with the cells' and SRAMs' layouts, a LEF
+abstract (signal pins on Metal2 and Metal3, supply straps on TopMetal1, blockages on
+Metal1 to Metal5), Liberty models of the functional mode at the slow, typical and fast
+corners, each written in a session of its own, the layout netlist, sign-off's SPEF of
+each corner, and the constraints of both modes with the port budgets as plain numbers
+(``runs/handoff.rst``).
