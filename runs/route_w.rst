@@ -50,6 +50,26 @@ Instances changed         --           162          98          --
 
 Sign-off's slack and electrical checks ran on round 1 only.
 
+Slack at 8.0 ns
+---------------
+
+For the 125 MHz stepping, ``make slack125`` timed run W at 8.0 ns on sign-off's SPEF
+of run W (functional mode, slow corner for setup, both corners for hold):
+
+=============== ========== ========== ========
+Class           WNS (ns)   TNS (ns)   Failing
+=============== ========== ========== ========
+SRAM read       -0.048     -0.048     1
+Multipliers     -0.194     -1.143     18
+Read-back       met        0          0
+Ports           -0.122     -0.122     1
+Others          -0.636     -25.696    138
+All             -0.636     -27.009    158
+=============== ========== ========== ========
+
+Hold meets at 8.0 ns at both corners. The others are nearly all the bin pass's sums
+and products across rows 2 and 3, the same paths that miss at 8.333 ns.
+
 Layout figures of run W
 -----------------------
 
