@@ -67,8 +67,10 @@ Others          -0.636     -25.696    138
 All             -0.636     -27.009    158
 =============== ========== ========== ========
 
-Hold meets at 8.0 ns at both corners. The others are nearly all the bin pass's sums
-and products across rows 2 and 3, the same paths that miss at 8.333 ns.
+Hold meets at 8.0 ns at both corners. By endpoint, 75 of the 158 lie in the bin pass
+(2 of them the recovery paths of the reset tree), 29 in the canceller, 27 in the
+estimator, 18 in the lanes and 9 elsewhere. The worst is the reset tree's recovery
+path into ``u_bin.cycle``, which misses at 8.333 ns too.
 
 Layout figures of run W
 -----------------------
