@@ -101,6 +101,13 @@ Second review
 |     |          |                                    | running pass has ended.            |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 
+Case S1 is not closed by its fix. With the estimator enabled the decisions still miss
+more often than with it disabled on 14 of the 15 multipath cases of the testbench, and
+over 24 field syncs of the model they still miss on about 40% of symbols
+(``runs/estimator_study.rst``). Short segments are never estimated, because they fit
+whole in the window before the one that shortening aims at (``signoff/pending``, row
+``short-segment-jobs``).
+
 Review of the amendment
 -----------------------
 
