@@ -11,9 +11,9 @@ The lock check had nothing to compare in that checkout, which lies away from the
 project's shared folder; ``signoff lock`` in the working checkout reads LOCK PASS. The
 record check failed because ``runs/signoff.csv`` still held run L's figures. Sign-off
 then ran again on the same build with ``--record`` and the pending list of commit
-RECORD_COMMIT, which lists the two slack items, and read::
+4348682, which lists the two slack items, and read::
 
-    RECORD_VERDICT
+    SIGNOFF OPEN hamadan_fde (not signed off): 27 passed; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Check lines of the first run:
 
