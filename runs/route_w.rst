@@ -41,14 +41,16 @@ rounds are trials outside ``make``:
 ========================= ============ ============ =========== ============
 Figure                    Run W        Round 1      Round 2     Flow aim
 ========================= ============ ============ =========== ============
-Setup WNS, slow (ns)      -0.164       -0.164       (not run)   0
-Setup endpoints missing   28           13           (not run)   0
-Recovery WNS, slow (ns)   -0.300       met          (not run)   0
-Hold WNS, fast (ns)       +0.025       +0.041       (not run)   0
+Setup WNS, slow (ns)      -0.164       -0.164       -0.102      0
+Setup endpoints missing   28           13           5           0
+Recovery WNS, slow (ns)   -0.300       met          met         0
+Hold WNS, fast (ns)       +0.025       +0.041       +0.041      0
 Instances changed         --           162          98          --
 ========================= ============ ============ =========== ============
 
-Sign-off's slack and electrical checks ran on round 1 only.
+Sign-off's slack and electrical checks ran on both rounds, with an uncommitted copy of
+the configuration whose layout files name the round. Electrical passed on both. Round
+2 left 5 endpoints of the bin pass (TNS -0.318 ns); a third round was not run.
 
 Slack at 8.0 ns
 ---------------
