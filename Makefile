@@ -31,7 +31,7 @@ FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOK
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
         signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-row eco125-touched-damaged \
-        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read FORCE
+        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -123,9 +123,78 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(FINAL_DEF) $@ > $(FINISH_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(FINISH_DIR)/gds.log; false; }
 
+# Timing closure at 120 MHz. Sign-off's extraction weighs the long wires of the bin pass
+# 12% heavier than the flow's own (runs/correlation.rst), so the finished design gets
+# rounds of sizing timed on sign-off's SPEF: round N sizes on what sign-off's slack check
+# extracted from round N-1, round 0 being the finished database. The closure may also
+# resize registers, and give a tap one more delay stage where its registers miss setup
+# as captures and have room as launches. Sign-off's slack and electrical checks run again on the last round,
+# which is the 120 MHz database that sign-off, the project's checks, the hand-off and
+# the 125 MHz stepping take. Round 2 of the trials on run W left 5 endpoints, so there
+# are three rounds.
+CLOSE_DIR := $(BUILD)/close
+CLOSE_ROUNDS := 3
+CLOSE_ROUND_LIMIT := 2000
+CLOSED_DIR := $(CLOSE_DIR)/round_$(CLOSE_ROUNDS)
+CLOSED_DB := $(CLOSED_DIR)/final.odb
+CLOSED_DEF := $(CLOSED_DIR)/final.def
+CLOSED_NETLIST := $(CLOSED_DIR)/final.v
+CLOSED_GDS := $(CLOSED_DIR)/hamadan_fde.gds
+CLOSED_SIGNOFF := $(CLOSE_DIR)/signoff_$(CLOSE_ROUNDS)
+SIGNOFF_CONFIG := signoff/hamadan_fde.toml signoff/hamadan_fde.design.toml signoff/hamadan_fde.limits.toml \
+                  signoff/hamadan_fde.power.toml design.json constraints/func.sdc constraints/scan_shift.sdc
+
+close_layout = $(if $(filter 0,$(1)),$(FINISH_DIR),$(CLOSE_DIR)/round_$(1))
+
+# $(1) round whose layout sign-off extracts and times. A slack check that fails is the
+# next round's work, so only a run that leaves no report or no SPEF stops make.
+define close_signoff
+$(CLOSE_DIR)/signoff_$(1).sha256: $(call close_layout,$(1))/final.def $(call close_layout,$(1))/hamadan_fde.gds FORCE
+	$$(call stamp,$$@,$(call close_layout,$(1))/final.def $(SIGNOFF_CONFIG))
+
+$(CLOSE_DIR)/signoff_$(1)/report.json: $(CLOSE_DIR)/signoff_$(1).sha256
+	signoff run signoff/hamadan_fde.toml -D layout=$(call close_layout,$(1)) --only slack,electrical \
+	    --out $(CLOSE_DIR)/signoff_$(1) > $(CLOSE_DIR)/signoff_$(1).log 2>&1 || true
+	python3 scripts/close_status.py $(CLOSE_DIR)/signoff_$(1)
+endef
+
+# $(1) round, $(2) the round before
+define close_round
+$(CLOSE_DIR)/round_$(1)/inputs.sha256: $(CLOSE_DIR)/signoff_$(2)/report.json FORCE
+	$$(call stamp,$$@,$(call close_layout,$(2))/final.odb $(CLOSE_DIR)/signoff_$(2).sha256 \
+	    flow/timing_eco.tcl flow/signoff_session.tcl $(FLOW_COMMON),SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT))
+
+$(CLOSE_DIR)/round_$(1)/final.odb $(CLOSE_DIR)/round_$(1)/final.def $(CLOSE_DIR)/round_$(1)/final.v &: \
+        $(CLOSE_DIR)/round_$(1)/inputs.sha256
+	IN_DB=$(call close_layout,$(2))/final.odb SPEF_DIR=$(CLOSE_DIR)/signoff_$(2)/parasitics \
+	    OUT_DIR=$(CLOSE_DIR)/round_$(1) SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT) \
+	    $(LAYOUT) flow/timing_eco.tcl > $(CLOSE_DIR)/round_$(1)/eco.log 2>&1 \
+	    || { tail -20 $(CLOSE_DIR)/round_$(1)/eco.log; false; }
+	grep -E '^(kept|sized|limits|changed)' $(CLOSE_DIR)/round_$(1)/eco.log
+
+$(CLOSE_DIR)/round_$(1)/hamadan_fde.gds: $(CLOSE_DIR)/round_$(1)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $$< $$@ > $(CLOSE_DIR)/round_$(1)/gds.log 2>&1 \
+	    || { tail -20 $(CLOSE_DIR)/round_$(1)/gds.log; false; }
+endef
+
+$(eval $(call close_signoff,0))
+$(foreach round,$(shell seq 1 $(CLOSE_ROUNDS)),\
+    $(eval $(call close_round,$(round),$(shell expr $(round) - 1)))\
+    $(eval $(call close_signoff,$(round))))
+
+close: $(CLOSED_GDS) $(CLOSED_SIGNOFF)/report.json
+	python3 scripts/close_status.py --summary $(CLOSE_DIR)/signoff_*/
+
+# The reader of the rounds' sign-off runs passes a trimmed report of a trial round and
+# fails on the same report without its recovery item.
+close-status-test:
+	python3 scripts/close_status.py tests/cases/close_status/complete
+	if python3 scripts/close_status.py tests/cases/close_status/no_recovery; then \
+	    echo "a report without its recovery item passed"; false; fi
+
 # supply feed points of the IR drop analysis, from the routed straps
-power-sources: $(FINAL_DEF) scripts/power_sources.py
-	python3 scripts/power_sources.py $(FINAL_DEF) signoff/hamadan_fde.power.toml
+power-sources: $(CLOSED_DEF) scripts/power_sources.py
+	python3 scripts/power_sources.py $(CLOSED_DEF) signoff/hamadan_fde.power.toml
 
 # constraints and placement against the sign-off limits, before routing
 early: $(PLACE_DEF)
@@ -134,11 +203,13 @@ early: $(PLACE_DEF)
 # Floorplan and scan rules on the finished design, whose clock trees and repair buffers
 # count towards utilization, and once on a damaged copy that must fail. The damaged copy
 # turns a macro and is held to a utilization window that it cannot meet.
-check-floorplan: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py $(FINAL_DEF)
+FLOORPLAN_DEF ?= $(FINAL_DEF)
 
-check-floorplan-damaged: $(FINAL_DEF)
-	sed -E '/^ +- u_ring0\.u_macro /s/\) (N|FS) ;/) E ;/' $(FINAL_DEF) > $(BUILD)/damaged.def
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF)
+
+check-floorplan-damaged: $(FLOORPLAN_DEF)
+	sed -E '/^ +- u_ring0\.u_macro /s/\) (N|FS) ;/) E ;/' $(FLOORPLAN_DEF) > $(BUILD)/damaged.def
 	if python3 scripts/check_floorplan.py --min-utilization 90 $(BUILD)/damaged.def > $(BUILD)/damaged.log; then \
 	    echo "the damaged layout passed the floorplan check"; false; fi
 	grep 'u_ring0.u_macro is placed E' $(BUILD)/damaged.log
@@ -155,8 +226,8 @@ $(PLACE_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
 # parasitics/ of the out folder. It takes about 6 minutes and 20 GB.
 SIGNOFF_SLACK_DIR ?= $(BUILD)/signoff_slack
 
-signoff-slack: $(FINAL_DEF)
-	signoff run signoff/hamadan_fde.toml --only slack,electrical --out $(SIGNOFF_SLACK_DIR)
+signoff-slack: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/hamadan_fde.toml -D layout=$(FINISH_DIR) --only slack,electrical --out $(SIGNOFF_SLACK_DIR)
 
 # The flow's timer on the database that sign-off timed, once on its own extraction and
 # once on sign-off's SPEF, against sign-off's reports
@@ -179,15 +250,17 @@ correlation: $(CORRELATION_DB) flow/signoff_timing.tcl scripts/correlation.py
 # Round N starts from round N-1, or from the frozen database, and repairs on sign-off's
 # SPEF of its start. The frozen database, its DEF, netlist and SPEF are inputs, so that
 # the rounds can start from any closed 120 MHz run.
-ECO125_START_DB      ?= $(FINAL_DB)
-ECO125_START_DEF     ?= $(FINAL_DEF)
-ECO125_START_NETLIST ?= $(FINISH_DIR)/final.v
-ECO125_START_SPEF    ?= $(SIGNOFF_SLACK_DIR)/parasitics
+ECO125_START_DB      ?= $(CLOSED_DB)
+ECO125_START_DEF     ?= $(CLOSED_DEF)
+ECO125_START_NETLIST ?= $(CLOSED_NETLIST)
+ECO125_START_SPEF    ?= $(CLOSED_SIGNOFF)/parasitics
 ECO125_ROUND_LIMIT   ?= 2000
+ECO125_SIZE_REGISTERS ?= 0
+ECO125_REPAIR_BUFFERS ?= 0
 ECO125_CHECKS        ?= timing,frozen,placement,routing,antenna
 ROUND ?= 1
 
-ECO125_DIR := $(BUILD)/eco125
+ECO125_DIR ?= $(BUILD)/eco125
 ECO125_ROUND_DIR := $(ECO125_DIR)/round_$(ROUND)
 ECO125_BEFORE := $(shell expr $(ROUND) - 1)
 ifeq ($(ECO125_BEFORE),0)
@@ -195,21 +268,23 @@ ECO125_IN_DB := $(ECO125_START_DB)
 ECO125_IN_DEF := $(ECO125_START_DEF)
 ECO125_IN_SPEF := $(ECO125_START_SPEF)
 else
-ECO125_IN_DB := $(ECO125_DIR)/round_$(ECO125_BEFORE)/eco125.odb
-ECO125_IN_DEF := $(ECO125_DIR)/round_$(ECO125_BEFORE)/eco125.def
+ECO125_IN_DB := $(ECO125_DIR)/round_$(ECO125_BEFORE)/final.odb
+ECO125_IN_DEF := $(ECO125_DIR)/round_$(ECO125_BEFORE)/final.def
 ECO125_IN_SPEF := $(ECO125_DIR)/signoff_round_$(ECO125_BEFORE)/parasitics
 endif
-ECO125_SIGNOFF = signoff run signoff/hamadan_fde_eco125.toml -D round=$(ROUND) -D frozen=$(ECO125_START_DEF)
+ECO125_SIGNOFF = signoff run signoff/hamadan_fde_eco125.toml -D rounds=$(ECO125_DIR) -D round=$(ROUND) \
+    -D frozen=$(ECO125_START_DEF)
 
-eco125: $(ECO125_IN_DB) flow/eco125.tcl flow/signoff_session.tcl constraints/func_eco125.sdc
+eco125: $(ECO125_IN_DB) flow/timing_eco.tcl flow/signoff_session.tcl constraints/func_eco125.sdc
 	@mkdir -p $(ECO125_ROUND_DIR)
 	IN_DB=$(ECO125_IN_DB) SPEF_DIR=$(ECO125_IN_SPEF) OUT_DIR=$(ECO125_ROUND_DIR) CLK_DSP_PERIOD=8.0 \
 	    EXTRA_SDC=constraints/func_eco125.sdc ROUND_LIMIT=$(ECO125_ROUND_LIMIT) \
-	    $(LAYOUT) flow/eco125.tcl > $(ECO125_ROUND_DIR)/eco125.log 2>&1 \
-	    || { tail -20 $(ECO125_ROUND_DIR)/eco125.log; false; }
-	$(PYTHON_EXE) scripts/merge_gds.py $(ECO125_ROUND_DIR)/eco125.def $(ECO125_ROUND_DIR)/hamadan_fde.gds \
+	    SIZE_REGISTERS=$(ECO125_SIZE_REGISTERS) REPAIR_BUFFERS=$(ECO125_REPAIR_BUFFERS) \
+	    $(LAYOUT) flow/timing_eco.tcl > $(ECO125_ROUND_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO125_ROUND_DIR)/eco.log; false; }
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO125_ROUND_DIR)/final.def $(ECO125_ROUND_DIR)/hamadan_fde.gds \
 	    > $(ECO125_ROUND_DIR)/gds.log 2>&1 || { tail -20 $(ECO125_ROUND_DIR)/gds.log; false; }
-	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_ROUND_DIR)/eco125.def \
+	python3 scripts/count_touched.py --frozen $(ECO125_START_DEF) --layout $(ECO125_ROUND_DIR)/final.def \
 	    --previous $(ECO125_IN_DEF) --list $(ECO125_ROUND_DIR)/touched.txt \
 	    --frozen-except $(ECO125_ROUND_DIR)/frozen_except.toml > $(ECO125_ROUND_DIR)/touched.log \
 	    || { cat $(ECO125_ROUND_DIR)/touched.log; false; }
@@ -217,7 +292,7 @@ eco125: $(ECO125_IN_DB) flow/eco125.tcl flow/signoff_session.tcl constraints/fun
 
 # the round's netlist against the frozen netlist, register by register
 eco125-eqcheck:
-	$(MAKE) eqcheck-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/eco125.v \
+	$(MAKE) eqcheck-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/final.v \
 	    EQ_SYNTH_NETLIST=$(ECO125_START_NETLIST)
 
 eco125-signoff:
@@ -261,8 +336,8 @@ eco125-period-binds:
 
 # Slack at 8.0 ns by path class (SRAM read, multipliers, read-back, ports, others) of a
 # closed database, timed on the SPEF that sign-off extracted from that same database
-SLACK125_DB   ?= $(FINAL_DB)
-SLACK125_SPEF ?= $(SIGNOFF_SLACK_DIR)/parasitics
+SLACK125_DB   ?= $(CLOSED_DB)
+SLACK125_SPEF ?= $(CLOSED_SIGNOFF)/parasitics
 SLACK125_DIR  := $(BUILD)/slack125
 
 slack125: $(SLACK125_DB) flow/signoff_timing.tcl flow/signoff_session.tcl scripts/slack_classes.py
@@ -281,13 +356,13 @@ slack125: $(SLACK125_DB) flow/signoff_timing.tcl flow/signoff_session.tcl script
 HANDOFF_DIR := $(BUILD)/handoff
 TIMER := sta -no_splash -exit
 ECO125_LAST_ROUND ?= 1
-HANDOFF_120_DB      ?= $(FINAL_DB)
-HANDOFF_120_GDS     ?= $(FINAL_GDS)
-HANDOFF_120_NETLIST ?= $(FINISH_DIR)/final.v
-HANDOFF_120_SPEF    ?= $(SIGNOFF_SLACK_DIR)/parasitics
-HANDOFF_125_DB      ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/eco125.odb
+HANDOFF_120_DB      ?= $(CLOSED_DB)
+HANDOFF_120_GDS     ?= $(CLOSED_GDS)
+HANDOFF_120_NETLIST ?= $(CLOSED_NETLIST)
+HANDOFF_120_SPEF    ?= $(CLOSED_SIGNOFF)/parasitics
+HANDOFF_125_DB      ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/final.odb
 HANDOFF_125_GDS     ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/hamadan_fde.gds
-HANDOFF_125_NETLIST ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/eco125.v
+HANDOFF_125_NETLIST ?= $(ECO125_DIR)/round_$(ECO125_LAST_ROUND)/final.v
 HANDOFF_125_SPEF    ?= $(ECO125_DIR)/signoff_round_$(ECO125_LAST_ROUND)/parasitics
 HANDOFF_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 
@@ -346,9 +421,14 @@ handoff-read:
 check:
 	scripts/check_all.sh
 
-# the whole sign-off of the routed block and the project's own checks beside it
-signoff: gds power-sources
-	signoff run signoff/hamadan_fde.toml --out $(BUILD)/signoff_full
-	$(MAKE) scan-shift xcheck-rtl xcheck-netlist clock-report eqcheck
+# The whole sign-off of the closed 120 MHz database, and the project's own checks on the
+# same database beside it. Both run even if the other fails.
+CLOSED_CHECKS := FLOORPLAN_DEF=$(CLOSED_DEF) CHECK_NETLIST=$(CLOSED_NETLIST) CHECK_LAYOUT=$(CLOSED_DB) \
+                 EQ_LAYOUT_NETLIST=$(CLOSED_NETLIST)
+
+signoff: close power-sources
+	signoff run signoff/hamadan_fde.toml --out $(BUILD)/signoff_full; status=$$?; \
+	$(MAKE) check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report eqcheck $(CLOSED_CHECKS) || status=1; \
+	exit $$status
 
 FORCE:

@@ -2,10 +2,16 @@ include = ["signoff/hamadan_fde.limits.toml", "signoff/hamadan_fde.power.toml",
            "signoff/hamadan_fde.design.toml"]
 design = "design.json"
 
+# The layout is the last round of the 120 MHz closure (CLOSE_ROUNDS in the Makefile).
+# make passes the folder of another round, or of the finished database, to the slack
+# checks between rounds (-D layout=FOLDER).
+[vars]
+layout = "build/close/round_3"
+
 [files]
 synth = "build/synth/hamadan_fde.v"
-def = "build/finish/final.def"
-gds = "build/finish/hamadan_fde.gds"
+def = "$layout/final.def"
+gds = "$layout/hamadan_fde.gds"
 
 # The extra rules run on one core and would take over an hour on this 6.1 mm2 die; a
 # release of over 10,000 cells leaves them out as well.

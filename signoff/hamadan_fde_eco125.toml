@@ -1,19 +1,21 @@
 # The 125 MHz stepping: a timing ECO on the routed 120 MHz database
 include = ["signoff/hamadan_fde.limits.toml", "signoff/hamadan_fde.power.toml",
-           "signoff/hamadan_fde.design.toml", "build/eco125/round_$round/frozen_except.toml"]
+           "signoff/hamadan_fde.design.toml", "$rounds/round_$round/frozen_except.toml"]
 design = "designs/hamadan_fde_eco125.json"
 
-# make passes the round and the frozen database (-D round=N -D frozen=DEF); period is
-# set to 8.333 only to show that the stepping's own target binds.
+# make passes the folder of the rounds, the round and the frozen database (-D rounds=DIR
+# -D round=N -D frozen=DEF). The period is set to 8.333 only to show that the stepping's
+# own target binds.
 [vars]
+rounds = "build/eco125"
 round = "1"
-frozen = "build/finish/final.def"
+frozen = "build/close/round_3/final.def"
 period = "8.0"
 
 [files]
 synth = "build/synth/hamadan_fde.v"
-def = "build/eco125/round_$round/eco125.def"
-gds = "build/eco125/round_$round/hamadan_fde.gds"
+def = "$rounds/round_$round/final.def"
+gds = "$rounds/round_$round/hamadan_fde.gds"
 
 [decks]
 extra_rules = false

@@ -1,4 +1,6 @@
-# One round of the 125 MHz timing ECO on a routed hamadan_fde database
+# One round of a timing ECO on a routed hamadan_fde database, sized on sign-off's SPEF
+# of the round before. It serves the closure at 120 MHz, which may also resize
+# registers (SIZE_REGISTERS=1), and the 125 MHz stepping, which may not.
 
 source flow/settings.tcl
 
@@ -7,35 +9,49 @@ file mkdir $reports
 source flow/signoff_session.tcl
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
+set size_registers [expr {[info exists env(SIZE_REGISTERS)] && $env(SIZE_REGISTERS) eq "1"}]
 
-# Logic, macros and the clock tree are frozen and no flop may be added, so registers,
-# clock gates, macros and every cell and net of the clock network are kept from repair.
-# Sizing shifts its neighbours to make room, so these cells are also locked in place,
-# because a register that moved would change the wiring of its clock net.
+# The clock tree and the macros stay as they are, so every cell and net of the clock
+# network is kept from repair. Registers are kept from repair too unless they may be
+# resized; either way they stay locked in place while their neighbours give way, because
+# a register that moved would change the wiring of its clock net.
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 1
     }
 }
-set frozen_cells [lmap cell [all_registers] {sta::sta_to_db_inst $cell}]
+set registers [lmap cell [all_registers] {sta::sta_to_db_inst $cell}]
+set clock_cells {}
 foreach inst [$block getInsts] {
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && [$pin isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-            lappend frozen_cells $inst
+            lappend clock_cells $inst
             break
         }
     }
 }
 set held {}
-foreach inst $frozen_cells {
-    $inst setDoNotTouch 1
+proc hold_in_place {inst} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend held $inst
+        lappend ::held $inst
     }
 }
-puts "kept from repair: [llength $frozen_cells] registers, clock cells and macros"
+set register_names {}
+foreach inst $registers {
+    dict set register_names [$inst getName] 1
+    if {!$size_registers} {
+        $inst setDoNotTouch 1
+    }
+    hold_in_place $inst
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+    hold_in_place $inst
+}
+puts "kept in place: [llength $registers] registers and [llength $clock_cells] clock cells;\
+ registers [expr {$size_registers ? "may" : "may not"}] be resized"
 
 # the start of the round, to find what the repairs change
 proc is_fill {inst} {
@@ -81,8 +97,8 @@ set round_limit $env(ROUND_LIMIT)
 set eco_sized {}
 
 proc sizable {inst} {
-    expr {![[sta::sta_to_db_inst $inst] isDoNotTouch] && ![get_property $inst is_sequential]
-          && ![get_property $inst is_macro]}
+    expr {![[sta::sta_to_db_inst $inst] isDoNotTouch] && ![get_property $inst is_macro]
+          && ($::size_registers || ![get_property $inst is_sequential])}
 }
 
 # cells of the same function and larger area, delay cells left out
@@ -213,7 +229,11 @@ proc room {inst width} {
     set best {}
     set best_distance $::room_reach
     foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        with_output_to_variable text {report_net -scene slow [get_full_name [get_nets -of_objects $pin]]}
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net in {"" NULL}} {
+            continue
+        }
+        with_output_to_variable text {report_net -scene slow [get_full_name $net]}
         if {[regexp {Wire capacitance:\s*([0-9.eE+-]+)} $text -> wire] && $wire > $::long_wire} {
             set best_distance $::long_reach
         }
@@ -433,6 +453,108 @@ proc size_class {class} {
 
 remove_fillers
 global_route -start_incremental
+
+# Useful skew at the taps, in the closure alone. Where the registers of a tap miss setup
+# as captures while the paths that they launch could lose one delay stage, the tap gets
+# one more delay buffer in front, as the tree's balance adds them (flow/cts.tcl). The
+# paths into the tap must still meet hold with the later clock at both corners, and the
+# hold repair at the end of the round brings those under its floor back to it.
+set skew_buffers {}
+proc drives_clock {inst} {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {[$pin isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return $net
+        }
+    }
+}
+
+# the data pins of the sinks below a clock net, {inputs outputs}
+proc clock_sink_pins {net} {
+    set inputs {}
+    set outputs {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            set below [drives_clock $inst]
+            if {$below ne ""} {
+                lappend nets $below
+                continue
+            }
+            foreach data [$inst getITerms] {
+                set data_net [$data getNet]
+                if {$data_net eq "NULL" || [$data_net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
+                }
+                set name [string map {[ \\[ ] \\]} [$inst getName]/[[$data getMTerm] getName]]
+                if {[$data isOutputSignal]} {
+                    lappend outputs [get_pins $name]
+                } else {
+                    lappend inputs [get_pins $name]
+                }
+            }
+        }
+    }
+    list $inputs $outputs
+}
+
+proc worst_through {direction pins side scene} {
+    set path [lindex [find_timing_paths $direction $pins -path_delay $side -scenes $scene] 0]
+    expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+
+# A delay stage takes about half as long at the fast corner as at the slow one (run W's
+# mean clock arrival is 1.008 ns fast against 2.199 ns slow).
+set fast_stage_share 0.5
+
+if {[info exists env(SKEW_TAPS)] && $env(SKEW_TAPS) eq "1"} {
+    set listing [open $reports/skew.txt w]
+    set rule [$block findNonDefaultRule clock_trunk]
+    foreach tap [$block getInsts] {
+        if {![regexp {_tap[0-9]+$} [$tap getName]] || [[$tap getMaster] getName] ne $clock_trunk_buffer} {
+            continue
+        }
+        lassign [clock_sink_pins [[$tap findITerm X] getNet]] inputs outputs
+        set capture_setup [worst_through -to $inputs max slow]
+        set launch_setup [worst_through -from $outputs max slow]
+        set hold_slow [worst_through -to $inputs min slow]
+        set hold_fast [worst_through -to $inputs min fast]
+        set taken [expr {$capture_setup < 0 && $launch_setup >= $clock_delay_step + $eco_setup_margin
+                         && $hold_slow >= $clock_delay_step && $hold_fast >= $clock_delay_step * $fast_stage_share}]
+        puts $listing [format "%-32s capture setup %+.3f launch setup %+.3f capture hold %+.3f slow %+.3f fast %s" \
+            [$tap getName] $capture_setup $launch_setup $hold_slow $hold_fast [expr {$taken ? "one stage later" : ""}]]
+        if {!$taken} {
+            continue
+        }
+        # the tap and its input net are kept from repair, so they are opened for the edit
+        set pin [$tap findITerm A]
+        set input [$pin getNet]
+        set name [$tap getName]_skew
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $net setNonDefaultRule $rule
+        $buffer setLocation {*}[$tap getLocation]
+        $buffer setPlacementStatus PLACED
+        $tap setDoNotTouch 0
+        $input setDoNotTouch 0
+        [$buffer findITerm A] connect $input
+        $pin disconnect
+        $pin connect $net
+        [$buffer findITerm X] connect $net
+        foreach object [list $tap $input $buffer $net] {
+            $object setDoNotTouch 1
+        }
+        dict set skew_buffers $name 1
+    }
+    close $listing
+    puts "useful skew: [dict size $skew_buffers] taps one delay stage later"
+}
 build_rows
 
 # Loads and slews over their limits come first, because sign-off fails them whatever the
@@ -491,13 +613,24 @@ foreach pass {1 2} {
 }
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
 
+# Buffering (REPAIR_BUFFERS=1). Sizing leaves the long wires of the failing paths as
+# they are, so the layout's own repair may then split them and size further, with no
+# logic rebuilt and no cell moved. The nets that it changes are timed on their global
+# routes, which read lighter than sign-off's extraction, so it aims 0.1 ns past the
+# target.
+set_opt_config -keep_logic 1 -keep_tie_cells 1 -keep_port_buffers 1 -copy_registers off
+if {[info exists env(REPAIR_BUFFERS)] && $env(REPAIR_BUFFERS) eq "1"} {
+    repair_timing -setup -sequence {size buffer} -setup_margin 0.1 -skip_size_down -skip_gate_cloning
+    puts [format "buffered: setup WNS %.4f TNS %.4f" [sta::worst_slack -max -scene slow] \
+        [sta::total_negative_slack -max -scene slow]]
+}
+
 # Smaller neighbours can break a limit, which is mended as before.
 mend_limits
 
-# Hold last, at both corners, with no logic rebuilt, no tie merged and no port buffer
-# dropped. The layout's own setup repair is left out: it times the nets that sizing
-# touched on global routes in place of sign-off's SPEF, and lost up to 0.2 ns on them.
-set_opt_config -keep_logic 1 -keep_tie_cells 1 -keep_port_buffers 1 -copy_registers off
+# Hold last, at both corners. Without buffering, the layout's own setup repair is left
+# out: it times the nets that sizing touched on global routes in place of sign-off's
+# SPEF, and lost up to 0.2 ns on them.
 repair_timing -hold -hold_margin $eco_hold_floor -hold_missed_only -skip_cell_moves
 report_failing repaired
 
@@ -526,7 +659,14 @@ if {[dict size $changed] + $removed > $round_limit} {
 
 # New and resized cells are legalized, and their neighbours give way within the room
 # that the sizing left. Registers, clock cells, macros and the cells on long nets stay
-# locked, and are set back to placed after.
+# locked, and are set back to placed after. A resized register is legalized like any
+# resized cell.
+dict for {name kind} $changed {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 foreach name [dict keys $on_long_net] {
     set inst [$block findInst $name]
     if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -547,12 +687,18 @@ foreach inst [$block getInsts] {
 }
 
 # The wires of every net on a changed cell are taken out, so that the router lays them
-# anew to the new pins and places.
+# anew to the new pins and places. Of the clock nets, only those of resized registers and
+# of the taps' new delay buffers are laid anew.
 set rerouted {}
 dict for {name kind} $changed {
-    foreach pin [[$block findInst $name] getITerms] {
+    set inst [$block findInst $name]
+    set register [expr {[dict exists $register_names $name] || [dict exists $skew_buffers $name]}]
+    foreach pin [$inst getITerms] {
         set net [$pin getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" && !$register} {
             continue
         }
         if {![dict exists $rerouted [$net getName]]} {
@@ -593,6 +739,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $env(OUT_DIR)/eco125.odb
-write_def $env(OUT_DIR)/eco125.def
-write_verilog $env(OUT_DIR)/eco125.v
+write_db $env(OUT_DIR)/final.odb
+write_def $env(OUT_DIR)/final.def
+write_verilog $env(OUT_DIR)/final.v
