@@ -41,6 +41,7 @@ V     global route  -1.15 -43.7 +0.10 0        --  --    --    330  route_s.rst
 W     finish, GDS   +0.32 0.00  +0.12 1        0   4.384 62.8% --   route_w.rst
 X     finish, GDS   +0.17 0.00  +0.12 1        0   --    --    --   route_w.rst
 Y     finish, GDS   +0.24 0.00  +0.12 0        0   --    --    --   route_w.rst
+Z     closure, GDS  +0.02 0.00  +0.04 1        0   4.385 62.8% --   close_z.rst
 ===== ============= ===== ===== ===== ======== === ===== ===== ==== ===============
 
 The synthesis slack is the synthesis tool's own layout estimate. Runs A to C ran while
@@ -52,6 +53,10 @@ Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 
 threads, with the slacks of global route. A trial of run O past the gate of global
 route reached the finish in 340 s from the clock tree, with +0.34 ns of setup, +0.15 ns
 of hold, no router violation, 4.330 mm2 and 61.4% (``route_m.rst``).
+
+Run Z is run W's finished database taken through the three rounds of the 120 MHz
+closure on sign-off's SPEF, and its slacks are sign-off's (``close_z.rst``,
+``signoff_z.rst``).
 
 The canceller's register comparison, with its two trials on synthesized netlists, is
 recorded in ``register_pairing.rst``.

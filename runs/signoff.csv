@@ -36,16 +36,16 @@ hamadan_fde,bench_miss_rate_enabled_unexpected_skip,24.7
 hamadan_fde,bench_miss_rate_enabled_workload,53.4
 hamadan_fde,bench_workload_from_ns,206129
 hamadan_fde,bench_workload_to_ns,810052
-hamadan_fde,cell_area_um2,2.56312e+06
+hamadan_fde,cell_area_um2,2.56398e+06
 hamadan_fde,core_area_um2,5.90436e+06
 hamadan_fde,die_area_um2,6.06195e+06
 hamadan_fde,excepted_endpoints,334
 hamadan_fde,exceptions,12
-hamadan_fde,hold_slack_ns,0.025188
+hamadan_fde,hold_slack_ns,0.041734
 hamadan_fde,max_delays_ns,8
 hamadan_fde,period_ns,8.333
-hamadan_fde,power_mw,88.4915
-hamadan_fde,setup_slack_ns,-0.30049
+hamadan_fde,power_mw,88.4527
+hamadan_fde,setup_slack_ns,0.022079
 hamadan_fde,synth_cells,156709
 hamadan_fde,timed_endpoints,59622
-hamadan_fde,wire_length_um,1.09826e+07
+hamadan_fde,wire_length_um,1.09203e+07
