@@ -275,12 +275,16 @@ endif
 ECO125_SIGNOFF = signoff run signoff/hamadan_fde_eco125.toml -D rounds=$(ECO125_DIR) -D round=$(ROUND) \
     -D frozen=$(ECO125_START_DEF)
 
-eco125: $(ECO125_IN_DB) flow/timing_eco.tcl flow/signoff_session.tcl constraints/func_eco125.sdc
+# A round runs the sizing script, or the repeater script with
+# ECO125_ROUND_SCRIPT=flow/eco_repeaters.tcl.
+ECO125_ROUND_SCRIPT ?= flow/timing_eco.tcl
+
+eco125: $(ECO125_IN_DB) $(ECO125_ROUND_SCRIPT) flow/signoff_session.tcl constraints/func_eco125.sdc
 	@mkdir -p $(ECO125_ROUND_DIR)
 	IN_DB=$(ECO125_IN_DB) SPEF_DIR=$(ECO125_IN_SPEF) OUT_DIR=$(ECO125_ROUND_DIR) CLK_DSP_PERIOD=8.0 \
 	    EXTRA_SDC=constraints/func_eco125.sdc ROUND_LIMIT=$(ECO125_ROUND_LIMIT) \
 	    SIZE_REGISTERS=$(ECO125_SIZE_REGISTERS) REPAIR_BUFFERS=$(ECO125_REPAIR_BUFFERS) \
-	    $(LAYOUT) flow/timing_eco.tcl > $(ECO125_ROUND_DIR)/eco.log 2>&1 \
+	    $(LAYOUT) $(ECO125_ROUND_SCRIPT) > $(ECO125_ROUND_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(ECO125_ROUND_DIR)/eco.log; false; }
 	$(PYTHON_EXE) scripts/merge_gds.py $(ECO125_ROUND_DIR)/final.def $(ECO125_ROUND_DIR)/hamadan_fde.gds \
 	    > $(ECO125_ROUND_DIR)/gds.log 2>&1 || { tail -20 $(ECO125_ROUND_DIR)/gds.log; false; }
@@ -422,12 +426,15 @@ check:
 	scripts/check_all.sh
 
 # The whole sign-off of the closed 120 MHz database, and the project's own checks on the
-# same database beside it. Both run even if the other fails.
+# same database beside it. Both run even if the other fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release judges the release bars.
 CLOSED_CHECKS := FLOORPLAN_DEF=$(CLOSED_DEF) CHECK_NETLIST=$(CLOSED_NETLIST) CHECK_LAYOUT=$(CLOSED_DB) \
                  EQ_LAYOUT_NETLIST=$(CLOSED_NETLIST)
 
+SIGNOFF_FLAGS ?=
+
 signoff: close power-sources
-	signoff run signoff/hamadan_fde.toml --out $(BUILD)/signoff_full; status=$$?; \
+	signoff run signoff/hamadan_fde.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
 	$(MAKE) check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report eqcheck $(CLOSED_CHECKS) || status=1; \
 	exit $$status
 
