@@ -21,18 +21,18 @@ must therefore be clocked from the same point of the ``clk_dsp`` tree as the blo
 balanced to the block's mean clock arrival. Inside the block the insertion delay is at
 most 3.0 ns and the skew at most 0.6 ns. The mean arrival at the block's registers, the
 point to balance the front end and the trellis decoder to, was measured by sign-off on
-run W:
+run Z, the signed-off 120 MHz database:
 
 ===================== =========== =========== ===========
 Clock                 Slow        Typical     Fast
 ===================== =========== =========== ===========
-``clk_dsp``           2.199 ns    1.446 ns    1.008 ns
+``clk_dsp``           2.201 ns    1.447 ns    1.008 ns
 ``hclk``              1.091 ns    0.705 ns    0.482 ns
 ===================== =========== =========== ===========
 
-The latest ``clk_dsp`` arrival is 2.332 ns at the slow corner with the 5% late derate,
-and the skew over all 12,318 sinks, the 23 SRAM clock pins included, is 0.560 ns (the
-project's clock report on run W). The block's timing views carry the same arrivals.
+The latest ``clk_dsp`` arrival is 2.330 ns at the slow corner with the 5% late derate,
+and the skew over all 12,318 sinks, the 23 SRAM clock pins included, is 0.558 ns (the
+project's clock report on run Z). The block's timing views carry the same arrivals.
 
 Resets
 ------
@@ -141,10 +141,13 @@ Steppings and views
 -------------------
 
 The 120 MHz stepping is the database that ``make`` builds from the frozen RTL and
-scripts. The 125 MHz stepping is a timing ECO on that routed database, made by resizing,
-buffering and legal moves in rounds (``make eco125-round ROUND=N``), with logic, macros
-and the clock tree unchanged. It is chosen by taking the views of its last signed-off
-round. Neither stepping is signed off yet, and no 125 MHz round has closed (README).
+scripts, including the three rounds of the timing closure (``build/close/round_3``). It
+is signed off (run Z). The 125 MHz stepping is a timing ECO on that closed database,
+made by resizing, buffering and legal moves in rounds (``make eco125-round ROUND=N``),
+with logic, macros and the clock tree unchanged. It is chosen by taking the views of its
+last signed-off round. No 125 MHz round has closed: the best, round
+B1, misses setup by 0.376 ns at the slow corner, so the 125 MHz stepping is not signed
+off (README).
 
 ``make handoff`` writes the views of each stepping into ``build/handoff/120`` and
 ``build/handoff/125``: the GDS merged with the cells' and SRAMs' layouts, a LEF

@@ -1,14 +1,13 @@
-125 MHz timing ECO: trial rounds on run L
-=========================================
+125 MHz timing ECO
+==================
 
 The 125 MHz stepping is reached by ECO rounds on the routed 120 MHz database, as the
-plan's section on sign-off and the ECO asks. A round resizes cells, adds hold buffers
-where hold fails and moves cells to legal places, and nothing else: logic, macro
-placement and the clock tree stay frozen, no flop is added, and all rounds together
-touch at most 3% of the frozen database's instances. The rounds below ran on run L,
-which is the current flow's routed database at 120 MHz but not the closed one. They are
-trials of the scripts and do not count as the ECO. The rounds that count will run the
-same commands on the closed 120 MHz database.
+plan's section on sign-off and the ECO asks. A round resizes cells, adds buffers and
+moves cells to legal places, and nothing else: logic, macro placement and the clock
+tree stay frozen, no flop is added, and all rounds together touch at most 3% of the
+frozen database's instances. The rounds that count start from run Z, the signed-off
+120 MHz database (``close_z.rst``). The trials on runs L and W before it are kept at the
+end of this record.
 
 Targets
 -------
@@ -23,47 +22,126 @@ limits ask for at least that much, and 3% of 8.0 ns would be only 0.24 ns.
 ``constraints/func_eco125.sdc`` sets it after ``constraints/func.sdc``, whose period
 comes from ``clk_dsp_period`` and stays 8.333 ns by default.
 
-The ``[frozen]`` table names the 120 MHz DEF and keeps logic, clock tree, placement,
-ports, pins, pin order and outline. Legal moves are allowed, so each round lists the
-start cells that it moved under ``except``, in ``build/eco125/round_N/frozen_except.toml``
-as ``scripts/count_touched.py`` writes it. The same script counts touched instances
-(added, removed, resized or moved) against the base of 189,937 instances of run L
-without fill, which allows 5,698.
+The ``[frozen]`` table names run Z's DEF (``build/close/round_3/final.def``) and keeps
+logic, clock tree, placement, ports, pins, pin order and outline. Legal moves are
+allowed, so each round lists the start cells that it moved under ``except``, in
+``round_N/frozen_except.toml`` of its folder as ``scripts/count_touched.py`` writes it.
+The same script counts touched instances (added, removed, resized or moved) against the
+base of 185,551 instances of run Z without fill, decaps and taps, which allows 5,566.
 
 Commands
 --------
 
 ::
 
-    make signoff-slack                      # sign-off's SPEF of the start, 6 minutes
-    make eco125-round ROUND=1 THREADS=4     # layout, GDS, count, proof, sign-off
-    make eco125-row ROUND=1 ECO125_LABEL="trial 1"
-    make eco125-round ROUND=2 THREADS=4
-    make eco125-touched-damaged             # the count on a copy with one cell too many
-    make eco125-period-binds                # 8.333 ns must fail the stepping's sdc check
+    make close                                            # run Z and sign-off's SPEF of it
+    make slack125                                         # the start at 8.0 ns by class
+    make eco125-round ROUND=1 ECO125_DIR=build/eco125_b ECO125_SIZE_REGISTERS=1
+    make eco125-round ROUND=2 ECO125_DIR=build/eco125_c ECO125_ROUND_SCRIPT=flow/eco_repeaters.tcl
+    make eco125-row ROUND=1 ECO125_DIR=build/eco125_b ECO125_LABEL=B1
+    make eco125-touched-damaged                           # one cell too many must fail
+    make eco125-period-binds                              # 8.333 ns must fail the sdc check
 
-A round (``flow/eco125.tcl``) reads the database of the round before and sign-off's SPEF
-of it at both corners, with the 8.0 ns constraints. Registers, clock cells and macros
-are kept from repair and locked in place. Cells on nets of over 200 um of wire stay in
-place too, unless they are resized themselves. After the fill is taken out and an
-incremental global route is opened, the drivers of loads and slews over their limits are
-sized up. Setup is then repaired class by class (read-back, lane multipliers, SRAM
-reads, ports, the rest), twice over, by sizing the cells along each failing endpoint's
-worst path with the setup uncertainty raised by 50 ps. A larger size is kept only if it
-gains setup TNS without a worse WNS or hold under 0.04 ns, and only if its row has room,
-which neighbours with slack can make by a smaller size of their own. Hold is repaired
-last. The new sizes are legalized with the locked cells staying put. Other neighbours
-may shift within the room that was found for a size, and they count as moved, because
-locking every unchanged cell (trial 1a below) pushed resized cells far from their nets.
-The wires of every net on a changed cell are then destroyed, the incremental route is
-closed, and the router, fill and writing of the database, DEF and netlist follow.
+A sizing round (``flow/timing_eco.tcl``) reads the database of the round before and
+sign-off's SPEF of it at both corners, with the 8.0 ns constraints. Registers, clock
+cells and macros are kept from repair and locked in place, and with
+``ECO125_SIZE_REGISTERS=1`` registers may be resized in place. Cells on nets of over
+200 um of wire stay in place too, unless they are resized themselves. After the fill is
+taken out and an incremental global route is opened, the drivers of loads and slews
+over their limits are sized up. Setup is then repaired class by class (read-back, lane
+multipliers, SRAM reads, ports, the rest), twice over, by sizing the cells along each
+failing endpoint's worst path with the setup uncertainty raised by 50 ps. A larger size
+is kept only if it gains setup TNS without a worse WNS or hold under 0.04 ns, and only
+if its row has room, which neighbours with slack can make by a smaller size of their
+own. Hold is repaired last. The new sizes are legalized with the locked cells staying
+put, and neighbours that shift within the room found for a size count as moved. The
+wires of every net on a changed cell are then destroyed and routed again.
 
-A round's sign-off is ``--only timing,frozen,placement,routing,antenna`` (11 to 12
-minutes, about 20 GB). The layout part of a round takes under a minute, and its
-netlist is proved equal to the frozen netlist by the equivalence checker in 1 to 2 s.
+A repeater round (``flow/eco_repeaters.tcl``) splits the stages of failing paths that
+spend over 0.15 ns in a wire of over 200 um, with a ``buf_8`` halfway along, off the
+macros and the blockages between their rows. Every cell more than 30 um from a repeater
+stays locked.
+
+The rounds below ran sign-off with ``--only slack,electrical,frozen`` (about 9
+minutes). The layout part of a round takes 3 to 9 minutes, and its netlist is proved
+equal to run Z's by the equivalence checker in 3 to 4 s.
+
+Rounds on run Z
+---------------
+
+Run Z at 8.0 ns, timed by ``make slack125`` on sign-off's SPEF of run Z, misses setup on
+126 endpoints at the slow corner and meets hold at both corners::
+
+    check        class         WNS (ns)   TNS (ns)  failing
+    setup        SRAM read      -0.0365    -0.0365        1
+    setup        multipliers    -0.1909    -1.1000       18
+    setup        read-back           --    +0.0000        0
+    setup        ports          -0.0828    -0.0828        1
+    setup        others         -0.3111    -9.3041      106
+    setup        all            -0.3111   -10.5234      126
+
+The closure more than halved the 8.0 ns misses of run W (-0.636 ns, 158 endpoints).
+What is left is mostly the bin pass's second product. Its ``p1`` registers lie below
+gate 6's clock tap in band 1, and the adders and ``z_q`` registers that take the sums
+lie below its tap in band 0, across macro rows 2 and 3. Each bit's wire there takes 0.5
+to 0.8 ns.
+
+Three attempts ran from run Z, each a different kind of move:
+
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
+         WNS slow TNS slow WNS slow WNS fast in round in total of base
+         (ns)     (ns)     (ns)     (ns)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+start    -0.311   -10.52   +0.255   +0.042   --       --       --       --          PASS at 8.333
+A1       -0.375   -5.66    +0.253   +0.041   846      846      0.46%    equivalent  FAIL (slack)
+B1       -0.376   -5.59    +0.255   +0.042   865      865      0.47%    equivalent  FAIL (slack)
+B2       -0.534   -9.31    +0.255   +0.042   304      1136     0.61%    equivalent  FAIL (slack)
+C2       -0.376   -5.99    +0.255   +0.042   3        868      0.47%    equivalent  FAIL (slack)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+
+The start row is the flow's timer on sign-off's SPEF of run Z, and the rounds are
+sign-off's own reading (``--only slack,electrical,frozen``), in the functional mode at
+8.0 ns. Electrical and frozen passed on every round, and the scan shift mode met setup
+and hold.
+
+Attempt A sized combinational cells only. Round A1 resized 265 cells and moved 581
+neighbours by a few microns, which halved the TNS. The worst endpoint got worse,
+because the reroute of the changed nets around ``u_bin.p1_re[1][12]`` came back longer.
+
+Attempt B also resized registers in place. Round B1 took 12 registers to a larger size
+(``u_bin.y1_q[0][17]`` among them) and came out at nearly the same place as A1. The
+launch registers of the worst paths were already at ``sdfrbp_2`` or had no room in
+their rows. Round B2, a second sizing round on
+B1's SPEF, resized 107 more cells and read -0.376 ns on its own timing, but sign-off
+read -0.534 ns on 43 endpoints. On its worst path, ``remap86240`` had been taken from
+``nand2_2`` to ``nand2_1`` to give a neighbour room, and its net came back from the
+router 48 um longer, which the round's timing on B1's SPEF could not see.
+
+Attempt C split long wires. Round C2 ran on B1 with ``flow/eco_repeaters.tcl``, which
+found three stages of the worst paths spending over 0.15 ns in wires of over 200 um, and
+put a ``buf_8`` halfway along each (``net70339`` from ``u_bin.p1_re[1][12]`` among
+them). The worst endpoint then moved to ``u_bin.p1_re[1][7]`` into the same
+``u_bin.z_q[1][12]`` at the same slack, through its own wire (``wire90968``, a
+``buf_8`` driving 387 fF, and 0.78 ns to the next stage). The other bits of the product
+have wires like it, and a repeater on each would touch the same rows.
+
+One more move was tried on round 1 and dropped before sign-off. The layout tool's own
+setup repair, with buffering and no logic rebuilt, changed no cell on sign-off's SPEF
+but took the detailed wires off the 1,142 nets that it had tried, and read -0.596 ns on
+the estimates that replaced them.
+
+What limits the stepping is the placement of the bin pass across macro rows 2 and 3,
+which the ECO must keep. Closing 125 MHz needs the ``p1`` registers and the adders that
+take them in one band, or a pipeline stage on those wires, which is a change of the
+120 MHz database and of the RTL. The best round, B1, stays listed in ``signoff/pending``, and
+its views are the 125 MHz hand-off (``handoff.rst``).
+
+Trials on run L
+---------------
 
 Start
------
+~~~~~
 
 On sign-off's SPEF of run L at 8.0 ns, 134 endpoints miss setup at the slow corner
 (``make slack125``)::
@@ -84,7 +162,7 @@ capture flop, and ``buf_8`` there would gain 0.37 ns. The lane multiplier paths 
 0.25 ns to the skew between launch and capture, which the frozen tree keeps.
 
 Results
--------
+~~~~~~~
 
 ======== ======== ======== ======== ======== ======== ======== ======== =========== ==================
 Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
@@ -180,8 +258,8 @@ its sdc check on the period alone (``make eco125-period-binds``, 9 minutes)::
 The same run before the stepping had its own design file passed all 23 items, because
 the locked 8.333 ns clock entry binds ahead of the stepping's own.
 
-What was not run
-----------------
+What was not run on run L
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No whole sign-off ran on any round, so DRC, LVS, power, IR drop, gate simulation and
 sign-off's own equivalence checks were not run. The layout netlist of every round was

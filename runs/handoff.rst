@@ -3,8 +3,9 @@ Hand-off views of both steppings
 
 Chip integration gets the block as a set of views for each stepping, written by
 ``make handoff`` into ``build/handoff/120`` and ``build/handoff/125``. Nothing there is
-committed. The 120 MHz views below come from run L and the 125 MHz views from the fourth
-trial round of ``runs/eco125.rst``, so neither set is signed off yet.
+committed. The 120 MHz views below come from run Z, the signed-off database of the
+closure (``close_z.rst``), and the 125 MHz views from round B1 of ``eco125.rst``,
+which is not signed off.
 
 ======================================= ================================================
 File                                    Contents
@@ -25,22 +26,23 @@ File                                    Contents
 The constraints are read before the clock tree counts, so the port budgets count from
 the clock's own edge (for example ``set_input_delay 3.2000 -clock clk_dsp -max`` on the
 sample port at 125 MHz) and name no register inside the block. Inside the block they
-count from the mean clock arrival at the registers, which sign-off of the fourth trial
-round read as 3.03 ns at the slow corner, 1.92 ns at the typical one and 1.28 ns at
-the fast one. The chip's
-tree must deliver the front end's and the trellis decoder's clock at that point.
+count from the mean clock arrival at the registers, which sign-off of run Z read as
+2.20 ns at the slow corner, 1.45 ns at the typical one and 1.01 ns at the fast one. The
+chip's tree must deliver the front end's and the trellis decoder's clock at that point.
 
 The models are written from the functional constraints without their driving cells, so
 that each input's arcs start at the block's pin. Each corner has its own session,
 because with several corners loaded the fast model takes the slow clock-to-output. In
-the 125 MHz views the clock-to-output of ``m_axis_tvalid`` (rise, smallest load) reads
-4.30 ns slow, 2.64 ns typical and 1.70 ns fast. ``scripts/handoff_lef.py`` keeps the
+the 120 MHz views of run Z the clock-to-output of ``m_axis_tvalid`` (rise, smallest
+load) reads 3.46 ns slow, 2.20 ns typical and 1.49 ns fast. ``scripts/handoff_lef.py`` keeps the
 blockages on Metal1 to Metal5 alone, so that the chip can reach the supply straps, and
 fails if a pin or a blockage lies on another layer.
 
 The abstract and the three models of each stepping were read once in the layout tool
-and once in the static timer (``make handoff-read``). Both found the 200 signal pins and
-the two supplies, and the warnings are listed in ``tools/README.rst``. The models leave
+and once in the static timer (``make handoff-read``). The layout tool found the 200
+signal pins and the two supplies in the abstract and 200 pins in each model, and the
+static timer 209 in each model, which are the 200 pins and the 9 buses that group
+them. The warnings are listed in ``tools/README.rst``. The models leave
 out the 8.0 ns bound from ``dsp_rst_n`` to the reset synchronizer, so the chip's timing
 sees that input without it.
 
