@@ -131,6 +131,12 @@ setup repair, with buffering and no logic rebuilt, changed no cell on sign-off's
 but took the detailed wires off the 1,142 nets that it had tried, and read -0.596 ns on
 the estimates that replaced them.
 
+On a copy of run Z's DEF with one cell more moved than the limit, the count of touched
+instances fails as it must (``make eco125-touched-damaged``)::
+
+    TOUCHED PASS 5566 of at most 5566
+    TOUCHED FAIL 5567 over the limit of 5566
+
 What limits the stepping is the placement of the bin pass across macro rows 2 and 3,
 which the ECO must keep. Closing 125 MHz needs the ``p1`` registers and the adders that
 take them in one band, or a pipeline stage on those wires, which is a change of the

@@ -34,7 +34,8 @@ The models are written from the functional constraints without their driving cel
 that each input's arcs start at the block's pin. Each corner has its own session,
 because with several corners loaded the fast model takes the slow clock-to-output. In
 the 120 MHz views of run Z the clock-to-output of ``m_axis_tvalid`` (rise, smallest
-load) reads 3.46 ns slow, 2.20 ns typical and 1.49 ns fast. ``scripts/handoff_lef.py`` keeps the
+load) reads 3.46 ns slow, 2.20 ns typical and 1.49 ns fast, and in the 125 MHz views of
+round B1 3.43, 2.19 and 1.48 ns. ``scripts/handoff_lef.py`` keeps the
 blockages on Metal1 to Metal5 alone, so that the chip can reach the supply straps, and
 fails if a pin or a blockage lies on another layer.
 
