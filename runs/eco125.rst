@@ -137,6 +137,12 @@ instances fails as it must (``make eco125-touched-damaged``)::
     TOUCHED PASS 5566 of at most 5566
     TOUCHED FAIL 5567 over the limit of 5566
 
+With the 120 MHz constraints (``-D period=8.333``) the stepping's configuration fails
+its sdc check on the period alone (``make eco125-period-binds`` on round B1, 749 s)::
+
+    FAIL  sdc          22 of 23 items passed, 749 s
+            fail target/clk_dsp: 8.333 ns (at most 8), the shortest period of any mode, against the design's target_ns
+
 What limits the stepping is the placement of the bin pass across macro rows 2 and 3,
 which the ECO must keep. Closing 125 MHz needs the ``p1`` registers and the adders that
 take them in one band, or a pipeline stage on those wires, which is a change of the
