@@ -82,6 +82,16 @@ Wire length                     10.98 m               10.92 m
 Verdict                         FAIL (slack, record)  PASS
 =============================== ===================== =====================
 
-Not run: a clean checkout of the closure's commit through ``make signoff``. Run W's
-clean checkout rebuilt the finished database exactly, and the closure rounds read only
-committed scripts and sign-off's own extraction, but that has not been shown by a run.
+Clean checkout and release
+--------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran from a clean checkout of commit
+543f6d9, with an empty build folder, on 8 threads. It rebuilt the finished database
+with the same DEF as run W and every closure round with the same slacks (setup
+-0.088266, +0.018257 and +0.022079 ns after rounds 1 to 3), and read::
+
+    SIGNOFF PASS hamadan_fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       52 of 52 items passed, 0 s
+
+The release bars add nothing that failed. The project's checks after it passed as in
+the working checkout, with the same clock report (insertion 2.330 ns, skew 0.558 ns).
