@@ -149,6 +149,28 @@ take them in one band, or a pipeline stage on those wires, which is a change of 
 120 MHz database and of the RTL. The best round, B1, stays listed in ``signoff/pending``, and
 its views are the 125 MHz hand-off (``handoff.rst``).
 
+Release run of round B1
+-----------------------
+
+Round B1 was rebuilt in a clean checkout of commit 25a329e, after its 120 MHz release run,
+and came out with the same DEF. Its netlist was proved equal to run Z's (exit 0, 5 s),
+and the whole release sign-off of the 125 MHz configuration read::
+
+    SIGNOFF FAIL hamadan_fde_eco125 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, slack, record; not applicable: rebuilt, levels, faults
+    FAIL  bench        10 of 11 items passed, 66 s
+            fail run/test=regs: BENCH FAIL, after: ERROR: 1394865100 window reads take 9 to 11 wait states, outside 10 to 11
+    FAIL  slack        41 of 42 items passed, 787 s
+            fail setup/func/slow_1p08V_125C: -0.37613 ns (at least 0), u_bin.p1_re[1][12]$_DFF_P_/Q to u_bin.z_q[1][12]$_DFF_P_/D; 47 of 26202 endpoints miss, by 5.591 ns in all
+    FAIL  gatesim      12 of 14 items passed, 954 s
+
+The testbench run ``regs`` holds memory window reads to the 10 to 11 wait states
+measured at 120 MHz, and with ``clk_dsp`` at 8.0 ns a read ends an ``hclk`` cycle sooner
+at some phases. It fails the same way on the RTL and on both netlists, so coverage and
+mutants could not run. Its bound for the 125 MHz stepping belongs in a patch of the
+bench under ``eco/``, which has not been written. The record failed because
+``runs/signoff.csv`` has no row for this configuration, and a release run cannot write
+one. DRC, LVS, IR drop, power, equivalence, frozen, electrical and the rest passed.
+
 Trials on run L
 ---------------
 
