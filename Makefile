@@ -31,7 +31,7 @@ FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOK
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
         signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-row eco125-touched-damaged \
-        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test FORCE
+        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test eco125-bench FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -299,8 +299,18 @@ eco125-eqcheck:
 	$(MAKE) eqcheck-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/final.v \
 	    EQ_SYNTH_NETLIST=$(ECO125_START_NETLIST)
 
-eco125-signoff:
+eco125-signoff: eco125-bench
 	$(ECO125_SIGNOFF) --only $(ECO125_CHECKS) --out $(ECO125_DIR)/signoff_round_$(ROUND)
+
+# The stepping's testbench is a copy of tb/ with the patches of eco/ applied, named by a
+# design file with clk_dsp at 8.0 ns, which sign-off's configuration of the stepping reads.
+ECO125_BENCH_DIR := $(BUILD)/eco125_bench
+
+eco125-bench:
+	rm -rf $(ECO125_BENCH_DIR) && mkdir -p $(ECO125_BENCH_DIR)/tb
+	cp tb/*.sv $(ECO125_BENCH_DIR)/tb/
+	for patch in eco/*.patch; do patch -s -d $(ECO125_BENCH_DIR) -p1 < $$patch || exit 1; done
+	python3 scripts/eco125_design.py design.json $(ECO125_BENCH_DIR)/tb $(ECO125_BENCH_DIR)/design.json
 
 eco125-round: eco125
 	$(MAKE) eco125-eqcheck eco125-signoff ROUND=$(ROUND)
@@ -332,7 +342,7 @@ eco125-touched-damaged: $(ECO125_START_DEF) scripts/count_touched.py
 	grep -q '^TOUCHED FAIL' $(ECO125_DAMAGED_DIR)/over_limit.log
 
 # With the 120 MHz period, the stepping's configuration must fail its sdc check.
-eco125-period-binds:
+eco125-period-binds: eco125-bench
 	if $(ECO125_SIGNOFF) -D period=8.333 --only sdc --out $(ECO125_DIR)/sdc_8333 > $(ECO125_DIR)/sdc_8333.log 2>&1; then \
 	    echo "the 8.333 ns constraints passed the 125 MHz sdc check"; false; fi
 	grep -E '^(FAIL|ERROR)|fail ' $(ECO125_DIR)/sdc_8333.log

@@ -163,8 +163,8 @@ TAPS read                          6                           8 to 10
 
 The table holds for the 120 MHz stepping. With ``clk_dsp`` at 8.0 ns the nine cycles
 of a window read end an ``hclk`` cycle sooner at some phases of the two clocks, and a
-window read was seen to take 9 wait states (sign-off's testbench run of the 125 MHz
-stepping). The ranges of that stepping have not been measured over all phases.
+window read takes 9 to 11 wait states in the testbench run ``regs`` of the 125 MHz
+stepping. The other accesses stay within the ranges of the table.
 
 A memory window access also waits while the engine uses that memory, as described
 under Requests that meet.

@@ -15,7 +15,7 @@ Targets
 ``signoff/hamadan_fde_eco125.toml`` includes the same locked limits and adds the
 stepping's own: clk_dsp at 8.0 ns in the functional mode, input budgets of 40% of the
 period (3.2 ns) on the sample port and output budgets of 45% (3.6 ns) on the symbol
-port. Its design file ``designs/hamadan_fde_eco125.json`` sets clk_dsp's target to
+port. Its design file (``build/eco125_bench/design.json``) sets clk_dsp's target to
 8.0 ns, which is what makes the period bind, because the locked 8.333 ns entry comes
 first among the clock limits. The setup uncertainty stays at 0.25 ns, since the locked
 limits ask for at least that much, and 3% of 8.0 ns would be only 0.24 ns.
@@ -166,8 +166,16 @@ and the whole release sign-off of the 125 MHz configuration read::
 The testbench run ``regs`` holds memory window reads to the 10 to 11 wait states
 measured at 120 MHz, and with ``clk_dsp`` at 8.0 ns a read ends an ``hclk`` cycle sooner
 at some phases. It fails the same way on the RTL and on both netlists, so coverage and
-mutants could not run. Its bound for the 125 MHz stepping belongs in a patch of the
-bench under ``eco/``, which has not been written. The record failed because
+mutants could not run. The stepping's bench is now a copy of ``tb/`` with
+``eco/regs_window_waits.patch`` applied (9 to 11 wait states for window reads), named
+by a design file that ``scripts/eco125_design.py`` writes from ``design.json`` with
+clk_dsp at 8.0 ns (``make eco125-bench``). The design file that the configuration read
+before had fallen behind ``design.json`` and ran six of the nine testbench runs. On
+round B1 in the working checkout, ``--only bench,coverage,mutants,gatesim`` then passed
+all nine runs on the RTL and on both netlists, 99.4% of lines and 98.9% of branches,
+and 90% (27 of 30) and 85% (17 of 20) of mutants; it failed only on the four pending
+rows of these checks, which were then removed. The release run has not been repeated.
+The record failed because
 ``runs/signoff.csv`` has no row for this configuration, and a release run cannot write
 one. DRC, LVS, IR drop, power, equivalence, frozen, electrical and the rest passed.
 

@@ -1,7 +1,9 @@
 # The 125 MHz stepping: a timing ECO on the routed 120 MHz database
 include = ["signoff/hamadan_fde.limits.toml", "signoff/hamadan_fde.power.toml",
            "signoff/hamadan_fde.design.toml", "$rounds/round_$round/frozen_except.toml"]
-design = "designs/hamadan_fde_eco125.json"
+# make eco125-bench writes the design file: design.json with clk_dsp at 8.0 ns and the
+# testbench copy that carries the patches of eco/
+design = "build/eco125_bench/design.json"
 
 # make passes the folder of the rounds, the round and the frozen database (-D rounds=DIR
 # -D round=N -D frozen=DEF). The period is set to 8.333 only to show that the stepping's
