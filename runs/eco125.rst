@@ -174,7 +174,13 @@ before had fallen behind ``design.json`` and ran six of the nine testbench runs.
 round B1 in the working checkout, ``--only bench,coverage,mutants,gatesim`` then passed
 all nine runs on the RTL and on both netlists, 99.4% of lines and 98.9% of branches,
 and 90% (27 of 30) and 85% (17 of 20) of mutants; it failed only on the four pending
-rows of these checks, which were then removed. The release run has not been repeated.
+rows of these checks, which were then removed. A whole sign-off of round B1 with
+``--record`` in the working checkout then read::
+
+    SIGNOFF OPEN hamadan_fde_eco125 (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+and wrote the configuration's 50 figures to ``runs/signoff.csv``. The release run has
+not been repeated.
 The record failed because
 ``runs/signoff.csv`` has no row for this configuration, and a release run cannot write
 one. DRC, LVS, IR drop, power, equivalence, frozen, electrical and the rest passed.
