@@ -31,7 +31,7 @@ FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOK
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
         signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-row eco125-touched-damaged \
-        eco125-period-binds slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test eco125-bench FORCE
+        eco125-period-binds signoff-125 eco125-signoff-full slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test eco125-bench FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -314,6 +314,19 @@ eco125-bench:
 
 eco125-round: eco125
 	$(MAKE) eco125-eqcheck eco125-signoff ROUND=$(ROUND)
+
+# The 125 MHz stepping as released: round B1 of runs/eco125.rst (one sizing round with
+# registers resized in place) on the closed 120 MHz database, its proof against the
+# frozen netlist, and the whole sign-off of the stepping's configuration, which judges
+# the same layout checks as the 120 MHz run. SIGNOFF_FLAGS applies as for make signoff.
+ECO125_RELEASE := ROUND=1 ECO125_SIZE_REGISTERS=1
+
+signoff-125: close power-sources
+	$(MAKE) eco125 eco125-eqcheck eco125-bench $(ECO125_RELEASE)
+	$(MAKE) eco125-signoff-full $(ECO125_RELEASE)
+
+eco125-signoff-full:
+	$(ECO125_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO125_DIR)/signoff_full
 
 # the round's row of runs/eco125.rst
 ECO125_LABEL ?= round $(ROUND)
