@@ -102,9 +102,10 @@ Second review
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 
 Case S1 is not closed by its fix. With the estimator enabled the decisions still miss
-more often than with it disabled on 14 of the 15 multipath cases of the testbench, and
-over 24 field syncs of the model they still miss on about 40% of symbols
-(``runs/estimator_study.rst``). Short segments are never estimated, because they fit
+more often than with it disabled on 14 of the 15 multipath cases of the testbench. Over
+48 field syncs of the model the smoothed estimate comes to -20.5 dB, but the decisions
+still miss on about 40% of symbols at the canceller's step of 8, and on 3 to 5% at a
+step of 2, against 0% with the estimator disabled (``runs/estimator_study.rst``). Short segments are never estimated, because they fit
 whole in the window before the one that shortening aims at (``signoff/pending``, row
 ``short-segment-jobs``).
 
