@@ -143,10 +143,33 @@ its sdc check on the period alone (``make eco125-period-binds`` on round B1, 749
     FAIL  sdc          22 of 23 items passed, 749 s
             fail target/clk_dsp: 8.333 ns (at most 8), the shortest period of any mode, against the design's target_ns
 
-What limits the stepping is the placement of the bin pass across macro rows 2 and 3,
-which the ECO must keep. Closing 125 MHz needs the ``p1`` registers and the adders that
-take them in one band, or a pipeline stage on those wires, which is a change of the
-120 MHz database and of the RTL. The best round, B1, stays listed in ``signoff/pending``, and
+The 47 endpoints that round B1 leaves were sorted by start and end register with
+``make slack125 SLACK125_DB=build/eco125_b/round_1/final.odb
+SLACK125_SPEF=build/eco125_b/record/parasitics``, on the SPEF of B1's recording
+sign-off run (worst setup slack at the slow corner, 8.0 ns):
+
+=============================================== ========= ========
+Start and end                                   Endpoints WNS (ns)
+=============================================== ========= ========
+``u_bin.p1_*[1]`` to ``u_bin.z_q[1]`` (sum)     13        -0.376
+``u_est.reference_q`` to ``u_est.yr_*[0]``      11        -0.229
+``u_bin.y1_q[0]`` to ``u_bin.p1_*[0]``          14        -0.207
+other ``u_bin`` products                        6         -0.098
+lane multipliers                                3         -0.081
+=============================================== ========= ========
+
+Twelve of the sums start at one register, ``u_bin.p1_re[1][12]``, the rounding bit of
+the second product, whose carry runs through the low sum bits. It sits north of macro
+rows 2 and 3 and its loads south of them, and its 466 fF net costs about 0.8 ns before
+the first adder. The other 34 endpoints are multipliers (the bin pass's products, the
+estimator's product with the reference and the lanes' twiddle products), whose cells
+the sizing rounds had already taken as far as their rows allowed.
+
+What limits the stepping is therefore twofold: the placement of the bin pass across
+macro rows 2 and 3, which the ECO must keep, and the depth of the multipliers, which
+resizing alone does not shorten by 0.2 ns. Closing 125 MHz needs the ``p1`` registers
+and the adders that take them in one band and a shorter multiplier path, or a pipeline
+stage on each, which is a change of the 120 MHz database and of the RTL. The best round, B1, stays listed in ``signoff/pending``, and
 its views are the 125 MHz hand-off (``handoff.rst``).
 
 Release run of round B1
