@@ -58,4 +58,4 @@ nets on the path came back from the router about 1 mm longer (``net57660`` from 
 cells on sign-off's reading of that, and round 3 changed 9 more.
 
 Not run in this record: sign-off's other checks, which the whole sign-off of run Z
-runs (``signoff_z.rst``). We did not trace why the router detoured those two nets.
+runs (``signoff_z.rst``). Why the router detoured those two nets was not traced.

@@ -3,8 +3,8 @@ Timing correlation: the flow's timer against sign-off on run L
 
 Run L's routed database reads +0.33 ns of setup slack in the flow's own report and
 +0.012 ns at sign-off, and its worst load reads 270 fF in the flow and 300.9 fF at
-sign-off. Before the 125 MHz ECO can repair on the flow's timer, we need the flow to
-read what sign-off reads. This record compares the two on the same database.
+sign-off. Before the 125 MHz ECO can repair on the flow's timer, the flow has to read
+what sign-off reads. This record compares the two on the same database.
 
 The database is run L as the flow of commit c810c3f rebuilds it (``make gds``). Its
 sign-off slack run gave exactly run L's figures (setup +0.012331 ns slow, hold

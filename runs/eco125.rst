@@ -289,7 +289,7 @@ estimator and canceller paths::
 
 Trial 2 sized 18 more cells and read -0.81 ns of TNS on its own estimate, but sign-off
 read -1.06 ns, worse than trial 1. The 187 nets that it routed again grew by up to
-20 um each (``reports/rerouted.txt``). We have not traced which of them cost the most.
+20 um each (``reports/rerouted.txt``). Which of them cost the most was not traced.
 Trial 3 ran with the step added since, which gives neighbours with slack a smaller size
 where a row has no room, and with loads and slews mended again after the sizing. It
 came to -0.78 ns over 14 endpoints. Those

@@ -2,7 +2,7 @@ Choice of the lane count
 ========================
 
 ``LANES = 1`` comes nearer the planned size (134,675 cells against 157,970 with two
-lanes, run synth), so we placed it on the plan's floorplan before choosing. Both runs
+lanes, run synth), so it was placed on the plan's floorplan before choosing. Both runs
 used the RTL of commit 6fbaa9c, the scripts of placement run E and 8 threads.
 
 =========================== ============ ============ ============
@@ -22,6 +22,6 @@ and 3, and the global route overflows at that channel's mouth (tightest gcell at
 Two lanes place on the planned floorplan with no overflow, and keep the worst block at
 6,568 cycles against the limit of 8,560, where one lane would leave about 600 once the sink is throttled.
 
-We therefore keep ``LANES = 2``. Both counts are far above 105,000, and neither
+``LANES`` therefore stays 2. Both counts are far above 105,000, and neither
 function nor logic was cut to reach it. A one-lane build would need a floorplan of its
 own, with the lane beside both groups, which was not tried.

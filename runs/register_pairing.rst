@@ -3,10 +3,10 @@ Register comparison of the canceller
 
 Without the ``[[retimed]]`` entry for ``u_dfe.*``, sign-off's rtl check found 1,060
 canceller registers whose next states differ from the RTL. The equivalence checker had
-proved the frozen netlist equal to the RTL from reset, so we looked for states that the
-design never reaches. We synthesized the canceller alone with the project's script, cut
-every register in both the RTL and the netlist, paired the registers by name and
-compared each next-state function as plain logic. The first counterexamples did sit in
+proved the frozen netlist equal to the RTL from reset, so the search turned to states
+that the design never reaches. The canceller was synthesized alone with the project's
+script, every register was cut in both the RTL and the netlist, the registers were
+paired by name and each next-state function was compared as plain logic. The first counterexamples did sit in
 unreachable states (a level code of 7, an empty skid buffer with unequal pointers), but
 the flags still differed with those states ruled out, and the value on the RTL side was
 always the one of candidate 7 - j.
@@ -42,7 +42,7 @@ Fix
 The three flags are now packed vectors (``logic [7:0]``), which every reader numbers
 from candidate 0. The logic is the same. On the new RTL, all 24 flags, bits 0 and 15 of
 taps 1, 10, 33 and 64, and bits 0, 3, 7, 11 to 15 of ``m_axis_tdata`` proved equal in
-our own comparison, again with no condition on the state.
+the project's own comparison, again with no condition on the state.
 
 Results
 -------

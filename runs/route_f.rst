@@ -10,8 +10,8 @@ Clock tree
 
 The first trees were built on the placement of run E. With buffers at most 150 um
 apart the tree of clk_dsp was 48 levels deep and 5.5 to 6.0 ns long. At 400 um it came
-to 2.52 to 2.93 ns with 404 ps of skew. We then took the 23 SRAM clock pins off the net
-while the tree is built and hung each on the net one level above a leaf that clocks its
+to 2.52 to 2.93 ns with 404 ps of skew. The 23 SRAM clock pins were then taken off the net
+while the tree is built, and each was hung on the net one level above a leaf that clocks its
 own wrapper's registers, so that a macro is clocked one buffer ahead of its read
 registers and never after them. With 600 um and a skew aim of 0.25 ns the tree is 16
 levels deep.

@@ -37,8 +37,8 @@ the die edge and banks 0 and 1. The banks are 54 um shorter than u_ring0 and fac
 north, so a cell in that strip can reach the rest of the die only along Metal3 to the
 channel or the spine, or on Metal5 over the banks. Placement had filled it with the
 divider of u_est (both registers of the divider path above stand at y = 41 and 49 um)
-and with butterfly logic of u_lane0. We counted the nets whose pins lie on both sides
-of a macro row, and classed each by the nearest named register of its driver. In run
+and with butterfly logic of u_lane0. The nets whose pins lie on both sides of a macro
+row were counted, and each was classed by the nearest named register of its driver. In run
 S's placement 430 nets crossed row 1 in this way, 217 of them from u_lane0 and 67 from
 u_est.
 

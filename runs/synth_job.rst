@@ -39,7 +39,7 @@ arrives late:
     with job: 20 clock gates for 94 bits, of which 0 keep a multiplexer;
               no gate for 55 bits in small sets and 193 with a late or untimed enable
 
-We have not traced which new load makes that enable late, and the power of the
+Which new load makes that enable late was not traced, and the power of the
 workload was not measured again.
 
 Placement, routing and sign-off of this RTL have not been run, so the timing of the
