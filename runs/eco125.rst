@@ -202,11 +202,24 @@ rows of these checks, which were then removed. A whole sign-off of round B1 with
 
     SIGNOFF OPEN hamadan_fde_eco125 (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
 
-and wrote the configuration's 50 figures to ``runs/signoff.csv``. The release run has
-not been repeated.
-The record failed because
-``runs/signoff.csv`` has no row for this configuration, and a release run cannot write
-one. DRC, LVS, IR drop, power, equivalence, frozen, electrical and the rest passed.
+and wrote the configuration's figures to ``runs/signoff.csv``. The record had failed
+in the first release run because ``runs/signoff.csv`` had no row for this
+configuration, and a release run cannot write one.
+
+The release run was then repeated with ``make signoff-125 SIGNOFF_FLAGS=--release`` in a
+clean checkout of commit 8478d6b, after the 120 MHz release run in the same checkout
+(SIGNOFF PASS, 30 passed). The target rebuilt round B1 on run Z (865 instances touched,
+the same count as before), proved its netlist equal to run Z's (exit 0) and read::
+
+    SIGNOFF FAIL hamadan_fde_eco125 (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+    FAIL  slack        41 of 42 items passed, 513 s
+            fail setup/func/slow_1p08V_125C: -0.37613 ns (at least 0), u_bin.p1_re[1][12]$_DFF_P_/Q to u_bin.z_q[1][12]$_DFF_P_/D; 47 of 26202 endpoints miss, by 5.591 ns in all
+    PASS  record       52 of 52 items passed, 0 s
+
+Bench, coverage, mutants, gate-level runs, DRC, LVS, IR drop, power, equivalence,
+frozen, electrical and the rest passed, so the listed setup miss is the only thing
+between this stepping and sign-off. The same target at commit 51b64b2 had read the
+same verdict and figures.
 
 Trials on run L
 ---------------
