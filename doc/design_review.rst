@@ -105,9 +105,15 @@ Case S1 is not closed by its fix. With the estimator enabled the decisions still
 more often than with it disabled on 14 of the 15 multipath cases of the testbench. Over
 48 field syncs of the model the smoothed estimate comes to -20.5 dB, but the decisions
 still miss on about 40% of symbols at the canceller's step of 8, and on 3 to 5% at a
-step of 2, against 0% with the estimator disabled (``runs/estimator_study.rst``). Short segments are never estimated, because they fit
-whole in the window before the one that shortening aims at (``signoff/pending``, row
-``short-segment-jobs``).
+step of 2, against 0% with the estimator disabled (``runs/estimator_study.rst``). In
+the model, a time-domain window of each raw estimate, which needs about 2,650 more
+cycles a job than the plan's job budget holds, takes 12 dB off a field sync's leak and
+brings the field-sync cases below the canceller alone, but not the cases with mobile
+segments of 64 and 300 symbols. A regularized reference, which software alone could
+load, does not help. Short segments are estimated only when ``TRAIN.OFFSET +
+TRAIN.LEN >= 257``, which the interface specification asks of software and the
+register file does not enforce; below it they fit whole in the window before the one
+that shortening aims at (``signoff/pending``, row ``short-segment-jobs``).
 
 Review of the amendment
 -----------------------

@@ -100,6 +100,18 @@ gives (``DELAY`` as 0, then ``TRAIN``, then ``DELAY``) and reads them back to se
 was stored. For a field sync (``TRAIN.LEN`` 578) and ``D`` = 32 the longest guard is
 138 symbols, with ``TRAIN.OFFSET`` at 32.
 
+A short segment needs ``TRAIN.OFFSET + TRAIN.LEN >= 257``, which the bounds do not
+enforce: at the reset offset of 64, a segment of 64 symbols also fits whole in the
+window before its target and its job is always skipped. With the sum at 257 or more,
+shortening brings the grid to the target and every expected segment's job runs. With a
+training period of only a few blocks, as in the model's test of this rule (2,240
+symbols), shortening needs five segments to get there and their jobs are skipped. With
+a field's period the grid meets the target long before the next segment.
+
+With this release the estimator should stay disabled (``CTRL.EST_ENABLE`` clear): on
+the testbench's cases its estimates leave more decisions wrong than the canceller
+alone (record Estimator over many field syncs).
+
 The block is built with two butterfly lanes only. One lane cannot serve the estimation
 job within the block period.
 

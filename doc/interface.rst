@@ -107,6 +107,11 @@ Because each write is bounded by the other register, the order of writes matters
 both change. Writing ``DELAY`` as 0 first, then ``TRAIN`` and then ``DELAY`` reaches
 every setting inside the bounds.
 
+One more condition is software's to keep, and no write enforces it:
+``OFFSET + LEN >= 257``. Below it an expected segment also lies whole in the window
+before its target, where it is used and its job is skipped (specification, section
+Training), so no expected segment is estimated and ``SKIP_COUNT`` rises at each one.
+
 Memory windows
 --------------
 

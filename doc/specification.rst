@@ -470,8 +470,13 @@ to 578) gives its length, ``TRAIN_PERIOD`` (``P``) the expected distance to the 
 segment and ``TRAIN.OFFSET`` (``O``) the window point at which the sequencer aims to
 place it. ``DELAY.GUARD`` (``G``) is the guard after the segment that its estimation
 job copies. The interface specification bounds ``O``, ``L``, ``D`` and ``G`` together
-(``D <= O`` and ``O + L + G <= 748``), so that the job of an expected segment can
-always run.
+(``D <= O`` and ``O + L + G <= 748``), so that the guarded span of a segment at offset
+``O`` ends in time for its job. These bounds do not cover a short segment: with
+``O + L <= 256`` the segment also lies whole at offset ``O + 768`` of the window
+before the one that shortening aims at, is used there by the rule below, and its job
+is skipped, because its span ends after window point 747. Software therefore keeps
+``O + L >= 257`` (``O >= 193`` for a segment of 64 symbols). The register file does
+not enforce this, and the reset values (``O + L = 642``) meet it.
 
 The sequencer keeps one pending mark. A new mark replaces the pending one only if
 there is none or if the pending one can no longer lie whole in a window, that is if

@@ -152,6 +152,32 @@ def test_reset_values_estimate_a_field_sync():
     assert model.plan_jobs(config, blocks, 0, model.READY_BURST_CYCLES)[4].job == "skipped"
 
 
+def short_segment_jobs(offset, periods=14):
+    """Offset and job of each training block for 64-symbol segments every 2,240 symbols."""
+    config = model.Configuration()
+    config.write(0x04, 1)
+    config.write(0x10, 2240)
+    config.write(0x14, 0)
+    config.write(0x0C, offset << 16 | 64)
+    config.write(0x14, 64 << 16 | 32)
+    assert (config.train_length, config.train_offset) == (64, offset)
+    marks = [576 + 2240 * period for period in range(periods)]
+    blocks = list(model.schedule(config, marks, 576 + 2240 * periods))
+    planned = model.plan_jobs(config, blocks, SYMBOL_RATE, model.SLOWEST_BURST_CYCLES)
+    return [(block.offset, block.job) for block in planned if block.training]
+
+
+def test_short_segment_offset_rule():
+    # OFFSET + LEN <= 256 leaves the expected segment whole in the window before, too late
+    # in it for a job; above that, shortening walks it to OFFSET and every job then runs
+    for offset in (64, 192):
+        jobs = short_segment_jobs(offset)
+        assert all(job == "skipped" for _, job in jobs), (offset, jobs)
+    for offset in (193, 200, 256):
+        jobs = short_segment_jobs(offset)
+        assert jobs[6:] == [(offset, "ran")] * len(jobs[6:]), (offset, jobs)
+
+
 def test_job_window():
     config = model.Configuration()
     config.write(0x14, 0)

@@ -63,12 +63,90 @@ canceller alone, which reaches 0% from period 14 at step 8. With the estimator e
 a receiver needs a small canceller step and 30 to 40 field syncs (about one second)
 before the decisions settle, and they then still miss on a few percent of symbols,
 which the trellis decoder has to absorb. Design review case S1 therefore stays open.
-What would close it is an estimate with less leak. By reasoning, not by a run: keeping
-only the 96 points of the channel's span in the time domain (an inverse and a forward
-transform of the estimate) would take about 10 dB off a raw estimate, but needs about
-2,650 more cycles in each job, which the idle time before the training window completes
-does not have.
+What would close it is an estimate with less leak. Keeping only the guarded span's
+points in the time domain (an inverse and a forward transform of the estimate) takes
+12 dB off a raw estimate of a field sync (next section), but needs about 2,650 more
+cycles in each job, which the idle time before the training window completes does not
+have.
 
 Not run: other guards, noise levels or channels, a canceller step that starts small and
 grows, and any run on the RTL (the bench matches the model on every case it holds,
 bench run ``misses``).
+
+Two changes to the job's estimate
+---------------------------------
+
+What would close case S1 was then measured instead of reasoned. ``model/study_leak.py``
+runs the model's estimate-error function and every multipath case of the testbench with
+one of two changes to each job's raw estimate:
+
+* a regularized reference, ``R = 2^(13 + RS) conj(S) / (|S|^2 + 0.1 mean |S|^2)``,
+  which software could load in place of the specified one and which takes the weight
+  off the bins where the segment's spectrum is weak;
+* a time-domain window: the raw estimate transformed back, kept on the ``D + GUARD + 1``
+  points of the guarded span and transformed forward again. The window runs in
+  floating point in the study. In the block it would need an inverse and a forward
+  transform of both branches in every job, at least 2,650 more cycles, which the job
+  limit of the specification's section Start and skip does not leave. It is therefore
+  a change of the plan's job budget.
+
+::
+
+    cd model && python3 study_leak.py VARIANT [ALPHA] [SIGMA2]    # plain, regularized, window, both
+
+The figures are from that script at the commit that adds it. With ``plain`` it
+reproduces the specification's errors and the listed miss rates exactly. One raw
+estimate, guard 64, -6 dB echo at 20 and 150 symbols (leak / loss in dB):
+
+=============== ============= ============= ============= =============
+Variant         L 578, 20     L 578, 150    L 64, 20      L 64, 150
+=============== ============= ============= ============= =============
+plain           -4.9 / -34.0  -4.0 / -11.4  +4.7 / -33.4  +5.1 / -7.0
+regularized     -8.3 / -14.0  -7.5 / -11.2  +1.8 / -10.9  +2.3 / -5.9
+window          -16.7 / -44.4 -15.2 / -6.9  +1.7 / -40.5  +2.1 / -7.0
+both            -21.5 / -16.3 -19.4 / -6.6  -1.0 / -12.0  -0.4 / -6.1
+=============== ============= ============= ============= =============
+
+Decision miss rates from the block after the second segment, with the estimator
+disabled and enabled; the last column also sets every case's ``SIGMA2`` to 2^24:
+
+=============== ======== ======= =========== ======= ======= ===============
+Case            Disabled Plain   Regularized Window  Both    Both, SIGMA2
+                                                             2^24
+=============== ======== ======= =========== ======= ======= ===============
+workload        41.8%    53.4%   57.5%       28.8%   24.6%   2.3%
+first_train     18.4%    70.4%   71.9%       53.3%   47.3%   30.1%
+straddle        22.1%    65.1%   71.1%       21.3%   28.4%   2.4%
+two_marks       0.0%     74.2%   77.2%       54.8%   50.5%   37.1%
+overlap         0.0%     39.3%   39.6%       39.0%   39.8%   37.4%
+odd_start       0.0%     67.1%   72.7%       43.8%   41.3%   28.1%
+sigma_floor     43.0%    88.5%   88.5%       88.5%   88.5%   86.7%
+sigma_max       79.3%    86.7%   83.5%       78.8%   83.1%   79.6%
+single_bin      14.1%    87.1%   87.1%       87.4%   87.4%   85.3%
+pre_echo        66.4%    60.1%   68.2%       62.4%   60.5%   61.3%
+long_echo       47.4%    78.3%   78.3%       70.9%   70.8%   67.6%
+stall_data      0.0%     0.0%    0.0%        0.0%    0.0%    0.0%
+guard_echo      65.1%    75.3%   78.1%       65.1%   59.9%   54.1%
+largest_offset  0.0%     72.7%   75.7%       51.8%   48.8%   33.6%
+unexpected_skip 0.0%     24.7%   25.4%       18.3%   16.9%   13.9%
+odd_offset      0.0%     70.4%   72.2%       41.0%   37.2%   24.4%
+=============== ======== ======= =========== ======= ======= ===============
+
+The regularized reference trades leak for loss and takes less than 3 dB off the sum of
+the two errors of one estimate, which is not enough: the decisions get worse on most
+cases. It is not recommended.
+
+The window takes 12 dB off a field sync's leak, and with the regularized reference
+and ``SIGMA2`` at 2^24 two or three field syncs give decisions that beat the canceller
+alone (workload 2.3% against 41.8%, straddle 2.4% against 22.1%). The mobile segments
+of 64 and 300 symbols keep a leak near 0 dB, since their guards hold nearly as many
+data symbols as the segment, and with them the estimator-enabled equalizer stays worse
+than the canceller alone, which clears those cases' postcursor echoes by itself. So
+even the plan change would not meet case S1's test on every case: short segments need
+many more estimates averaged, which no change to the job alone gives. ``sigma_floor``, ``sigma_max`` and ``single_bin`` test register
+and arithmetic corners with references of their own, and the ``SIGMA2`` column
+overrides what the first two test.
+
+Not run: the window in bit-exact arithmetic or on the RTL, other values of ``ALPHA``
+than 0.1, other values of ``SIGMA2`` than 2^24, and the 48-sync convergence run with
+either change.
