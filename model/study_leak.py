@@ -11,6 +11,9 @@ VARIANT is one of
                the D + GUARD + 1 points of the guarded span and transformed forward again,
                in floating point, as a plan change with two more transforms a job would do
   both         the two together
+  binomial     the raw estimate smoothed across bins by the circular kernel
+               (1, 6, 15, 20, 15, 6, 1) / 64, which the estimator pass could apply as it
+               streams the bins, with shifts and adds and no more cycles
 
 ALPHA defaults to 0.1. SIGMA2, when given, replaces every case's SIGMA2 register. Each
 line gives a multipath case's decision miss rate with the estimator enabled and
@@ -26,7 +29,7 @@ import numpy as np
 import fde_model as model
 import gen_cases
 
-VARIANTS = ("plain", "regularized", "window", "both")
+VARIANTS = ("plain", "regularized", "window", "both", "binomial")
 
 variant = sys.argv[1]
 if variant not in VARIANTS:
@@ -63,10 +66,30 @@ def windowed_raw_estimate(spectrum, reference, phase, ref_shift):
             model.sat16(np.floor(estimate.imag + 0.5).astype(np.int64)))
 
 
+BINOMIAL = (1, 6, 15, 20, 15, 6, 1)
+
+
+def binomial_raw_estimate(spectrum, reference, phase, ref_shift):
+    """Raw estimate averaged over each bin and its three neighbours on either side."""
+    real, imag = specified_raw_estimate(spectrum, reference, phase, ref_shift)
+    if len(real) != model.POINTS:
+        return real, imag
+    half = len(BINOMIAL) // 2
+    total = sum(BINOMIAL)
+
+    def smooth(part):
+        weighted = sum(weight * np.roll(part, half - index) for index, weight in enumerate(BINOMIAL))
+        return model.sat16((weighted + total // 2) // total)
+
+    return smooth(real), smooth(imag)
+
+
 if variant in ("regularized", "both"):
     gen_cases.reference_from_spectrum = regularized_reference
 if variant in ("window", "both"):
     model.raw_estimate = windowed_raw_estimate
+if variant == "binomial":
+    model.raw_estimate = binomial_raw_estimate
 
 for length in (578, 64):
     segment = gen_cases.field_sync(0)[:length] if length == 578 else gen_cases.mobile_segment(length)

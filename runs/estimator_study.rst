@@ -92,7 +92,7 @@ one of two changes to each job's raw estimate:
 
 ::
 
-    cd model && python3 study_leak.py VARIANT [ALPHA] [SIGMA2]    # plain, regularized, window, both
+    cd model && python3 study_leak.py VARIANT [ALPHA] [SIGMA2]    # plain, regularized, window, both, binomial
 
 The figures are from that script at the commit that adds it. With ``plain`` it
 reproduces the specification's errors and the listed miss rates exactly. One raw
@@ -147,6 +147,18 @@ many more estimates averaged, which no change to the job alone gives. ``sigma_fl
 and arithmetic corners with references of their own, and the ``SIGMA2`` column
 overrides what the first two test.
 
+A cheaper relative of the window was run as well: ``binomial`` smooths each raw
+estimate across bins with the kernel (1, 6, 15, 20, 15, 6, 1) / 64, which the estimator
+pass could apply with shifts and adds as it streams the bins, without another cycle.
+It is a cosine-power window in the time domain, so it keeps the response near the
+main path and damps the leak elsewhere. It takes 7 dB off a field sync's leak (-12.2
+dB at an echo of 20 symbols, -11.1 dB at 150) and 1 dB off a short segment's (+3.6 dB),
+which is not enough: with the estimator enabled the workload misses on 36.8% against
+41.8% disabled and pre_echo on 51.8% against 66.4%, but every other multipath case
+stays worse than the canceller alone (straddle 49.6% against 22.1%, two_marks 70.5%
+against 0.0%). With ``SIGMA2`` at 2^24 too, the workload goes to 43.9%. So no change
+within the estimator pass's cycles was found that makes the estimator worth enabling.
+
 Not run: the window in bit-exact arithmetic or on the RTL, other values of ``ALPHA``
-than 0.1, other values of ``SIGMA2`` than 2^24, and the 48-sync convergence run with
-either change.
+than 0.1, other values of ``SIGMA2`` than 2^24, other kernels than the binomial one of
+seven taps, and the 48-sync convergence run with any of these changes.
