@@ -113,10 +113,9 @@ segments of 64 and 300 symbols. A regularized reference, which software alone co
 load, does not help, and nor does a smoothing across bins that the estimator pass
 could apply in its own cycles (7 dB less leak, still worse than the canceller alone
 on 13 of the 16 multipath cases that the model runs). Short segments are estimated only
-when ``TRAIN.OFFSET +
-TRAIN.LEN >= 257``, which the interface specification asks of software and the
-register file does not enforce; below it they fit whole in the window before the one
-that shortening aims at (``signoff/pending``, row ``short-segment-jobs``).
+when ``TRAIN.OFFSET + TRAIN.LEN >= 257``, which the interface specification asks of
+software and the register file does not enforce; below it they fit whole in the window
+before the one that shortening aims at (``signoff/pending``, row ``short-segment-jobs``).
 
 Review of the amendment
 -----------------------
