@@ -159,6 +159,32 @@ stays worse than the canceller alone (straddle 49.6% against 22.1%, two_marks 70
 against 0.0%). With ``SIGMA2`` at 2^24 too, the workload goes to 43.9%. So no change
 within the estimator pass's cycles was found that makes the estimator worth enabling.
 
+Where the window could run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By arithmetic from the specification's table in section Schedule and throughput, not
+built or run: the window does not fit into the job, which already ends about 8,072
+cycles after the previous window completed against the limit of 8,560, but it would
+fit into the idle time of the two blocks that follow a training block, if it works on
+the smoothed estimate in the estimate memories instead of on each raw one. At the
+slowest sink a block leaves 8,563 - 5,233 = 3,330 idle cycles.
+
+* First block after the training block: fill both bank groups from ``u_emem0`` and
+  ``u_emem1`` (about 512 cycles, two bins a word), transform both back (2,654 cycles
+  on lane 0, which alone has the inverse, or 1,327 if lane 1 were given it), and write
+  the ``D + GUARD + 1`` points of the span back into the estimate memories with zeros
+  elsewhere (about 100 cycles). That is about 3,270 cycles, 60 under the idle time,
+  or about 1,940 with a second inverse lane.
+* Second block: fill both groups from the estimate memories, transform forward (1,322)
+  and run the weights part of the estimator pass on the result (1,052), about 2,890
+  cycles.
+
+The weights from the windowed estimate would then take effect two blocks after the
+training block, and the job itself would stay as it is. This is a change of the plan
+and the RTL (a new pass order in the sequencer, a fill from the estimate memories, a
+write-back pass and the estimator pass without a new raw estimate), and the study's
+figures say that it would make the estimator worth enabling for field syncs only.
+
 Not run: the window in bit-exact arithmetic or on the RTL, other values of ``ALPHA``
 than 0.1, other values of ``SIGMA2`` than 2^24, other kernels than the binomial one of
 seven taps, and the 48-sync convergence run with any of these changes.
