@@ -179,8 +179,10 @@ slowest sink a block leaves 8,563 - 5,233 = 3,330 idle cycles.
   and run the weights part of the estimator pass on the result (1,052), about 2,890
   cycles.
 
-The weights from the windowed estimate would then take effect two blocks after the
-training block, and the job itself would stay as it is. This is a change of the plan
+The window is linear and leaves a windowed estimate as it is, so windowing the
+smoothed estimate after each job gives the same estimates as windowing each raw one,
+rounding aside. Only the training block and the block after it would still use weights
+from the unwindowed estimate, and the job itself would stay as it is. This is a change of the plan
 and the RTL (a new pass order in the sequencer, a fill from the estimate memories, a
 write-back pass and the estimator pass without a new raw estimate), and the study's
 figures say that it would make the estimator worth enabling for field syncs only.
