@@ -342,6 +342,24 @@ def bin_pass(spectra, weights):
     return sat16(rnd(real, 13)), sat16(rnd(imag, 13))
 
 
+# the software window of the estimate (integration notes, section Using the estimator)
+
+def windowed_estimate(real, imag, delay, guard):
+    """Estimate kept on the points of the response that a job's span can hold.
+
+    The estimator's rotation puts the main path at point -D, so precursors of up to D
+    symbols lie at points -2D to -D and postcursors of up to GUARD at points -D to
+    GUARD - D. Everything else is what the data symbols in the guards leaked in.
+    Software works in double precision and rounds to the memory's format.
+    """
+    response = np.fft.ifft(np.asarray(real, dtype=float) + 1j * np.asarray(imag, dtype=float))
+    kept = (np.arange(POINTS) + 2 * delay) % POINTS <= delay + guard
+    response[~kept] = 0
+    spectrum = np.fft.fft(response)
+    return (sat16(np.floor(spectrum.real + 0.5).astype(np.int64)),
+            sat16(np.floor(spectrum.imag + 0.5).astype(np.int64)))
+
+
 # canceller
 
 class Canceller:
@@ -407,6 +425,16 @@ class Result:
     weights: list
     taps: list
     skips: int = 0
+    software: list = field(default_factory=list)
+
+
+@dataclass
+class SoftwareStep:
+    """Memories that software reads and writes between two blocks."""
+    block: int
+    read: list
+    estimates: list
+    weights: list
 
 
 class Equalizer:
@@ -432,6 +460,14 @@ class Equalizer:
         self.first_pass = False
         self.weights = mmse_weights(self.estimates, config.sigma2)
 
+    def software_window(self):
+        """What software writes to EMEM and WMEM after a job: the windowed estimates and
+        their weights by the estimator's own arithmetic."""
+        config = self.config
+        self.estimates = [windowed_estimate(*estimate, config.delay, config.guard)
+                          for estimate in self.estimates]
+        self.weights = mmse_weights(self.estimates, config.sigma2)
+
     def process(self, block, samples):
         if block.job == "ran":
             points = job_window(samples, block.end, self.config, block.offset)
@@ -455,8 +491,13 @@ class Equalizer:
         return outputs
 
 
-def run(register_writes, reference_words, input_words, spacing=0.0, burst_cycles=READY_BURST_CYCLES):
-    """Blocks, symbols and final memories for samples every spacing cycles (0 for back to back)."""
+def run(register_writes, reference_words, input_words, spacing=0.0, burst_cycles=READY_BURST_CYCLES,
+        software_blocks=()):
+    """Blocks, symbols and final memories for samples every spacing cycles (0 for back to back).
+
+    After each block whose index is in software_blocks, software windows the estimates
+    and writes them with their weights before the next block's bin pass.
+    """
     config = Configuration()
     for address, data in register_writes:
         config.write(address, data)
@@ -466,8 +507,15 @@ def run(register_writes, reference_words, input_words, spacing=0.0, burst_cycles
     equalizer = Equalizer(config, split_word(reference_words))
     blocks = plan_jobs(config, list(schedule(config, marks, len(samples))), spacing, burst_cycles)
     outputs = []
-    for block in blocks:
+    software = []
+    for index, block in enumerate(blocks):
         outputs.extend(equalizer.process(block, samples))
+        if index in software_blocks:
+            read = [join_word(*e) for e in equalizer.estimates]
+            equalizer.software_window()
+            software.append(SoftwareStep(index, read,
+                                         [join_word(*e) for e in equalizer.estimates],
+                                         [join_word(*w) for w in equalizer.weights]))
     return Result(
         blocks=blocks,
         outputs=outputs,
@@ -475,18 +523,20 @@ def run(register_writes, reference_words, input_words, spacing=0.0, burst_cycles
         weights=[join_word(*w) for w in equalizer.weights],
         taps=[int(t) & 0xFFFF for t in equalizer.canceller.taps],
         skips=sum(block.job == "skipped" for block in blocks),
+        software=software,
     )
 
 
 # estimate error
 
 def estimate_error(segment, reference, ref_shift, echo_delay, guard, delay=32, offset=32,
-                   level_unit=64, sequences=16):
+                   level_unit=64, sequences=16, windowed=False):
     """Leak and loss of one raw job estimate in dB against the channel 1 + 0.5 z^-echo_delay.
 
     The leak is the mean power of the change that random data symbols around the segment
     make to the estimate, and the loss the power of the error of the estimate with no data
-    beside the segment, both over the mean power of the exact estimate.
+    beside the segment, both over the mean power of the exact estimate. A negative
+    echo_delay is a pre-echo. With windowed set, software's window is applied first.
     """
     config = Configuration()
     config.write(0x14, 0)
@@ -502,12 +552,15 @@ def estimate_error(segment, reference, ref_shift, echo_delay, guard, delay=32, o
         symbols = symbols.copy()
         symbols[POINTS // 2 + offset:POINTS // 2 + offset + len(segment)] = segment
         sent = symbols * level_unit
-        received = sent[POINTS // 2:] + 0.5 * sent[POINTS // 2 - echo_delay:-echo_delay]
+        echo = np.roll(sent, echo_delay)[POINTS // 2:]
+        received = sent[POINTS // 2:] + 0.5 * echo
         samples = np.zeros((POINTS, 4), dtype=np.int64)
         samples[:, 0] = np.clip(np.floor(received[:POINTS] + 0.5), -2048, 2047)
         points = job_window(samples, POINTS, config, offset)
         spectrum = forward_transform(*fill(points[:, 0], points[:, 1]))
         real, imag = raw_estimate(spectrum, reference, phase, ref_shift)
+        if windowed:
+            real, imag = windowed_estimate(real, imag, delay, guard)
         return real + 1j * imag
 
     length = POINTS + POINTS // 2

@@ -18,6 +18,9 @@ TRAIN_LEVEL = 5
 PAD = 256
 SINGLE_BIN = 37
 
+# the regularized reference adds the mean power of the segment's bins divided by this
+REGULARIZED_SHARE = 10
+
 # with two equal branches and SIGMA2 at its floor, |E| = 2^19.5 gives the largest weight
 LARGEST_WEIGHT_ESTIMATE = 724
 
@@ -83,6 +86,7 @@ class Case:
     branch_copy: bool = False
     bursts: tuple = ()
     impulse: int = None
+    software: tuple = ()
     seed: int = 0
 
 
@@ -225,6 +229,20 @@ CASES = [
          blocks=5, marks=[613, 2852], training={1: 101, 4: 101}, jobs={1: "ran", 4: "ran"},
          registers={"length": 300, "offset": 101, "period": 2239}, segment="mobile",
          lengths=[768, 768, 736, 736, 767], seed=118),
+    Case("software_window",
+         "Field syncs through channels with a pre-echo of 0.3 at 20 symbols, which the "
+         "canceller alone cannot remove, with the estimator used as the integration notes "
+         "describe: a regularized reference, SIGMA2 2^24, LEVEL.STEP 2, and after each of the "
+         "first two jobs software reads EMEM0 and EMEM1, keeps the D + GUARD + 1 points of the "
+         "guarded span in the time domain, and writes the windowed estimates and their weights "
+         "back before block 2 and block 5 start.",
+         blocks=8, marks=[592, 2832, 5072], training={1: 80, 4: 80, 7: 80},
+         jobs={1: "ran", 4: "ran", 7: "ran"},
+         registers={"period": 2240, "delay": 80, "offset": 80, "smooth": 3, "sigma2": 1 << 24,
+                    "level_step": 2},
+         channels=({-20: 0.3, 0: 1.0, 7: 0.1j}, {-20: 0.24 + 0.06j, 0: 0.8 + 0.2j, 13: -0.15}),
+         noise=10.0, lengths=[768, 768, 736, 736, 768, 736, 736, 768], reference="regularized",
+         software=(1, 4), seed=121),
     Case("reset_values",
          "Every register at its reset value but CTRL.EST_ENABLE: field syncs at the reset "
          "TRAIN.OFFSET 64 of windows 1 and 4 are estimated by their jobs. EST.REF 13 makes "
@@ -334,6 +352,24 @@ def reference_from_spectrum(spectrum, ref_shift):
             continue
         real.append((scale * int(s_real) + power) // (2 * power))
         imag.append((-scale * int(s_imag) + power) // (2 * power))
+    return model.sat16(np.array(real)), model.sat16(np.array(imag))
+
+
+def regularized_reference(spectrum, ref_shift):
+    """R = 2^(13 + RS) conj(S) / (|S|^2 + P / 10), with P the mean of |S|^2 over the bins.
+
+    The added tenth of the mean power takes the weight off the bins where the segment's
+    spectrum is weak, which software loads with the window of the integration notes.
+    """
+    scale = 1 << (14 + ref_shift)
+    powers = [int(r) ** 2 + int(i) ** 2 for r, i in zip(*spectrum)]
+    floor = sum(powers) // (REGULARIZED_SHARE * model.POINTS)
+    real = []
+    imag = []
+    for s_real, s_imag, power in zip(*spectrum, powers):
+        denominator = power + floor
+        real.append((scale * int(s_real) + denominator) // (2 * denominator))
+        imag.append((-scale * int(s_imag) + denominator) // (2 * denominator))
     return model.sat16(np.array(real)), model.sat16(np.array(imag))
 
 
@@ -457,6 +493,37 @@ def miss_rate(case, config, result, symbols):
     return errors / count if count else float("nan")
 
 
+def period_miss_rates(run):
+    """Share of decisions that miss in each training period, which ends with its training block."""
+    rates = []
+    position = delay = errors = counted = 0
+    for block in run.result.blocks:
+        if block.job == "ran":
+            delay = run.config.delay
+        for n in range(block.length):
+            word = run.result.outputs[position + n]
+            errors += (2 * ((word >> 12) & 7) - 7) != run.symbols[PAD + position + n - delay]
+        counted += block.length
+        position += block.length
+        if block.training:
+            rates.append(errors / counted)
+            errors = counted = 0
+    return rates
+
+
+def estimate_error(estimates, channels, delay):
+    """Error in dB of both branches' estimates, as (real, imag) pairs, against the exact channels."""
+    bins = np.arange(model.POINTS)
+    rotation = np.exp(2j * np.pi * bins * delay / model.POINTS)
+    error = power = 0.0
+    for (real, imag), channel in zip(estimates, channels):
+        exact = 8192 * rotation * sum(gain * np.exp(-2j * np.pi * bins * echo / model.POINTS)
+                                      for echo, gain in channel.items())
+        error += np.sum(np.abs(real + 1j * imag - exact) ** 2)
+        power += np.sum(np.abs(exact) ** 2)
+    return 10 * np.log10(error / power)
+
+
 def job_decisions_hold(config, blocks, spacing, slowest_sink):
     """True when every job decision of the case stays as it is for bank groups free
     JOB_MARGIN samples earlier or later, with a sink always ready and, where the case is
@@ -488,8 +555,9 @@ class Simulation:
     spacing: int
 
 
-def simulate(case, est_enable=None):
-    """Samples, reference and model run of a case, optionally with the estimator set apart."""
+def simulate(case, est_enable=None, software=None):
+    """Samples, reference and model run of a case, optionally with the estimator and the
+    software window set apart."""
     rng = np.random.default_rng(case.seed)
     fields = dict(DEFAULT_REGISTERS, **case.registers)
     spacing = case.spacing
@@ -519,6 +587,8 @@ def simulate(case, est_enable=None):
         samples[case.impulse, 0] = 2047
     if case.reference == "segment":
         reference = reference_from_spectrum(spectrum, config.ref_shift)
+    elif case.reference == "regularized":
+        reference = regularized_reference(spectrum, config.ref_shift)
     elif case.reference == "reciprocal":
         reference = reciprocal_reference(config.sigma2)
     else:
@@ -531,7 +601,10 @@ def simulate(case, est_enable=None):
         samples[first:first + count] = 2047
     reference_words = model.join_word(*reference) if config.est_enable else None
     words = input_words(samples, set(case.marks))
-    result = model.run(writes, reference_words, words, spacing / 100)
+    if software is None:
+        software = case.software
+    software_blocks = software if config.est_enable else ()
+    result = model.run(writes, reference_words, words, spacing / 100, software_blocks=software_blocks)
     return Simulation(fields, writes, config, reference_words, words, symbols, result, spacing)
 
 
@@ -575,6 +648,17 @@ def build(case, root):
         write_hex(folder / f"wmem{branch}.hex", result.weights[branch], 8,
                   f"W{branch}[k] as {{Q, I}} after the last block")
     write_hex(folder / "taps.hex", result.taps, 4, "taps b_1 to b_64 after the last symbol")
+    if result.software:
+        write_hex(folder / "software.hex", [step.block for step in result.software], 8,
+                  "blocks after whose last symbol software windows the estimates")
+    for number, step in enumerate(result.software):
+        for branch in range(2):
+            write_hex(folder / f"software{number}_read{branch}.hex", step.read[branch], 8,
+                      f"E{branch}[k] as {{Q, I}} that software reads after block {step.block}")
+            write_hex(folder / f"software{number}_emem{branch}.hex", step.estimates[branch], 8,
+                      f"windowed E{branch}[k] as {{Q, I}} that software writes after block {step.block}")
+            write_hex(folder / f"software{number}_wmem{branch}.hex", step.weights[branch], 8,
+                      f"W{branch}[k] as {{Q, I}} that software writes after block {step.block}")
     write_hex(folder / "blocks.hex", [block_word(b) for b in result.blocks], 8,
               "{training 31, job ran 30, job skipped 29, offset 25:16, length 9:0} of each block")
     write_readme(folder / "README.txt", case, run)
@@ -593,6 +677,8 @@ def write_readme(path, case, run):
     for number, block in enumerate(run.result.blocks):
         lines.append(f"{number:5d}  {block.end:4d}  {block.length:3d}  "
                      f"{'yes' if block.training else 'no':8s}  {block.offset:6d}  {block.job or '-'}")
+    for step in run.result.software:
+        lines.append(f"Software windows the estimates after block {step.block}.")
     lines += ["", f"Jobs skipped (STATUS.SKIP_COUNT at the end): {run.result.skips}",
               f"Sample spacing {run.spacing / 100:.2f} clk_dsp cycles (0 for back to back)."]
     path.write_text("\n".join(lines) + "\n")

@@ -11,8 +11,6 @@ against the exact channel at the last job.
 import dataclasses
 import sys
 
-import numpy as np
-
 import fde_model as model
 import gen_cases
 
@@ -30,45 +28,20 @@ case = dataclasses.replace(
     training=None, jobs=None, lengths=None, slowest_sink=False, registers=registers)
 
 
-def estimate_error(equalizer):
-    """Error of both smoothed estimates in dB against the exact channels of the case."""
-    bins = np.arange(model.POINTS)
-    rotation = np.exp(2j * np.pi * bins * equalizer.config.delay / model.POINTS)
-    error = power = 0.0
-    for (real, imag), channel in zip(equalizer.estimates, case.channels):
-        exact = 8192 * rotation * sum(gain * np.exp(-2j * np.pi * bins * delay / model.POINTS)
-                                      for delay, gain in channel.items())
-        error += np.sum(np.abs(real + 1j * imag - exact) ** 2)
-        power += np.sum(np.abs(exact) ** 2)
-    return 10 * np.log10(error / power)
-
-
 last_error = []
 estimate = model.Equalizer.estimate
 
 
 def estimate_and_measure(equalizer, spectra, offset):
     estimate(equalizer, spectra, offset)
-    last_error.append(estimate_error(equalizer))
+    last_error.append(gen_cases.estimate_error(equalizer.estimates, case.channels, equalizer.config.delay))
 
 
 model.Equalizer.estimate = estimate_and_measure
 
 for enable in (1, 0):
     run = gen_cases.simulate(case, est_enable=enable)
-    rates = []
-    position = delay = errors = count = 0
-    for block in run.result.blocks:
-        if block.job == "ran":
-            delay = run.config.delay
-        for n in range(block.length):
-            word = run.result.outputs[position + n]
-            errors += (2 * ((word >> 12) & 7) - 7) != run.symbols[gen_cases.PAD + position + n - delay]
-        count += block.length
-        position += block.length
-        if block.training:
-            rates.append(f"{100 * errors / count:.1f}")
-            errors = count = 0
+    rates = [f"{100 * rate:.1f}" for rate in gen_cases.period_miss_rates(run)]
     jobs = sum(block.job == "ran" for block in run.result.blocks)
     error = f"{last_error[-1]:.1f} dB" if enable and last_error else "--"
     print(f"estimator {'on ' if enable else 'off'} step {run.config.level_step if run.config.dfe_adapt else 0} "

@@ -52,18 +52,11 @@ span = {"delay": 32, "guard": 64}
 
 
 def windowed_raw_estimate(spectrum, reference, phase, ref_shift):
-    """Raw estimate kept only on the points where the rotated response can lie.
-
-    The rotation puts the main path at point -D, so the span is points -D to GUARD."""
+    """Raw estimate kept only on the points where the rotated response can lie."""
     real, imag = specified_raw_estimate(spectrum, reference, phase, ref_shift)
     if len(real) != model.POINTS:
         return real, imag
-    response = np.fft.ifft(real + 1j * imag)
-    point = (np.arange(model.POINTS) + span["delay"]) % model.POINTS
-    response[point > span["delay"] + span["guard"]] = 0
-    estimate = np.fft.fft(response)
-    return (model.sat16(np.floor(estimate.real + 0.5).astype(np.int64)),
-            model.sat16(np.floor(estimate.imag + 0.5).astype(np.int64)))
+    return model.windowed_estimate(real, imag, span["delay"], span["guard"])
 
 
 BINOMIAL = (1, 6, 15, 20, 15, 6, 1)
@@ -101,7 +94,7 @@ for length in (578, 64):
         print(f"{variant} L {length} echo {echo}: leak {leak:+.1f} dB, loss {loss:+.1f} dB")
 
 for case in gen_cases.CASES:
-    if not gen_cases.is_multipath(case):
+    if not gen_cases.is_multipath(case) or case.software:
         continue
     if sigma2 is not None:
         case = dataclasses.replace(case, registers=dict(case.registers, sigma2=sigma2))

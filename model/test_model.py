@@ -219,6 +219,17 @@ def test_estimate_error():
             assert abs(loss - figures["loss"][length, 64][column]) <= 1.0, (length, echo, loss)
 
 
+def test_software_window():
+    segment = gen_cases.field_sync(0)[:578]
+    spectrum = gen_cases.segment_spectrum(segment)
+    ref_shift = gen_cases.automatic_ref_shift(spectrum)
+    reference = gen_cases.reference_from_spectrum(spectrum, ref_shift)
+    for echo in (20, -20):
+        leak, loss = model.estimate_error(segment, reference, ref_shift, echo, 64, windowed=True)
+        print(f"windowed estimate L 578 echo {echo}: leak {leak:+.1f} dB, loss {loss:+.1f} dB")
+        assert leak <= -15.0 and loss <= -40.0, (echo, leak, loss)
+
+
 def test_miss_rates():
     wrong = []
     for case in gen_cases.CASES:
