@@ -67,13 +67,13 @@ module fde_tb_sink
         matching   = 1'b1;
     endtask
 
-    task automatic wait_taken(input int limit_cycles, output logic timed_out);
+    task automatic wait_taken(input int symbols, input int limit_cycles, output logic timed_out);
         int idle;
         int last;
         idle = 0;
         last = taken;
         timed_out = 1'b0;
-        while (taken < count) begin
+        while (taken < symbols) begin
             @(posedge clk);
             if (taken != last) begin
                 last = taken;
@@ -81,7 +81,7 @@ module fde_tb_sink
             end else begin
                 idle++;
                 if (idle == limit_cycles) begin
-                    fde_tb_pkg::fail($sformatf("m_axis: no symbol for %0d cycles, %0d of %0d taken", limit_cycles, taken, count));
+                    fde_tb_pkg::fail($sformatf("m_axis: no symbol for %0d cycles, %0d of %0d taken", limit_cycles, taken, symbols));
                     timed_out = 1'b1;
                     return;
                 end

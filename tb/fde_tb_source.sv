@@ -14,6 +14,7 @@ module fde_tb_source
 
     int   count = 0;
     int   sent = 0;
+    int   limit = 0;
     int   cycle = 0;
     int   start_cycle = 0;
     int   spacing = 0;
@@ -43,8 +44,21 @@ module fde_tb_source
         spacing     = hundredths;
         check_ready = ready_must_hold;
         sent        = 0;
+        limit       = count;
         ready_seen  = 1'b0;
         running     = 1'b1;
+    endtask
+
+    // nothing from sample index samples on until resume
+    task automatic hold(input int samples);
+        limit = samples;
+    endtask
+
+    // The pacing restarts from the held sample. Otherwise the samples after a hold would
+    // catch up back to back.
+    task automatic resume();
+        start_cycle = cycle - int'((longint'(sent) * spacing) / 100);
+        limit = count;
     endtask
 
     // tvalid falls at the next edge
@@ -79,7 +93,7 @@ module fde_tb_source
             if (ready_seen && check_ready && sent < count && tready !== 1'b1) begin
                 fail($sformatf("s_axis_tready fell at sample %0d", sent));
             end
-            if (sent < count && ready_seen && (offer_due(sent) || (tvalid && !tready))) begin
+            if (sent < limit && ready_seen && (offer_due(sent) || (tvalid && !tready))) begin
                 tvalid <= 1'b1;
                 tdata  <= samples[sent][47:0];
                 tuser  <= samples[sent][48];

@@ -314,6 +314,8 @@ module hamadan_fde_tb;
     int          jobs_run;
     int          jobs_skipped;
     logic [31:0] case_ctrl;
+    logic [31:0] software_blocks [MAX_BLOCKS];
+    int          software_count;
 
     function automatic string case_file(input string file);
         return {"tests/cases/", case_name, "/", file};
@@ -363,6 +365,22 @@ module hamadan_fde_tb;
         for (int index = 0; index < write_count; index++) begin
             if (register_writes[2 * index][15:0] == ADDR_CTRL) begin
                 case_ctrl = register_writes[2 * index + 1];
+            end
+        end
+
+        // Blocks after which software windows the estimates. Most cases have no software.hex,
+        // and $readmemh would warn for each of them.
+        software_count = 0;
+        begin
+            int file;
+            file = $fopen(case_file("software.hex"), "r");
+            if (file != 0) begin
+                $fclose(file);
+                software_blocks = '{default: 32'hFFFF_FFFF};
+                $readmemh(case_file("software.hex"), software_blocks);
+                while (software_count < MAX_BLOCKS && software_blocks[software_count] != 32'hFFFF_FFFF) begin
+                    software_count++;
+                end
             end
         end
 
@@ -498,7 +516,7 @@ module hamadan_fde_tb;
 
     task automatic stream_finish();
         logic timed_out;
-        u_sink.wait_taken(SYMBOL_TIMEOUT, timed_out);
+        u_sink.wait_taken(u_sink.count, SYMBOL_TIMEOUT, timed_out);
         u_source.stop();
         repeat (200) @(posedge clk_dsp);
         if (u_source.sent != sample_count) begin
@@ -508,6 +526,70 @@ module hamadan_fde_tb;
             fail($sformatf("%s: %0d blocks ended with tlast, expected %0d", case_name, u_sink.blocks, block_count));
         end
         u_sink.comparing = 1'b0;
+    endtask
+
+    // samples up to the end of a block's window, and symbols up to its tlast
+    function automatic int block_end(input int block);
+        int samples;
+        samples = 0;
+        for (int index = 0; index <= block; index++) begin
+            samples += int'(block_words[index][9:0]);
+        end
+        return samples;
+    endfunction
+
+    task automatic write_case_window(input string file, input logic [15:0] base);
+        logic aborted;
+        $readmemh(case_file(file), memory_expected);
+        u_ahb.clear();
+        for (int bin = 0; bin < BINS; bin++) begin
+            u_ahb.add_write(base + 16'(4 * bin), memory_expected[bin]);
+        end
+        u_ahb.run(aborted);
+        check_queue({case_name, " ", file}, aborted);
+    endtask
+
+    // The model windows the estimates after a block's last symbol and before the next
+    // block's bin pass. The source is held at the end of the block's window, so the next
+    // window cannot complete until software is done, and then continues at its spacing.
+    // This task is called directly and not from a process of its own, because each flag
+    // that a process waits on adds a trigger that slows every run by a few percent.
+    task automatic software_steps();
+        string what;
+        logic timed_out;
+        logic [31:0] status;
+        int block;
+        for (int step = 0; step < software_count; step++) begin
+            block = int'(software_blocks[step]);
+            what = $sformatf("%s software step %0d", case_name, step);
+            u_source.hold(block_end(block));
+            u_sink.wait_taken(block_end(block), SYMBOL_TIMEOUT, timed_out);
+            if (timed_out) begin
+                u_source.resume();
+                return;
+            end
+            $display("%s after block %0d", what, block);
+
+            u_ahb.read(ADDR_STATUS, status);
+            if (status[STATUS_JOB_BUSY]) begin
+                fail($sformatf("%s: STATUS 0x%08h with JOB_BUSY set once block %0d has left", what, status, block));
+            end
+            write_register(ADDR_CTRL, case_ctrl & ~32'h1);
+
+            // estimates as the model leaves them
+            for (int branch = 0; branch < 2; branch++) begin
+                $readmemh(case_file($sformatf("software%0d_read%0d.hex", step, branch)), memory_expected);
+                check_window($sformatf("%s, EMEM%0d", what, branch), branch == 0 ? BASE_EMEM0 : BASE_EMEM1, BINS);
+            end
+
+            // windowed estimates and their weights
+            for (int branch = 0; branch < 2; branch++) begin
+                write_case_window($sformatf("software%0d_emem%0d.hex", step, branch), branch == 0 ? BASE_EMEM0 : BASE_EMEM1);
+                write_case_window($sformatf("software%0d_wmem%0d.hex", step, branch), branch == 0 ? BASE_WMEM0 : BASE_WMEM1);
+            end
+            write_register(ADDR_CTRL, case_ctrl);
+            u_source.resume();
+        end
     endtask
 
     function automatic logic [31:0] case_status();
@@ -532,6 +614,7 @@ module hamadan_fde_tb;
         write_reference();
         write_case_registers();
         stream_start(ready_mode, case_spacing, 1'b0);
+        software_steps();
         stream_finish();
         check_case_status();
         check_case_memories();
@@ -562,12 +645,7 @@ module hamadan_fde_tb;
     endtask
 
     function automatic int window_end_cycle(input int block);
-        int end_sample;
-        end_sample = 0;
-        for (int index = 0; index <= block; index++) begin
-            end_sample += int'(block_words[index][9:0]);
-        end
-        return u_source.accepted_cycle[end_sample - 1];
+        return u_source.accepted_cycle[block_end(block) - 1];
     endfunction
 
     // Streams the loaded case at its spacing with s_axis_tready held and the job ends watched.
@@ -1940,15 +2018,18 @@ module hamadan_fde_tb;
             jobs_skipped = 0;
         end
         stream_start(READY_ALWAYS, enabled ? case_spacing : 0, 1'b0);
+        if (enabled) begin
+            software_steps();
+        end
         stream_finish();
         check_case_status();
     endtask
 
     task automatic test_misses();
-        string names [16];
+        string names [17];
         names = '{"workload", "first_train", "straddle", "two_marks", "overlap", "odd_start", "sigma_floor",
                   "sigma_max", "single_bin", "pre_echo", "long_echo", "guard_echo", "largest_offset",
-                  "unexpected_skip", "odd_offset", "reset_values"};
+                  "unexpected_skip", "odd_offset", "reset_values", "software_window"};
         foreach (names[index]) begin
             miss_rates(names[index]);
         end
