@@ -75,8 +75,9 @@ Second review
 |     |          | symbols around the segment add an  | the segment with its guards from   | enabled and disabled, the  |
 |     |          | error only a few dB below the      | the rings, zeros the rest, and     | cases where it does not    |
 |     |          | channel, and more for short        | transforms it for the estimator    | help listed in             |
-|     |          | segments.                          | (amendment below).                 | signoff/pending),          |
-|     |          |                                    |                                    | ``jobs``, ``training``,    |
+|     |          | segments.                          | (amendment below). Software then   | signoff/pending, and case  |
+|     |          |                                    | windows each estimate to the       | software_window),          |
+|     |          |                                    | job's span (integration notes).    | ``jobs``, ``training``,    |
 |     |          |                                    |                                    | ``echoes``, model tests    |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | S2  | high     | An asynchronous ``dsp_rst_n``      | The ``clk_dsp`` reset is asserted  | ``resets`` (reference read |
@@ -101,21 +102,28 @@ Second review
 |     |          |                                    | running pass has ended.            |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 
-Case S1 is not closed by its fix. With the estimator enabled the decisions still miss
-more often than with it disabled on 14 of the 15 multipath cases of the testbench. Over
-48 field syncs of the model the smoothed estimate comes to -20.5 dB, but the decisions
-still miss on about 40% of symbols at the canceller's step of 8, and on 3 to 5% at a
-step of 2, against 0% with the estimator disabled (``runs/estimator_study.rst``). In
-the model, a time-domain window of each raw estimate, which needs about 2,650 more
-cycles a job than the plan's job budget holds, takes 12 dB off a field sync's leak and
-brings the field-sync cases below the canceller alone, but not the cases with mobile
-segments of 64 and 300 symbols. A regularized reference, which software alone could
-load, does not help, and nor does a smoothing across bins that the estimator pass
-could apply in its own cycles (7 dB less leak, still worse than the canceller alone
-on 13 of the 16 multipath cases that the model runs). Short segments are estimated only
-when ``TRAIN.OFFSET + TRAIN.LEN >= 257``, which the interface specification asks of
-software and the register file does not enforce; below it they fit whole in the window
-before the one that shortening aims at (``signoff/pending``, row ``short-segment-jobs``).
+Case S1 is closed for field syncs by its fix together with a software step, and stays
+open for mobile segments. The estimation job alone leaves each raw estimate with the
+data of its guards, about 5 dB below the channel for a field sync, and with the
+estimator enabled as the block leaves it the decisions miss more often than with it
+disabled on 14 of the 15 multipath cases of the testbench (``signoff/pending``, rows
+``miss-rate-*``). Most of that leak lies outside the points where the channel can be.
+Software removes it after every job by windowing both estimates to the job's span and
+writing them back with their weights (integration notes, section Using the estimator),
+which takes a field sync's leak from -4.9 to -17.0 dB. With the window, a regularized
+reference and a canceller step of 2, the reference model acquires the workload's
+channels in two or three field syncs, where the canceller alone needs 13, and
+equalizes a pre-echo that the canceller alone never removes (1.1% of decisions wrong
+after 40 syncs against 57.7%). The testbench runs the procedure on the RTL in case
+software_window, with 10.4% wrong against 64.1% disabled (``runs/estimator_study.rst``,
+section The window in software). On postcursor-only channels the canceller alone still
+ends lower, with no wrong decisions. Mobile segments of 64 to 300 symbols hold nearly as
+many data symbols in their guards as in the segment, so the window leaves their leak
+near 0 dB and the estimator stays worse than the canceller alone on those cases. Short
+segments are estimated only when ``TRAIN.OFFSET + TRAIN.LEN >= 257``, which the
+interface specification asks of software and the register file does not enforce; below
+it they fit whole in the window before the one that shortening aims at
+(``signoff/pending``, row ``short-segment-jobs``).
 
 Review of the amendment
 -----------------------

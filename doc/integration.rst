@@ -108,9 +108,74 @@ training period of only a few blocks, as in the model's test of this rule (2,240
 symbols), shortening needs five segments to get there and their jobs are skipped. With
 a field's period the grid meets the target long before the next segment.
 
-With this release the estimator should stay disabled (``CTRL.EST_ENABLE`` clear): on
-the testbench's cases its estimates leave more decisions wrong than the canceller
-alone (record Estimator over many field syncs).
+Using the estimator
+-------------------
+
+Each raw estimate carries the data symbols of its guards, and for a field sync that
+leak is only 5 dB below the channel (specification, section Estimate errors). Used as
+the block leaves it, the estimator therefore makes the decisions worse than the
+canceller alone on almost every channel. The leak is spread over the whole response,
+while the channel can only lie on the ``D + G + 1`` points that the job's span holds,
+so software removes most of it after every job. The estimator's rotation places the
+main path at point ``-D`` of the estimate's response, which puts the span on points
+``-2D`` to ``G - D`` (modulo 1024). After each ``TRAIN_DONE`` interrupt, software:
+
+1. writes ``CTRL`` with ``EST_ENABLE`` clear, which is answered once no estimator pass
+   runs,
+2. reads EMEM0 and EMEM1,
+3. transforms each branch's 1,024 bins back to the time domain, zeros every point
+   outside the span, transforms forward again and rounds each part to 16 bits,
+4. writes the result to EMEM0 and EMEM1, and to WMEM0 and WMEM1 the weights of the
+   specification's section Estimator computed from it, with the same ``SIGMA2``,
+5. writes ``CTRL`` with ``EST_ENABLE`` set again.
+
+The next job smooths its raw estimate into the windowed one, so the estimate keeps
+only the span. A window of one raw field-sync estimate takes its leak from -4.9 to
+-17.0 dB, and an echo inside the guard keeps its points (``model/study_software.py
+errors``). The update takes 2,048 reads and 4,096 writes. At about twelve ``hclk``
+cycles a transfer (interface specification, section AHB-Lite transfers) that is about
+1.5 ms at 50 MHz, or some 20 blocks. An access that meets a pass of the engine waits
+for it or delays its start by one access, about ten cycles (interface specification,
+section Requests that meet), which the idle time of each block absorbs. The blocks
+that the engine processes meanwhile use weights that may be partly old and partly new,
+which is a short transient. A
+segment that arrives while the bit is clear is skipped and counted, so the update must
+end before the next segment. A field's period leaves ample time. A mobile training
+period of a few blocks does not, and for segments that short the window gains little.
+
+The settings that go with it are a regularized reference,
+``R[k] = 2^(13 + RS) conj(S[k]) / (|S[k]|^2 + P / 10)`` with ``P`` the mean of
+``|S|^2`` over the bins, a ``SIGMA2`` of 2^24 at the workload's levels, a canceller step of 2, whose taps then do
+not walk away during the first syncs, and ``EST.SMOOTH`` started at 3 and raised by
+one every fourth job up to 7. The regularized reference acquires faster but leaves a
+bias of about -16 dB in the estimate. The specified reference, with the workload's
+``SIGMA2`` of 2^22, acquires more slowly and ends near -22 dB. The reference model
+gives these shares of wrong decisions in training periods 2, 3, 5 and 13 and over
+periods 41 to 48, with one field sync every three blocks, each period ending with its
+sync's block, and the workload's noise (record Estimator over many field syncs,
+section The window in software):
+
+========== ============================== ====== ====== ====== ====== ========
+Channels   Equalizer                      2      3      5      13     41-48
+========== ============================== ====== ====== ====== ====== ========
+workload   canceller alone, step 8        41.3%  41.7%  45.6%  8.2%   0.00%
+workload   estimator, regularized         3.8%   0.9%   0.3%   0.3%   0.12%
+workload   estimator, specified reference 19.2%  6.9%   1.0%   0.4%   0.06%
+pre-echo   canceller alone, step 8        57.3%  57.0%  57.5%  58.2%  57.7%
+pre-echo   estimator, regularized         17.9%  10.9%  4.1%   2.0%   1.11%
+pre-echo   estimator, specified reference 34.6%  26.3%  13.5%  1.7%   0.45%
+========== ============================== ====== ====== ====== ====== ========
+
+So the estimator acquires a field-sync channel within two or three syncs, where the
+canceller alone needs about 13, and it is the only way to equalize a pre-echo. On a
+channel of postcursor echoes alone the canceller alone ends with no wrong decisions,
+which the estimator's residual error does not reach. The testbench runs the procedure
+on the RTL in case software_window (run ``misses``), a pre-echo channel with three
+field syncs and the regularized reference, where 10.4% of the decisions after the
+second sync miss against 64.1% with the estimator disabled. Mobile segments of 64 to
+300 symbols carry nearly as many data symbols in their guards as in the segment, and on
+the testbench's mobile cases the estimator stays worse than the canceller alone with
+the window too.
 
 The block is built with two butterfly lanes only. One lane cannot serve the estimation
 job within the block period.

@@ -279,7 +279,8 @@ The pass writes ``E_b`` to ``u_emem0`` and ``u_emem1`` and ``W_b`` to ``u_wmem0`
 ``u_wmem1``. It reads each estimate word and writes it back, so the single-port
 memories take one bin a cycle and the pass takes 1,052 cycles (bench run workload on
 the RTL of commit c810c3f). The new weights take effect in the next bin pass, which
-is that of the training block.
+is that of the training block. Software may rewrite both memories through their
+windows between jobs, and the next pass then smooths from what software wrote.
 
 Estimation job
 --------------
@@ -419,6 +420,15 @@ disabled the canceller alone removes the cases' postcursor echoes. With it enabl
 one to three raw or lightly smoothed estimates still carry most of their leak, and the
 miss rate is higher in every multipath case but pre_echo, whose precursor the
 canceller cannot remove. The test lists those cases with their figures.
+
+Most of the leak lies outside the points where the channel can be, and software removes
+it by windowing the estimate after each job (integration notes, section Using the
+estimator). For one raw estimate at the reset guard, the window takes the leak of
+``L = 578`` to -17.0 dB at ``tau = 20`` and -15.2 dB at ``tau = 150``, and that of
+``L = 64`` to +0.8 dB and +1.4 dB (``model/study_software.py errors``). An echo
+inside the guard keeps its points, and the loss at ``tau = 20`` falls to -44.4 dB. An
+echo beyond the guard is cut off whole, so its loss rises to -6.9 dB at ``tau = 150``,
+and with the window the guard must cover the longest echo.
 
 Canceller
 ---------

@@ -94,7 +94,7 @@ one of two changes to each job's raw estimate:
 
     cd model && python3 study_leak.py VARIANT [ALPHA] [SIGMA2]    # plain, regularized, window, both, binomial
 
-The figures are from that script at the commit that adds it. With ``plain`` it
+The figures are from that script, the window columns at the commit that corrects its span. With ``plain`` it
 reproduces the specification's errors and the listed miss rates exactly. One raw
 estimate, guard 64, -6 dB echo at 20 and 150 symbols (leak / loss in dB):
 
@@ -103,9 +103,16 @@ Variant         L 578, 20     L 578, 150    L 64, 20      L 64, 150
 =============== ============= ============= ============= =============
 plain           -4.9 / -34.0  -4.0 / -11.4  +4.7 / -33.4  +5.1 / -7.0
 regularized     -8.3 / -14.0  -7.5 / -11.2  +1.8 / -10.9  +2.3 / -5.9
-window          -16.7 / -44.4 -15.2 / -6.9  +1.7 / -40.5  +2.1 / -7.0
-both            -21.5 / -16.3 -19.4 / -6.6  -1.0 / -12.0  -0.4 / -6.1
+window          -17.0 / -44.4 -15.2 / -6.9  +0.8 / -40.3  +1.4 / -7.0
+both            -22.1 / -16.3 -19.5 / -6.6  -2.0 / -11.3  -1.2 / -6.0
 =============== ============= ============= ============= =============
+
+The window of the script's first version kept points ``-D`` to ``GUARD`` of the raw
+estimate's response, one ``D`` too late, since the estimator's rotation puts the main
+path at point ``-D``. It cut the precursors and kept ``D`` points of leak after the
+guard. The window and both columns are from the corrected script, which calls the
+model's ``windowed_estimate`` and keeps points ``-2D`` to ``GUARD - D``. The first
+version had pre_echo at 62.4% with the window against 24.6% now.
 
 Decision miss rates from the block after the second segment, with the estimator
 disabled and enabled; the last column also sets every case's ``SIGMA2`` to 2^24:
@@ -114,22 +121,22 @@ disabled and enabled; the last column also sets every case's ``SIGMA2`` to 2^24:
 Case            Disabled Plain   Regularized Window  Both    Both, SIGMA2
                                                              2^24
 =============== ======== ======= =========== ======= ======= ===============
-workload        41.8%    53.4%   57.5%       28.8%   24.6%   2.3%
-first_train     18.4%    70.4%   71.9%       53.3%   47.3%   30.1%
-straddle        22.1%    65.1%   71.1%       21.3%   28.4%   2.4%
-two_marks       0.0%     74.2%   77.2%       54.8%   50.5%   37.1%
-overlap         0.0%     39.3%   39.6%       39.0%   39.8%   37.4%
-odd_start       0.0%     67.1%   72.7%       43.8%   41.3%   28.1%
-sigma_floor     43.0%    88.5%   88.5%       88.5%   88.5%   86.7%
-sigma_max       79.3%    86.7%   83.5%       78.8%   83.1%   79.6%
-single_bin      14.1%    87.1%   87.1%       87.4%   87.4%   85.3%
-pre_echo        66.4%    60.1%   68.2%       62.4%   60.5%   61.3%
-long_echo       47.4%    78.3%   78.3%       70.9%   70.8%   67.6%
+workload        41.8%    53.4%   57.5%       34.5%   35.0%   1.2%
+first_train     18.4%    70.4%   71.9%       52.6%   46.0%   34.5%
+straddle        22.1%    65.1%   71.1%       15.1%   28.8%   0.7%
+two_marks       0.0%     74.2%   77.2%       57.9%   50.7%   37.4%
+overlap         0.0%     39.3%   39.6%       38.3%   37.7%   35.4%
+odd_start       0.0%     67.1%   72.7%       45.7%   42.2%   28.7%
+sigma_floor     43.0%    88.5%   88.5%       88.5%   88.5%   86.6%
+sigma_max       79.3%    86.7%   83.5%       78.5%   82.3%   79.6%
+single_bin      14.1%    87.1%   87.1%       87.0%   87.0%   85.3%
+pre_echo        66.4%    60.1%   68.2%       24.6%   36.6%   12.5%
+long_echo       47.4%    78.3%   78.3%       69.2%   71.9%   66.7%
 stall_data      0.0%     0.0%    0.0%        0.0%    0.0%    0.0%
-guard_echo      65.1%    75.3%   78.1%       65.1%   59.9%   54.1%
-largest_offset  0.0%     72.7%   75.7%       51.8%   48.8%   33.6%
-unexpected_skip 0.0%     24.7%   25.4%       18.3%   16.9%   13.9%
-odd_offset      0.0%     70.4%   72.2%       41.0%   37.2%   24.4%
+guard_echo      65.1%    75.3%   78.1%       64.9%   60.6%   57.6%
+largest_offset  0.0%     72.7%   75.7%       43.6%   42.9%   24.6%
+unexpected_skip 0.0%     24.7%   25.4%       16.6%   15.6%   13.6%
+odd_offset      0.0%     70.4%   72.2%       39.4%   37.5%   20.1%
 =============== ======== ======= =========== ======= ======= ===============
 
 The regularized reference trades leak for loss and takes less than 3 dB off the sum of
@@ -138,14 +145,15 @@ cases. It is not recommended.
 
 The window takes 12 dB off a field sync's leak, and with the regularized reference
 and ``SIGMA2`` at 2^24 two or three field syncs give decisions that beat the canceller
-alone (workload 2.3% against 41.8%, straddle 2.4% against 22.1%). The mobile segments
-of 64 and 300 symbols keep a leak near 0 dB, since their guards hold nearly as many
-data symbols as the segment, and with them the estimator-enabled equalizer stays worse
-than the canceller alone, which clears those cases' postcursor echoes by itself. So
-even the plan change would not meet case S1's test on every case: short segments need
-many more estimates averaged, which no change to the job alone gives. ``sigma_floor``, ``sigma_max`` and ``single_bin`` test register
-and arithmetic corners with references of their own, and the ``SIGMA2`` column
-overrides what the first two test.
+alone (workload 1.2% against 41.8%, straddle 0.7% against 22.1%, pre_echo 12.5% against
+66.4%). The mobile segments of 64 and 300 symbols keep a leak near 0 dB, since their
+guards hold nearly as many data symbols as the segment, and with them the
+estimator-enabled equalizer stays worse than the canceller alone, which clears those
+cases' postcursor echoes by itself. So even the window would not meet case S1's test on
+every case: short segments need many more estimates averaged, which no change to the
+job alone gives. ``sigma_floor``, ``sigma_max`` and ``single_bin`` test register and
+arithmetic corners with references of their own, and the ``SIGMA2`` column overrides
+what the first two test.
 
 A cheaper relative of the window was run as well: ``binomial`` smooths each raw
 estimate across bins with the kernel (1, 6, 15, 20, 15, 6, 1) / 64, which the estimator
@@ -190,3 +198,97 @@ figures say that it would make the estimator worth enabling for field syncs only
 Not run: the window in bit-exact arithmetic or on the RTL, other values of ``ALPHA``
 than 0.1, other values of ``SIGMA2`` than 2^24, other kernels than the binomial one of
 seven taps, and the 48-sync convergence run with any of these changes.
+
+The window in software
+----------------------
+
+The window does not have to wait for a plan change. Software can read both estimate
+memories after each job, window them and write them back with their weights, and the
+next job then smooths into the windowed estimate (integration notes, section Using
+the estimator). By linearity this equals windowing every raw estimate, except that the
+training block itself still uses the weights of the unwindowed estimate. The model
+does it in ``Equalizer.software_window``, applied between two blocks, and
+``model/study_software.py`` runs it::
+
+    cd model && python3 study_software.py errors
+    cd model && python3 study_software.py syncs 48 CHANNEL SETTING   # workload or pre_echo
+    cd model && python3 study_software.py cases
+
+Forty-eight field syncs, one every three blocks, with the workload's noise, through the
+workload's channels (postcursors up to 110 symbols) and through the pre_echo case's
+(0.3 at 20 symbols before the main path, ``D`` = 80). Each figure is the share of
+wrong decisions in one training period, which ends with its sync's block. With the
+estimator, software windows after every job, the canceller's step is 2 and
+``EST.SMOOTH`` starts at 3 and rises by one every fourth job up to 7. The regularized
+setting loads the reference of the section above with ``SIGMA2`` at 2^24, and the
+specified one the specification's reference with the workload's ``SIGMA2`` of 2^22.
+The error is that of both smoothed estimates against the exact channels after the
+48th job. Figures from the script at the commit that adds it:
+
+========== ========================= ====== ====== ====== ====== ======== ========
+Channels   Equalizer                 2      3      5      13     41-48    Error
+========== ========================= ====== ====== ====== ====== ======== ========
+workload   canceller alone, step 8   41.3%  41.7%  45.6%  8.2%   0.00%    --
+workload   canceller alone, step 2   42.4%  43.6%  43.6%  44.3%  43.3%    --
+workload   estimator, regularized    3.8%   0.9%   0.3%   0.3%   0.12%    -15.6 dB
+workload   estimator, specified      19.2%  6.9%   1.0%   0.4%   0.06%    -21.9 dB
+pre_echo   canceller alone, step 8   57.3%  57.0%  57.5%  58.2%  57.7%    --
+pre_echo   canceller alone, step 2   63.8%  64.6%  63.1%  63.5%  59.4%    --
+pre_echo   estimator, regularized    17.9%  10.9%  4.1%   2.0%   1.11%    -16.0 dB
+pre_echo   estimator, specified      34.6%  26.3%  13.5%  1.7%   0.45%    -22.3 dB
+========== ========================= ====== ====== ====== ====== ======== ========
+
+With the window the estimator works. It acquires the workload's channels in two or
+three syncs, where the canceller alone takes 13, and it equalizes the pre-echo, which
+the canceller alone never does. The regularized reference acquires fastest, and its
+bias of about -16 dB (the loss of the table above) then sets a floor of about 0.1% and
+1%. The specified reference acquires more slowly and ends lower. On the workload's
+channels, which hold postcursors only, the canceller alone ends with no wrong decision
+at all, which neither setting reaches. A receiver could start with the regularized
+reference and load the specified one once the decisions have settled, which was not
+run.
+
+The bench's cases with the window after every job, as the case sets the estimator
+(window), and with the regularized reference and ``SIGMA2`` at 2^24 as well:
+
+=============== ======== ======== ======== ================
+Case            Disabled As set   Window   Window, regular-
+                                           ized, SIGMA2
+                                           2^24
+=============== ======== ======== ======== ================
+workload        41.8%    53.4%    29.3%    9.5%
+first_train     18.4%    70.4%    53.1%    33.2%
+straddle        22.1%    65.1%    18.5%    3.9%
+two_marks       0.0%     74.2%    56.4%    34.0%
+overlap         0.0%     39.3%    39.3%    38.2%
+odd_start       0.0%     67.1%    41.3%    27.6%
+sigma_floor     43.0%    88.5%    88.5%    88.5%
+sigma_max       79.3%    86.7%    77.9%    79.4%
+single_bin      14.1%    87.1%    86.6%    86.6%
+pre_echo        66.4%    60.1%    41.5%    29.4%
+long_echo       47.4%    78.3%    69.6%    66.3%
+stall_data      0.0%     0.0%     0.0%     0.0%
+guard_echo      65.1%    75.3%    66.3%    55.0%
+largest_offset  0.0%     72.7%    45.4%    24.1%
+unexpected_skip 0.0%     24.7%    24.7%    24.1%
+odd_offset      0.0%     70.4%    40.7%    21.2%
+software_window 64.1%    60.9%    10.4%    10.4%
+=============== ======== ======== ======== ================
+
+These cases hold one to three segments, so the figures are those of acquisition. With
+the full setting the field-sync cases with multipath (workload, straddle, pre_echo,
+guard_echo) miss less than with the estimator disabled, and the mobile cases and
+first_train do not. Seven of the mobile cases miss on no decision with the estimator
+disabled, which no estimator can better. The window after the training block also
+helps less than the window of each raw estimate in the section above (workload 9.5%
+against 1.2%), because the training block's own output, made with the unwindowed
+weights, already moves the canceller's taps.
+
+The case software_window was added to the bench cases so that the RTL runs the
+procedure. The testbench holds the source after blocks 1 and 4, reads EMEM0 and EMEM1
+over AHB and compares them with the model, writes the model's windowed estimates and
+weights, and compares every symbol that follows with the model (run ``misses``).
+
+Not run: the window with a guard other than the case's, other ``SMOOTH`` schedules, a
+switch of reference after acquisition, mobile training periods, and the weights'
+transient while software writes WMEM during a block.
