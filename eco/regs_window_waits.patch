@@ -2,7 +2,7 @@
 # sooner at some phases, so the testbench run regs takes 9 to 11 wait states there.
 --- a/tb/hamadan_fde_tb.sv
 +++ b/tb/hamadan_fde_tb.sv
-@@ -892,7 +892,7 @@
+@@ -970,7 +970,7 @@
                  memory_expected[index] = window_pattern(window, index);
              end
              check_window($sformatf("window 0x%04h", bases[window]), bases[window], BINS);
