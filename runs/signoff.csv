@@ -66,6 +66,7 @@ hamadan_fde_eco125,bench_miss_rate_disabled_reset_values,0
 hamadan_fde_eco125,bench_miss_rate_disabled_sigma_floor,43
 hamadan_fde_eco125,bench_miss_rate_disabled_sigma_max,79.3
 hamadan_fde_eco125,bench_miss_rate_disabled_single_bin,14.1
+hamadan_fde_eco125,bench_miss_rate_disabled_software_window,64.1
 hamadan_fde_eco125,bench_miss_rate_disabled_straddle,22.1
 hamadan_fde_eco125,bench_miss_rate_disabled_two_marks,0
 hamadan_fde_eco125,bench_miss_rate_disabled_unexpected_skip,0
@@ -82,6 +83,7 @@ hamadan_fde_eco125,bench_miss_rate_enabled_reset_values,79
 hamadan_fde_eco125,bench_miss_rate_enabled_sigma_floor,88.5
 hamadan_fde_eco125,bench_miss_rate_enabled_sigma_max,86.7
 hamadan_fde_eco125,bench_miss_rate_enabled_single_bin,87.1
+hamadan_fde_eco125,bench_miss_rate_enabled_software_window,10.4
 hamadan_fde_eco125,bench_miss_rate_enabled_straddle,65.1
 hamadan_fde_eco125,bench_miss_rate_enabled_two_marks,74.2
 hamadan_fde_eco125,bench_miss_rate_enabled_unexpected_skip,24.7
