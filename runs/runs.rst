@@ -63,4 +63,5 @@ recorded in ``register_pairing.rst``.
 
 Three records stand beside the table. ``correlation.rst`` compares the flow's timer with
 sign-off on run L, and ``eco125.rst`` tables the 125 MHz ECO's trial rounds on run L
-with sign-off's figures at 8.0 ns. ``handoff.rst`` describes the hand-off views.
+with sign-off's figures at 8.0 ns. ``handoff.rst`` describes the hand-off views, and ``release_1_1.rst`` gives the release
+runs of release 1.1 on run Z.
