@@ -121,7 +121,7 @@ ends lower, with no wrong decisions. Mobile segments of 64 to 300 symbols hold n
 many data symbols in their guards as in the segment, so the window leaves their leak
 near 0 dB and the estimator stays worse than the canceller alone on those cases. Short
 segments are estimated only when ``TRAIN.OFFSET + TRAIN.LEN >= 257``, which the
-interface specification asks of software and the register file does not enforce; below
+interface specification asks of software and the register file does not enforce. Below
 it they fit whole in the window before the one that shortening aims at
 (``signoff/pending``, row ``short-segment-jobs``).
 
