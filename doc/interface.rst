@@ -229,7 +229,9 @@ access nor hold one. The canceller pass lasts about 775 cycles when the sink is 
 ready and up to 1,500 at the slowest sink allowed. Note that a TAPS access waits as long as the sink stalls.
 A register access never waits for the engine. While a window access waits, the engine
 can start no new pass, so software should keep window traffic to configuration time
-or accept that each access may push the schedule back by about ten cycles.
+or accept that each access may push the schedule back by about ten cycles. The estimate
+update after each job (integration notes, section Using the estimator) is traffic of
+the second kind.
 
 Register writes during a block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
