@@ -15,9 +15,9 @@ EQ_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.l
 
 EQ_REFERENCE = $(EQ_DIR)/ref/ref.v
 
-.PHONY: eqcheck eqcheck-synth eqcheck-layout eqcheck-layout-broken
+.PHONY: equivalence equivalence-synth equivalence-layout equivalence-layout-broken
 
-eqcheck: eqcheck-synth eqcheck-layout
+equivalence: equivalence-synth equivalence-layout
 
 # The scan outputs are left out of both designs, because the RTL ties them low and the
 # layout stitches the chains onto them.
@@ -35,22 +35,22 @@ define eq_run
 	    --threads $(EQ_THREADS) --budget $(EQ_BUDGET_S) > /dev/null
 	@cd $$(realpath $(EQ_DIR)/$(1)) && start=$$(date +%s); \
 	eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	echo "eqcheck $(1): exit $$status in $$(( $$(date +%s) - start )) s"; \
+	echo "equivalence $(1): exit $$status in $$(( $$(date +%s) - start )) s"; \
 	grep -m1 'Verdict' run.log; exit $$status
 endef
 
-eqcheck-synth: $(EQ_REFERENCE)
+equivalence-synth: $(EQ_REFERENCE)
 	$(call eq_run,synth,$(EQ_SYNTH_NETLIST),--reference $(EQ_REFERENCE) --hints $(EQ_HINTS))
 
 # The layout netlist is proved equal to the synthesized one, register by register, and
-# eqcheck-synth proves that one equal to the RTL. Proved against the RTL directly, the
+# equivalence-synth proves that one equal to the RTL. Proved against the RTL directly, the
 # cones that repair rebuilt in u_bin stayed undecided after an hour.
-eqcheck-layout:
+equivalence-layout:
 	$(call eq_run,layout,$(EQ_LAYOUT_NETLIST),--golden-netlist $(EQ_SYNTH_NETLIST))
 
 # The first NAND of the layout netlist turned into a NOR must end in a difference
 # (exit 1), not in a proof or no answer.
-eqcheck-layout-broken:
+equivalence-layout-broken:
 	@mkdir -p $(EQ_DIR)/broken-input
 	perl -pe '$$swapped += s/^(\s*)sg13g2_nand2_1 /$$1sg13g2_nor2_1 / unless $$swapped' \
 	    $(EQ_LAYOUT_NETLIST) > $(EQ_DIR)/broken-input/net.v
@@ -60,4 +60,4 @@ eqcheck-layout-broken:
 	    --threads $(EQ_THREADS) --budget $(EQ_BUDGET_S) > /dev/null
 	@cd $$(realpath $(EQ_DIR)/broken) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	grep -m1 'Verdict' run.log; \
-	if [ $$status -ne 1 ]; then echo "eqcheck on the broken layout netlist: exit $$status, not 1"; exit 1; fi
+	if [ $$status -ne 1 ]; then echo "equivalence of the broken layout netlist: exit $$status, not 1"; exit 1; fi
