@@ -30,7 +30,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
-        signoff-slack correlation eco125 eco125-eqcheck eco125-signoff eco125-round eco125-row eco125-touched-damaged \
+        signoff-slack correlation eco125 eco125-equivalence eco125-signoff eco125-round eco125-row eco125-touched-damaged \
         eco125-period-binds signoff-125 eco125-signoff-full slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test eco125-bench FORCE
 .DELETE_ON_ERROR:
 
@@ -295,8 +295,8 @@ eco125: $(ECO125_IN_DB) $(ECO125_ROUND_SCRIPT) flow/signoff_session.tcl constrai
 	cat $(ECO125_ROUND_DIR)/touched.log
 
 # the round's netlist against the frozen netlist, register by register
-eco125-eqcheck:
-	$(MAKE) eqcheck-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/final.v \
+eco125-equivalence:
+	$(MAKE) equivalence-layout EQ_DIR=$(ECO125_ROUND_DIR)/eq EQ_LAYOUT_NETLIST=$(ECO125_ROUND_DIR)/final.v \
 	    EQ_SYNTH_NETLIST=$(ECO125_START_NETLIST)
 
 eco125-signoff: eco125-bench
@@ -313,7 +313,7 @@ eco125-bench:
 	python3 scripts/eco125_design.py design.json $(ECO125_BENCH_DIR)/tb $(ECO125_BENCH_DIR)/design.json
 
 eco125-round: eco125
-	$(MAKE) eco125-eqcheck eco125-signoff ROUND=$(ROUND)
+	$(MAKE) eco125-equivalence eco125-signoff ROUND=$(ROUND)
 
 # The 125 MHz stepping as released: round B1 of runs/eco125.rst (one sizing round with
 # registers resized in place) on the closed 120 MHz database, its proof against the
@@ -322,7 +322,7 @@ eco125-round: eco125
 ECO125_RELEASE := ROUND=1 ECO125_SIZE_REGISTERS=1
 
 signoff-125: close power-sources
-	$(MAKE) eco125 eco125-eqcheck eco125-bench $(ECO125_RELEASE)
+	$(MAKE) eco125 eco125-equivalence eco125-bench $(ECO125_RELEASE)
 	$(MAKE) eco125-signoff-full $(ECO125_RELEASE)
 
 eco125-signoff-full:
@@ -458,7 +458,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: close power-sources
 	signoff run signoff/hamadan_fde.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
-	$(MAKE) check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report eqcheck $(CLOSED_CHECKS) || status=1; \
+	$(MAKE) check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report equivalence $(CLOSED_CHECKS) || status=1; \
 	exit $$status
 
 FORCE:

@@ -331,7 +331,8 @@ cell more moved than the limit (``make eco125-touched-damaged``)::
     TOUCHED FAIL 5699 over the limit of 5698
 
 The equivalence checker ended in a difference (exit 1) on trial 1a's netlist with its
-first NAND turned into a NOR (``make eqcheck-layout-broken`` with the round's netlist).
+first NAND turned into a NOR (``make equivalence-layout-broken`` with the round's
+netlist).
 
 With the 120 MHz constraints (``-D period=8.333``) the stepping's configuration fails
 its sdc check on the period alone (``make eco125-period-binds``, 9 minutes)::
@@ -347,7 +348,7 @@ What was not run on run L
 
 No whole sign-off ran on any round, so DRC, LVS, power, IR drop, gate simulation and
 sign-off's own equivalence checks were not run. The layout netlist of every round was
-proved equal to run L's by ``make eco125-eqcheck`` only. The SRAM read of
+proved equal to run L's by ``make eco125-equivalence`` only. The SRAM read of
 ``u_emem1.rdata[0]`` stays at about -0.12 ns, because its ``buf_2`` stands in a row
 that is full from one register to the next, and within 60 um in the two rows on
 either side. The rounds that count have still to run on the closed 120 MHz database.

@@ -13,7 +13,8 @@ technology LEF and Liberty.
     Total          5458870       1433489           26.26%             0 /  2 / 22
 
 Timing and the floorplan check passed, but the early sign-off could not read the placed
-DEF (``ODB-0167 cannot find VIA GENERATE rule viaTop1Array``). Sign-off reads the flow
+DEF, because its reader found no generated via rule named ``viaTop1Array``
+(``tools/logs/place_a.txt``). Sign-off reads the flow
 platform's technology LEF, whose via rules carry other names than the kit's. The flow
 now reads the same LEF files as sign-off, so that every via it writes is known there.
 

@@ -33,9 +33,10 @@ with 1,560 hold buffers.
 Global route
 ------------
 
-Every setting below left free tracks on every gcell edge (GRT-9010), so the choice was
-made on timing at global route and on how far wires went round the channel of rows 2
-and 3, where the tightest gcell lies (820, 806 um) in every trial.
+In the router's congestion report every setting below left free tracks on every gcell
+edge (``tools/logs/route_f.txt``), so the choice was made on timing at global route and
+on how far wires went round the channel of rows 2 and 3, where the tightest gcell lies
+(820, 806 um) in every trial.
 
 ========================== =============== ================
 Adjustment                 Edges over the  Setup after

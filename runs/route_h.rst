@@ -53,10 +53,10 @@ Gcell edges over capacity  --         1          --         --
 Router violations          --         --         --         0
 ========================== ========== ========== ========== ===========
 
-The tree of clk_dsp came to 2.69 to 2.81 ns with 113 ps of skew (CTS-0901). The two
-misses at global route were long nets behind weak drivers in the estimator and the
-register file, which the routed repair took up. The design area is 4.27 mm2 with the
-macros (75% of the core).
+The tree of clk_dsp came to 2.69 to 2.81 ns with 113 ps of skew in the tree builder's
+own report. The two misses at global route were long nets behind weak drivers in the
+estimator and the register file, which the routed repair took up. The design area is
+4.27 mm2 with the macros (75% of the core).
 
 Timing sign-off
 ---------------
@@ -89,14 +89,14 @@ Weaknesses and what was not run
 -------------------------------
 
 The repair's crosstalk estimate warns that one branch of the reset tree
-(``dsp_reset_tree_l0_0_net``, whose eight loads spread over 577 um) may swing by 0.71
-of the supply when its neighbours switch (RSZ-9971). Sign-off has no noise check, so
-this stands as an open weakness. Two attempts to cure it both lost the route: buffers at the middle of each
-group's extent, with the repeaters of the trees fixed too and double spacing on the
-reset's wires, gave
--1.68 ns at global route on the reset's own branches, whose detours the fixed
-repeaters could no longer follow; and leaving the trees free of the hold gave -2.10 ns
-on an estimator path after heavy rebuilding.
+(``dsp_reset_tree_l0_0_net``, whose eight loads spread over 577 um) may swing by 0.71 of
+the supply when its neighbours switch (``tools/logs/route_h.txt`` names the messages).
+Sign-off has no noise check, so this stands as an open weakness. Two attempts to cure it
+both lost the route: buffers at the middle of each group's extent, with the repeaters of
+the trees fixed too and double spacing on the reset's wires, gave -1.68 ns at global
+route on the reset's own branches, whose detours the fixed repeaters could no longer
+follow; and leaving the trees free of the hold gave -2.10 ns on an estimator path after
+heavy rebuilding.
 
 Not run on this database: the whole sign-off (DRC, LVS, power, IR drop, routing,
 crossings and the netlist simulations) and equivalence of the routed netlist.

@@ -41,11 +41,12 @@ Clock tree depth, runs J and K
 ------------------------------
 
 The tree of run I is 16 to 17 levels deep. Four trials of the clock-tree stage alone,
-on run I's placement, changed one setting each:
+on run I's placement, changed one setting each. The latency is the tree builder's own
+report (``tools/logs/route_i.txt``):
 
 =============================== ======== ================== ========== ===============
 Trial                           Levels   Latency (ns)       Skew (ps)  Own report,
-                                         (CTS-0901)                    insertion (ns)
+                                         (tree builder)                insertion (ns)
 =============================== ======== ================== ========== ===============
 run I (600 um, buf_4 to buf_16) 17       2.69-2.81          113        3.217
 1,000 um, buf_8 and buf_16      12       1.94-2.48          536        2.686

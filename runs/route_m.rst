@@ -24,10 +24,13 @@ The register file's region
 Run M kept the registers of ``u_regs`` in band C, centred on the mean x of the five
 memories that it reads and the bus pins (1,549 to 1,905 um). The bridge followed, and so
 did the fill of ring 1, with 107 of its 162 registers above row 4 against 2 in run L.
-Twice as many nets then crossed row 4 west of the spine, and global routing overflowed::
+Twice as many nets then crossed row 4 west of the spine, and global routing overflowed.
+The router's congestion report counted 1,171 gcell edges over the adjusted capacity by
+2,280 tracks, all of them with free tracks. Its tightest area, from (849.6, 1483.2) to
+(878.4, 1512.0) um, asked for 145% of what detailed routing can fill, and 6.0% of the
+die was above 100% (raw lines in ``tools/logs/route_m.txt``). The flow's gate then
+stopped the run::
 
-    [INFO GRT-9010] 1171 gcell edges exceed the adjusted capacity by 2280 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (849.6, 1483.2) (878.4, 1512.0) um: 145% of what detailed routing can fill; 6.0% of the die is above 100%.
     Error: route.tcl, 42 setup slack -7.603 ns at global route
 
 The worst path ran through an ``a22oi_1`` on a 0.69 pF detour. Run N moved the region to
@@ -79,14 +82,21 @@ recovery paths, and the flow stays with run O's order.
 
 The noise estimate moves with this from the leaves to the repeaters of the reset tree's
 upper branches, which the later repairs keep free and size down. On the routed design
-the estimate no longer warns::
+the layout tool's crosstalk estimate no longer warns:
 
-    run L, route stage, routed:        [WARNING RSZ-9971] ... 1 net(s) ... dsp_reset_tree_l0_0_net may move by 0.71 of the supply.
-    run O, route stage, global route:  [WARNING RSZ-9971] ... 7 net(s) ... net59564 may move by 0.81 of the supply.
-    run O, after the repair there:     [WARNING RSZ-9971] ... 5 net(s) ... net64971 may move by 0.80 of the supply.
-    trial O, routed repair, last round: [INFO RSZ-9970] Found 2 net(s) ahead of set or reset pins ...
+==================================== ======== ============================ ===========
+Layout                               Nets     Net named                    Swing (of
+                                     warned                                the supply)
+==================================== ======== ============================ ===========
+run L, route stage, routed           1        ``dsp_reset_tree_l0_0_net``  0.71
+run O, route stage, global route     7        ``net59564``                 0.81
+run O, after the repair there        5        ``net64971``                 0.80
+trial O, routed repair, last round   none     --                           --
+==================================== ======== ============================ ===========
 
-``net59564`` and ``net64971`` join two ``buf_2`` repeaters each on the reset tree.
+In that last round the estimate found only 2 nets ahead of set or reset pins. The raw
+lines are in ``tools/logs/route_m.txt``. ``net59564`` and ``net64971`` join two
+``buf_2`` repeaters each on the reset tree.
 
 Results
 -------

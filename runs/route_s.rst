@@ -191,7 +191,7 @@ place, and the next step there is u_lane1's twiddle logic, which this floorplan 
 not hold in band B. The bin region's width and reach were not varied, and each run is
 a single placement draw, which trial V shows to matter.
 
-``make eqcheck-layout`` proved run U's finished netlist equal to the synthesized one,
+``make equivalence-layout`` proved run U's finished netlist equal to the synthesized one,
 register by register, in 3 s (exit 0).
 
 Not run: every sign-off check beyond slack and electrical, the early check, and the

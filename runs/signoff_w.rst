@@ -63,7 +63,7 @@ random cycles, and power leaves out glitches because its activity comes from a r
 without cell delays.
 
 The project's own checks ran on the same build after sign-off (``make scan-shift
-xcheck-rtl xcheck-netlist clock-report eqcheck``), and all passed::
+xcheck-rtl xcheck-netlist clock-report equivalence``), and all passed::
 
     SCAN pass, 3 s (build/checks/scan/scan.log)
     XCHECK pass, 0 s (build/checks/xcheck/rtl.log)
@@ -72,12 +72,13 @@ xcheck-rtl xcheck-netlist clock-report eqcheck``), and all passed::
     clock clk_dsp   12318 sinks (23 macro pins)  insertion 2.332 ns  min 1.772  mean 2.131  skew 0.560 ns
     clock hclk        108 sinks ( 0 macro pins)  insertion 1.140 ns  min 1.096  mean 1.118  skew 0.044 ns
     clock and utilization report passed
-    eqcheck synth: exit 0 in 290 s
-    eqcheck layout: exit 0 in 5 s
+
+The equivalence checker proved the synthesized netlist equal to the RTL in 290 s and the
+layout netlist equal to the synthesized one in 5 s, both with exit 0.
 
 On the same build, ``python3 model/test_model.py`` passed 9 of 9, and the checks that
 must fail on a damaged input failed as they must (``make check-floorplan-damaged
-scan-shift-broken xcheck-broken clock-report-tight eqcheck-layout-broken``): a macro
+scan-shift-broken xcheck-broken clock-report-tight equivalence-layout-broken``): a macro
 turned E, a chain that never shifts out whole, X on the stream outputs, a skew bound
 of 10 ps, and a NAND turned NOR (exit 1). The early check on the placed design was not
 run.

@@ -56,8 +56,9 @@ database (``build/close/round_3``), passed::
     XCHECK pass, 3 s (build/checks/xcheck/netlist.log)
     clock clk_dsp   12318 sinks (23 macro pins)  insertion 2.330 ns  min 1.772  mean 2.134  skew 0.558 ns
     clock hclk        108 sinks ( 0 macro pins)  insertion 1.140 ns  min 1.096  mean 1.118  skew 0.044 ns
-    eqcheck synth: exit 0 in 305 s
-    eqcheck layout: exit 0 in 4 s
+
+Both proofs of the equivalence checker ended in exit 0, the synthesis proof in 305 s and
+the layout proof in 4 s.
 
 The simulations reused the simulator's compiled models from earlier runs, which is why
 they took seconds. ``make hold-cells`` on the same database counts 3,746 hold cells

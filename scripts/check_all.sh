@@ -42,7 +42,7 @@ make synth > "$log_dir/synth.log" 2>&1
     step model python3 model/test_model.py
     step close-status make close-status-test
     step function signoff run signoff/hamadan_fde.toml --only lock,design,bench,mutants --out build/signoff_function
-    step eqcheck-synth make eqcheck-synth
+    step equivalence-synth make equivalence-synth
 } &
 beside=$!
 
@@ -58,14 +58,14 @@ step signoff-layout signoff run signoff/hamadan_fde.toml -D layout=build/finish 
 step scan-shift make scan-shift scan-shift-broken
 step xcheck make xcheck-rtl xcheck-netlist xcheck-broken
 step clock-report make clock-report clock-report-tight
-step eqcheck-layout make eqcheck-layout eqcheck-layout-broken EQ_BUDGET_S=1200 EQ_THREADS=8
+step equivalence-layout make equivalence-layout equivalence-layout-broken EQ_BUDGET_S=1200 EQ_THREADS=8
 wait $beside
 
 passed=0
 failed=0
 listed=0
-for key in model close-status function eqcheck-synth layout floorplan early signoff-layout \
-           scan-shift xcheck clock-report eqcheck-layout; do
+for key in model close-status function equivalence-synth layout floorplan early signoff-layout \
+           scan-shift xcheck clock-report equivalence-layout; do
     if [ ! -f "$log_dir/$key.result" ]; then
         echo "FAIL    $key (no result)"
         failed=$((failed + 1))
