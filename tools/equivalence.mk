@@ -21,7 +21,7 @@ equivalence: equivalence-synth equivalence-layout
 
 # The scan outputs are left out of both designs, because the RTL ties them low and the
 # layout stitches the chains onto them.
-$(EQ_REFERENCE): $(RTL) tools/eqcheck.mk
+$(EQ_REFERENCE): $(RTL) tools/equivalence.mk
 	@mkdir -p $(dir $@)
 	gatesyn ref --top hamadan_fde $(addprefix --lib ,$(EQ_LIBS)) -G LANES=$(LANES) --remove-port scan_out \
 	    --findings $(dir $@)findings.txt -o $@ $(RTL) > $(dir $@)ref.log 2>&1 || { tail -20 $(dir $@)ref.log; false; }
