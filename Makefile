@@ -40,7 +40,7 @@ include tools/flow.mk
 -include tb/bench.mk
 -include tools/sim.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
