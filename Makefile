@@ -27,7 +27,7 @@ FINAL_DEF := $(FINISH_DIR)/final.def
 FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FLOW_COMMON = flow/settings.tcl constraints/func.sdc tools/flow.mk $(LAYOUT_HOOKS)
+FLOW_COMMON = flow/settings.tcl constraints/func.sdc constraints/func_eco125.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
 .PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
         signoff-slack correlation eco125 eco125-equivalence eco125-signoff eco125-round eco125-row eco125-touched-damaged \
@@ -97,7 +97,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	    || { tail -20 $(CTS_DIR)/cts.log; false; }
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$@,$(CTS_DB) flow/route.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(CTS_DB) flow/route.tcl flow/buffer_trees.tcl $(FLOW_COMMON))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	IN_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
@@ -135,6 +135,7 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
 CLOSE_DIR := $(BUILD)/close
 CLOSE_ROUNDS := 3
 CLOSE_ROUND_LIMIT := 2000
+CLOSE_PERIOD := 8.0
 CLOSED_DIR := $(CLOSE_DIR)/round_$(CLOSE_ROUNDS)
 CLOSED_DB := $(CLOSED_DIR)/final.odb
 CLOSED_DEF := $(CLOSED_DIR)/final.def
@@ -162,12 +163,14 @@ endef
 define close_round
 $(CLOSE_DIR)/round_$(1)/inputs.sha256: $(CLOSE_DIR)/signoff_$(2)/report.json FORCE
 	$$(call stamp,$$@,$(call close_layout,$(2))/final.odb $(CLOSE_DIR)/signoff_$(2).sha256 \
-	    flow/timing_eco.tcl flow/signoff_session.tcl $(FLOW_COMMON),SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT))
+	    flow/timing_eco.tcl flow/signoff_session.tcl $(FLOW_COMMON),SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT) \
+	    CLK_DSP_PERIOD=$(CLOSE_PERIOD))
 
 $(CLOSE_DIR)/round_$(1)/final.odb $(CLOSE_DIR)/round_$(1)/final.def $(CLOSE_DIR)/round_$(1)/final.v &: \
         $(CLOSE_DIR)/round_$(1)/inputs.sha256
 	IN_DB=$(call close_layout,$(2))/final.odb SPEF_DIR=$(CLOSE_DIR)/signoff_$(2)/parasitics \
 	    OUT_DIR=$(CLOSE_DIR)/round_$(1) SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT) \
+	    CLK_DSP_PERIOD=$(CLOSE_PERIOD) EXTRA_SDC=constraints/func_eco125.sdc \
 	    $(LAYOUT) flow/timing_eco.tcl > $(CLOSE_DIR)/round_$(1)/eco.log 2>&1 \
 	    || { tail -20 $(CLOSE_DIR)/round_$(1)/eco.log; false; }
 	grep -E '^(kept|sized|limits|changed)' $(CLOSE_DIR)/round_$(1)/eco.log

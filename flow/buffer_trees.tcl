@@ -87,59 +87,131 @@ proc remove_net_buffers {net} {
     puts "[$net getName]: [llength $cells] buffers and inverters removed"
 }
 
-# Buffers the loads of net, level by level from the leaves, and returns the buffers.
+# Macro rows 2 and 3 and row 4 split the core into three zones across which a branch
+# can only pass through a channel or the spine. Left to group by distance alone, the
+# reset tree of run Z went from band A to band B and back, and its worst recovery path
+# ran through 40 buffers and 10 mm of wire. Each zone therefore gets a tree of its own,
+# and only the zones' roots share the net.
+proc zone_bounds {} {
+    set block [ord::get_db_block]
+    set lower [[$block findInst u_group0.u_bank3.u_macro] getBBox]
+    set upper [[$block findInst u_group1.u_bank1.u_macro] getBBox]
+    set row4 [[$block findInst u_group1.u_bank2.u_macro] getBBox]
+    list [expr {([$lower yMax] + [$upper yMin]) / 2}] [expr {([$row4 yMin] + [$row4 yMax]) / 2}]
+}
+
+proc zone_of {y bounds} {
+    lassign $bounds first second
+    expr {$y < $first ? 0 : ($y < $second ? 1 : 2)}
+}
+
+# Buffers the loads of net, level by level from the leaves and zone by zone, and
+# returns the buffers.
 proc build_tree {net prefix} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set items {}
+    set bounds [zone_bounds]
+    set zones {{} {} {}}
     foreach pin [$net getITerms] {
         if {[$pin isInputSignal]} {
-            lappend items [list $pin {*}[pin_location $pin]]
+            lassign [pin_location $pin] x y
+            set zone [zone_of $y $bounds]
+            lset zones $zone [concat [lindex $zones $zone] [list [list $pin $x $y]]]
         }
     }
-    puts "$prefix: [llength $items] loads on [$net getName]"
+    puts "$prefix: [llength [concat {*}$zones]] loads on [$net getName], [lmap zone $zones {llength $zone}] by zone"
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffers {}
     set level 0
-    while {1} {
-        if {$level == 0} {
-            set groups [split_groups $items $::tree_fanout [expr {round($::tree_leaf_span * $units)}]]
-            set widest [tcl::mathfunc::max {*}[lmap group $groups {tcl::mathop::+ {*}[span $group]}]]
-            puts [format "%s: widest leaf %.1f um (half perimeter)" $prefix [expr {double($widest) / $units}]]
-        } else {
-            set groups [split_groups $items $::tree_fanout Inf]
-        }
-        set top [expr {[llength $groups] == 1}]
+    while {[tcl::mathfunc::max {*}[lmap zone $zones {llength $zone}]] > 1 || $level == 0} {
+        set index 0
         set size [expr {min($level, [llength $::tree_buffer_sizes] - 1)}]
         set master [$db findMaster [lindex $::tree_buffer_sizes $size]]
+        set limit [expr {$level == 0 ? round($::tree_leaf_span * $units) : "Inf"}]
         set next {}
-        set index 0
-        foreach group $groups {
-            set name ${prefix}_l${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
-            set output [odb::dbNet_create $block ${name}_net]
-            lassign [centre $group] x y
-            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $buffer setPlacementStatus PLACED
-            foreach item $group {
-                set pin [lindex $item 0]
-                $pin disconnect
-                $pin connect $output
+        set count 0
+        foreach items $zones {
+            if {[llength $items] == 0 || ([llength $items] == 1 && $level > 0)} {
+                lappend next $items
+                continue
             }
-            [$buffer findITerm X] connect $output
-            lappend next [list [$buffer findITerm A] $x $y]
-            lappend buffers $buffer
-            incr index
+            set buffered {}
+            foreach group [split_groups $items $::tree_fanout $limit] {
+                set name ${prefix}_l${level}_$index
+                set buffer [odb::dbInst_create $block $master $name]
+                set output [odb::dbNet_create $block ${name}_net]
+                lassign [centre $group] x y
+                $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                $buffer setPlacementStatus PLACED
+                foreach item $group {
+                    set pin [lindex $item 0]
+                    $pin disconnect
+                    $pin connect $output
+                }
+                [$buffer findITerm X] connect $output
+                lappend buffered [list [$buffer findITerm A] $x $y]
+                lappend buffers $buffer
+                incr index
+                incr count
+            }
+            lappend next $buffered
         }
-        puts "$prefix: level $level, [llength $groups] [$master getName]"
-        set items $next
+        puts "$prefix: level $level, $count [$master getName]"
+        set zones $next
         incr level
-        if {$top} {
-            break
+    }
+
+    # The zones' roots hang on one strong buffer beside the net's driver, so that the
+    # trunks start from a buf_16 and not from the synchronizer's multiplexer.
+    set roots [concat {*}$zones]
+    if {[llength $roots] > 1} {
+        set master [$db findMaster [lindex $::tree_buffer_sizes end]]
+        set buffer [odb::dbInst_create $block $master ${prefix}_root]
+        set output [odb::dbNet_create $block ${prefix}_root_net]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [pin_location $driver] x y
+        } else {
+            lassign [centre $roots] x y
+        }
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        foreach item $roots {
+            [lindex $item 0] connect $output
+        }
+        [$buffer findITerm X] connect $output
+        lappend buffers $buffer
+        set roots [list [list [$buffer findITerm A] $x $y]]
+    }
+    [lindex $roots 0 0] connect $net
+    return $buffers
+}
+
+# Every net of a tree above its leaves: the inputs of the tree's buffers and the nets
+# between them and the next tree buffer up, through any repeater that design repair
+# put there.
+proc branch_nets {prefix} {
+    set branches [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ${prefix}_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        while {![dict exists $branches $net]} {
+            dict set branches $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set driver [$driver getInst]
+            if {[string match ${prefix}_* [$driver getName]]
+                    || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
     }
-    [lindex $items 0 0] connect $net
-    return $buffers
+    dict keys $branches
 }
 
 # The net behind a port, past the port buffer if there is one.
@@ -169,12 +241,12 @@ proc reset_net {} {
     }
     set found {}
     foreach pin [[[$sync findITerm Q] getNet] getITerms] {
-        if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "SCD"} {
+        if {[$pin isInputSignal] && [string match sg13g2_mux2_* [[[$pin getInst] getMaster] getName]]} {
             lappend found $pin
         }
     }
     if {[llength $found] != 1} {
-        error "the reset synchronizer drives [llength $found] loads besides scan"
+        error "the reset synchronizer drives [llength $found] multiplexers"
     }
     set mux [[lindex $found 0] getInst]
     return [[$mux findITerm X] getNet]
@@ -189,7 +261,7 @@ proc build_trees {} {
     if {![info exists ::tree_roots]} {
         set ::tree_roots [list scan_en_tree [port_net scan_en] dsp_reset_tree [reset_net]]
     } else {
-        foreach net $::tree_nets {
+        foreach net [concat $::tree_nets $::tree_branches] {
             $net setDoNotTouch 0
         }
         foreach inst $::tree_cells {
@@ -244,5 +316,12 @@ proc report_widest_leaves {} {
 proc keep_tree_nets {} {
     foreach net $::tree_nets {
         $net setDoNotTouch 1
+    }
+    set ::tree_branches {}
+    foreach {prefix root} $::tree_roots {
+        foreach net [branch_nets $prefix] {
+            $net setDoNotTouch 1
+            lappend ::tree_branches $net
+        }
     }
 }

@@ -111,6 +111,16 @@ set gap_east [expr {double([[[find_macro u_wmem0.*] getBBox] xMin]) / $units - $
 create_blockage -region [list $core_left $gap_bottom $gap_east $gap_top] -max_density 25
 puts "gap of rows 2 and 3: [format %.1f $gap_bottom]-[format %.1f $gap_top] um up, west of [format %.1f $gap_east] um"
 
+# Row 1's banks are shorter than ring 0 and stand with their pin edges on the row's
+# top, which leaves a strip of 44 um under them along the core's bottom edge. Cells
+# there are reached from band A only around the banks, and the multipliers of lane 0
+# that the placer put there read -2.2 ns at global route (run AF), so the strip stays
+# empty.
+set under_west [expr {double([[[find_macro u_group0.u_bank0.*] getBBox] xMin]) / $units - $macro_halo}]
+set under_east [expr {double([[[find_macro u_group0.u_bank1.*] getBBox] xMax]) / $units + $macro_halo}]
+set under_top [expr {double([[[find_macro u_group0.u_bank0.*] getBBox] yMin]) / $units - $macro_halo}]
+create_blockage -region [list $under_west $core_bottom $under_east $under_top]
+
 # The spine starts east of the longest row of each edge.
 set row1_east [expr {double([[[find_macro u_group0.u_bank1.*] getBBox] xMax]) / $units + $macro_halo}]
 set row5_east [expr {double([[[find_macro u_ref.*] getBBox] xMax]) / $units + $macro_halo}]
@@ -202,5 +212,163 @@ foreach inst [$block getInsts] {
 }
 puts [format "region of u_regs: %d registers, x %.1f-%.1f, y %.1f-%.1f um" [llength [$regs_group getInsts]] \
     $regs_west $row5_east $regs_bottom $regs_top]
+
+# Datapath regions (specification, section Floorplan). A group holds the named registers
+# and the logic of their fan-in cones that no other group shares, and its box is sized
+# for that area at datapath_density. The placer closes a region to every other cell, so
+# the regions hold during global placement alone and place.tcl releases them.
+proc is_register {inst} {
+    string match $::scan_flop_sizes [[$inst getMaster] getName]
+}
+
+proc cone_cells {registers} {
+    set cells [dict create]
+    set nets {}
+    foreach register $registers {
+        lappend nets [[$register findITerm D] getNet]
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[dict exists $cells $inst] || [is_register $inst] || [[$inst getMaster] isBlock]
+                    || [string match *gcp* [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set cells $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    dict keys $cells
+}
+
+# The operand registers (y, w and the reference) join without their cones, which are
+# the read multiplexers of the banks and are best left near the banks.
+proc registers_named {prefixes} {
+    set registers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_register $inst]} {
+            continue
+        }
+        set inst_name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string first $prefix $inst_name] == 0} {
+                lappend registers $inst
+                break
+            }
+        }
+    }
+    return $registers
+}
+
+set datapath_groups {}
+proc define_group {name results operands} {
+    set registers [registers_named $results]
+    set cells [cone_cells $registers]
+    lappend registers {*}[registers_named $operands]
+    dict set ::datapath_groups $name [list $registers $cells]
+}
+
+define_group u_bin_branch0 {u_bin.p0_} {u_bin.y0_q u_bin.w0_q}
+define_group u_bin_branch1 {u_bin.p1_} {u_bin.y1_q u_bin.w1_q}
+define_group u_bin_sum {u_bin.z_q} {}
+define_group u_est_reference {u_est.yr_re u_est.yr_im} {u_est.y_q u_est.reference_q u_est.reference_odd}
+foreach lane {0 1} {
+    define_group u_lane${lane}_multipliers [list u_lane${lane}.g_multiplier u_lane${lane}.u_butterfly] \
+        [list u_lane${lane}.multiplier_]
+}
+
+# A cell in the cones of two groups joins neither.
+set owners [dict create]
+dict for {name members} $datapath_groups {
+    foreach inst [lindex $members 1] {
+        dict lappend owners $inst $name
+    }
+}
+dict for {name members} $datapath_groups {
+    lassign $members registers cells
+    set own {}
+    foreach inst $cells {
+        if {[llength [dict get $owners $inst]] == 1} {
+            lappend own $inst
+        }
+    }
+    dict set datapath_groups $name [list $registers $own]
+}
+
+# Boxes are given by one fixed edge or centre across and a span up; the width follows
+# from the group's area.
+proc place_group {name anchor side y0 y1} {
+    if {$name ni $::datapath_regions} {
+        return
+    }
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [dict get $::datapath_groups $name] registers cells
+    set members [concat $registers $cells]
+    set area 0.0
+    foreach inst $members {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    set width [expr {$area / $::datapath_density / ($y1 - $y0)}]
+    switch $side {
+        east    { set x0 [expr {$anchor - $width}]; set x1 $anchor }
+        west    { set x0 $anchor; set x1 [expr {$anchor + $width}] }
+        centre  { set x0 [expr {$anchor - $width / 2}]; set x1 [expr {$anchor + $width / 2}] }
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+    set group [odb::dbGroup_create $region $name]
+    set listing [open $::env(OUT_DIR)/$name.members w]
+    foreach inst $members {
+        $group addInst $inst
+        puts $listing [$inst getName]
+    }
+    close $listing
+    puts [format "region %s: %d registers, %d cells, %.0f um2, x %.1f-%.1f, y %.1f-%.1f um" $name \
+        [llength $registers] [llength $cells] $area $x0 $x1 $y0 $y1]
+}
+
+# Between the strips of its macro rows, each band leaves this much height.
+set strip_edge [expr {$macro_halo + $strip_depth}]
+lassign [list [expr {$row1_top + $strip_edge}] [expr {$row2_bottom - $strip_edge}]] band_a_bottom band_a_top
+lassign [list [expr {$row3_top + $strip_edge}] [expr {$row4_bottom - $strip_edge}]] band_b_bottom band_b_top
+
+# Bin pass: each branch's multipliers at the east end of its band, where the weight
+# memories' pins are, reaching into the spine. The sum sits in the spine between rows
+# 2 and 3, so that the p0 and p1 registers each launch a wire of about half the rows'
+# height into its adders.
+set bin_east [expr {$row1_east + $bin_spine_width}]
+place_group u_bin_branch0 $bin_east east $band_a_bottom $band_a_top
+place_group u_bin_branch1 $bin_east east $band_b_bottom $band_b_top
+set bin_branch1_west [expr {double([[lindex [[[ord::get_db_block] findRegion u_bin_branch1] getBoundaries] 0] xMin]) / $units}]
+set rows_middle [expr {($row2_bottom + $row3_top) / 2}]
+place_group u_bin_sum $row1_east west \
+    [expr {$rows_middle - $bin_sum_height / 2}] [expr {$rows_middle + $bin_sum_height / 2}]
+
+# Estimator: the spectrum times the reference in band B, west of branch 1. Both branches' y registers join it, so that branch 0's spectrum crosses rows 2
+# and 3 on its way into the y registers and not inside the multiplier.
+set est_east [expr {$bin_branch1_west - $macro_halo}]
+place_group u_est_reference $est_east east $band_b_bottom $band_b_top
+
+# Lanes: the three twiddle multipliers of each lane with their operand and butterfly
+# registers, in the middle of the lane's band. Their boxes overflowed global routing
+# (run AD), so datapath_regions leaves them out and they only keep their cones out of
+# the other groups.
+place_group u_lane0_multipliers $lane_centre centre $band_a_bottom $band_a_top
+place_group u_lane1_multipliers $lane_centre centre $band_b_bottom $band_b_top
 
 write_db $env(OUT_DIR)/floorplan.odb

@@ -12,11 +12,48 @@ file mkdir $reports
 # every constant load gets a tie cell of its own
 repair_tie_fanout
 
+# Timing-driven placement may buffer any net, and put a pair of inverters between the
+# two stages of a synchronizer (run AF), which the scan stitching refuses. The nets
+# between the stages stay as they are.
+set synchronizer_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]]
+            && [string match $scan_flop_sizes [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm Q] getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch 1
+            lappend synchronizer_nets $net
+        }
+    }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach net $synchronizer_nets {
+    $net setDoNotTouch 0
+}
+
+# The datapath regions have placed their groups, and go before repair so that repair,
+# the clock tree and legalization may use their area.
+foreach name $datapath_regions {
+    set region [[ord::get_db_block] findRegion $name]
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 source flow/scan_stitch.tcl
 
 buffer_ports
+
+# The reset pin's buffer drives the synchronizer and the test multiplexer across band C,
+# and as a buf_1 it left that net open to crosstalk (run AE).
+foreach pin [[[[ord::get_db_block] findBTerm dsp_rst_n] getNet] getITerms] {
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] sg13g2_buf_8
+    }
+}
 source flow/buffer_trees.tcl
 
 # trees, then slew, capacitance and fanout with repeaters on long wires (on the trees

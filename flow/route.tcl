@@ -17,14 +17,27 @@ file mkdir $reports
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The reset's branches above the leaves run up to a millimetre beside busy wires, and
+# the layout tool's crosstalk estimate found them open to a swing of 0.7 to 0.8 of the
+# supply. They get twice the spacing. The leaves are grouped within 150 um.
+source flow/buffer_trees.tcl
+create_ndr -name reset_spacing -spacing *2
+set branches [branch_nets dsp_reset_tree]
+foreach net $branches {
+    assign_ndr -ndr reset_spacing -net [$net getName]
+}
+puts "reset branches with double spacing: [llength $branches]"
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# setup and hold on the global routes
-estimate_parasitics -global_routing
+# setup and hold on the global routes, in rounds
+source $env(HOOKS)/global_route_repair.tcl
+
+# Aiming at 8.0 ns took run AF to 63.6% of the core outside the macros, over the
+# floorplan's 63%, so paths with slack beyond the margin are to give it back as area.
+# On runs AJ and AK this gave nothing back (route record AK).
 global_route -start_incremental
-repair_design -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power $area_recovery -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
 

@@ -43,10 +43,19 @@ proc read_corner_libraries {} {
     }
 }
 
-# The layout reads the functional constraints with scan_en and test_mode left free.
-proc read_constraints {} {
+# The layout reads the functional constraints with scan_en and test_mode left free, and
+# at the 125 MHz stepping's period, so that the 120 MHz database carries the margin that
+# the stepping's ECO needs (specification, section Floorplan). Timing on sign-off's
+# parasitics passes its own period.
+set layout_clk_dsp_period 8.0
+
+proc read_constraints {{period ""}} {
     set ::scan_free 1
+    set ::clk_dsp_period [expr {$period eq "" ? $::layout_clk_dsp_period : $period}]
     read_sdc constraints/func.sdc
+    if {$::clk_dsp_period < 8.333} {
+        read_sdc constraints/func_eco125.sdc
+    }
     source $::platform/setRC.tcl
     set_max_transition $::max_transition [current_design]
     set_dont_use {
@@ -67,6 +76,13 @@ set band_a 455.0
 set back_to_back 392.0
 set band_b 455.0
 
+# datapath regions
+set datapath_density 0.65
+set bin_spine_width 150.0
+set bin_sum_height 140.0
+set lane_centre 1100.0
+set datapath_regions {u_bin_branch0 u_bin_branch1 u_bin_sum u_est_reference}
+
 # routing: signals stay on Metal1 to Metal5, TopMetal2 is left to the chip
 set signal_layers Metal2-Metal5
 set pin_layer_horizontal Metal3
@@ -80,7 +96,9 @@ set macro_strap_width 2.0
 set macro_strap_pitch 40.0
 
 # placement
-set place_density 0.72
+# At 0.72 the placement of run AF left 9.5% of the die over what detailed routing can
+# fill, and its routes detoured by up to 2.8 ns at 8.0 ns; 0.66 left 5.5%.
+set place_density 0.66
 set scan_chains_dsp 15
 
 # A buf_1 slews about 6.2 ns/pF at the slow corner, and a signal wire adds 0.173 fF/um.
@@ -151,6 +169,11 @@ proc widen_macro_hold {margin} {
 
 # global route
 set route_adjustments {Metal2 0.2}
+
+# Repair rounds on the global routes, each taken back if it leaves setup worse, and
+# the share of paths with slack that then give area back
+set global_repair_rounds 4
+set area_recovery 100
 
 # Detailed routing starts only within 1 ns of setup at global route. Runs O, U and W read
 # -0.75, -0.10 and -0.55 ns there and ended at +0.34, +0.27 and +0.32 ns after the routed

@@ -18,12 +18,14 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# The 125 MHz stepping passes CLK_DSP_PERIOD=8.0; the constraints keep 8.333 without it.
+# The 125 MHz stepping and the closure pass CLK_DSP_PERIOD=8.0; sign-off's 8.333 ns
+# holds without it.
+set session_period 8.333
 if {[info exists env(CLK_DSP_PERIOD)] && $env(CLK_DSP_PERIOD) ne ""} {
-    set ::clk_dsp_period $env(CLK_DSP_PERIOD)
+    set session_period $env(CLK_DSP_PERIOD)
 }
 set ::clock_tree_built 1
-read_constraints
+read_constraints $session_period
 
 # The 125 MHz stepping adds its own constraints after the functional ones.
 if {[info exists env(EXTRA_SDC)] && $env(EXTRA_SDC) ne ""} {
