@@ -779,3 +779,99 @@ the whole core as the block's supply pins and Metal5 straps across each macro's
 Metal4 supply pins. TopMetal2 stays with the chip. The clock enters at the north and
 runs down the middle channels, with insertion delay at most 3.0 ns and skew at most
 0.6 ns over all sinks, the 23 macro clock pins included.
+
+Bin pass and estimator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bin pass is the one unit whose data meet across a macro row. Branch 0's spectrum
+comes from group 0 and its weights from ``u_wmem0``, whose pin edges all face band A,
+and branch 1's come from group 1 and ``u_wmem1`` in band B. The products ``p0`` and
+``p1`` (two bins of 33-bit real and imaginary parts, 264 registers) must therefore be
+added somewhere between the bands, and the sum goes back to group 0. Left to the
+placer, the adders and ``z_q`` went to band A and the ``p1`` registers to band B, and the
+sum crossed rows 2 and 3 through the channel. In run Z the wire out of
+``u_bin.p1_re[1][12]`` took 1.7 ns before the first adder (0.61 ns of clock-to-output
+into a ``buf_16`` that drove 466 fF and an ``a22oi_1`` that took 0.80 ns), and this
+path was the worst one of the 125 MHz ECO.
+
+We keep each branch's multipliers at the east end of its band, where the weight
+memories' pins are, and put the adders in the spine between rows 2 and 3, where no
+macro stands in the way. Three groups hold the unit's cells: each branch's ``p``
+registers with the logic of their fan-in cones and its ``y`` and ``w`` registers (whose
+cones are the banks' read multiplexers and stay free), and the sum's ``z_q`` registers
+with their cones, the adders. The estimator's product with the reference gets a fourth
+group in the same way (``yr_re`` and ``yr_im`` with their cones, and both branches'
+``y_q`` and the reference registers), west of branch 1 in band B, so that branch 0's
+spectrum crosses rows 2 and 3 on its way into ``y_q`` and not inside the multiplier.
+Each group's box is sized for its cells at a density of 0.65:
+
+=============== ========= ======== ========== =======================================
+Group           Registers Cells    Area (um2) Box (um)
+=============== ========= ======== ========== =======================================
+bin, branch 0   260       9,017    105,143    2,003 to 2,486 across, 267 to 602 up
+bin, branch 1   260       8,868    103,515    2,010 to 2,486 across, 1,114 to 1,449 up
+bin, sum        64        692      11,485     2,336 to 2,462 across, 788 to 928 up
+estimator       260       8,690    102,104    1,531 to 2,000 across, 1,114 to 1,449 up
+=============== ========= ======== ========== =======================================
+
+The branch boxes reach 150 um into the spine, and the sum's box starts at the spine's
+west edge halfway between the bands, so the ``p`` registers launch wires of at least
+186 um into the adders. Those wires share the spine beside rows 2 and 3 with about
+1,100 other nets that cross there. After the TopMetal1 straps' via stacks, that strip
+offers about 1,080 vertical tracks on Metal4 and, with the global router's reserve,
+about 865 on Metal2. The driver counts more than the wire. A ``sdfrbp_2`` into 110 fF
+takes about 0.65 ns at the slow corner, and in the first placements of the groups the
+worst ``p`` register needed 1.19 ns to reach its first adder (921 um, with a
+repeater). At 8.0 ns that leaves 8.0 - 0.25 (uncertainty) - 0.42 (setup) - 1.19 =
+6.14 ns for the 34-bit sum, its rounding and its saturation, against 5.84 ns of logic
+on run Z's worst such path, or about 0.2 ns once the late derate and the clock skew
+between the groups are counted.
+
+The placer closes a region to every other cell, so the groups hold during global
+placement alone and are released before the first repair. Legalization and repair then
+move cells only locally: no member ended more than 8 um outside its box.
+
+Boxes for each lane's three twiddle multipliers were tried the same way and left out.
+In the middle of bands A and B they closed 390,000 um2 of each band to the rest of the
+lane and the fill, and global routing after placement overflowed on 2,176 gcell edges
+with 12% of the die above what detailed routing can fill (run AD). An estimator box in
+the spine beside ``u_ref`` pushed the bridge into band C and the corner where band C
+meets the register file's region overflowed (runs AC and AE).
+
+Timing margin
+~~~~~~~~~~~~~
+
+The 120 MHz database is the start of the 125 MHz ECO, and the ECO may only resize
+cells, add buffers and move cells to legal places, on at most 3% of the instances,
+with the logic, the macros and the clock tree frozen. On run Z, which was closed at
+8.333 ns with 22 ps to spare, three such attempts stopped at -0.376 ns, because what
+remained were wires that only placement can shorten (``runs/eco125.rst``). The layout
+therefore aims at the stepping's constraints from placement on: ``clk_dsp`` at 8.0 ns
+with 0.25 ns of setup uncertainty and the port budgets as shares of 8.0 ns
+(``constraints/func.sdc`` read with the period of 8.0 ns, then
+``constraints/func_eco125.sdc``). Every repair keeps its 0.3 ns of setup margin, which
+covers the 0.27 ns by which sign-off's extraction read run F's worst path slower than
+the flow's own, and the closure rounds size at 8.0 ns on sign-off's SPEF. Sign-off of
+the 120 MHz stepping, its constraints and its hand-off views stay at 8.333 ns.
+
+The margin costs area. Run AK ended at 64.0% of the core outside the macros, over the
+61 to 63% that the floorplan check holds, because the repairs at 8.0 ns rebuilt and
+upsized more logic than those of run Z (147,000 um2 of rebuilt cones in run AM, which
+differs from AK only in the price of area, against 88,000 um2 in run Z).
+
+Reset tree
+~~~~~~~~~~
+
+Macro rows 2 and 3 and row 4 split the core into three zones that a wire can only leave
+through a channel or the spine. The reset tree of run Z grouped its loads by distance
+alone, went from band A to band B and back, and its worst recovery path ran through 40
+buffers and about 10 mm of wire. The layout's crosstalk estimate also warned on its
+upper branches, at 0.70 to 0.81 of the supply. The tree of ``clk_dsp``'s reset is
+therefore built zone by zone (4,182 loads, in run AK 1,999 below the middle of rows 2
+and 3, 1,600 up to the middle of row 4 and 583 above), with leaves of at most 8 loads
+grouped within 150 um, ``buf_8`` and ``buf_16`` above them, and one ``buf_16`` beside
+the synchronizer for the three zones' roots. Design repair then puts repeaters on the
+long trunks from that buffer to the roots, after which every net of the tree is locked
+so that later repairs cannot string more buffers onto it, and the branches above the
+leaves are routed with twice the spacing. The scan_en tree is built the same way. The
+buffer of the ``dsp_rst_n`` pin starts as a ``buf_8``, but repair may change it.
