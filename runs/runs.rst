@@ -49,6 +49,34 @@ the units were still being committed, so each of them also took a newer RTL, and
 is the first on a committed RTL (6fbaa9c). Run E took 30 s because synthesis and the
 floorplan were reused. ``place_e.png`` shows run E.
 
+Runs AA to AN build the 120 MHz database with the layout aimed at 8.0 ns, so their
+slacks are at 8.0 ns: placement's estimate, the global route that the route stage
+judged, and the routed repair's extraction (``route_ak.rst``). Run AK is the database
+that the closure takes.
+
+===== ============= ===== ===== ===== ======== ===== =============
+Run   Stage reached Place GR    Route Over     Util. Record
+                    WNS   WNS   WNS   100% of
+                    (ns)  (ns)  (ns)  die
+===== ============= ===== ===== ===== ======== ===== =============
+AA    placement     +0.18 --    --    10.6%    --    route_ak.rst
+AB    placement     +0.22 --    --    4.1%     --    route_ak.rst
+AC    placement     +0.35 --    --    5.0%     --    route_ak.rst
+AD    placement     +0.34 --    --    12.0%    --    route_ak.rst
+AE    global route  +0.34 -1.92 --    4.7%     --    route_ak.rst
+AF1   global route  +0.34 -2.74 --    4.9%     --    route_ak.rst
+AF2   global route  +0.34 -2.81 --    9.5%     --    route_ak.rst
+AF3   global route  +0.27 -1.31 --    5.5%     --    route_ak.rst
+AF    finish        +0.27 -0.64 -0.25 5.5%     63.6% route_ak.rst
+AG    routed        +0.34 -2.81 -0.71 9.5%     --    route_ak.rst
+AH    global route  +0.27 -1.75 --    5.5%     --    route_ak.rst
+AJ    finish        +0.27 -0.64 -0.31 5.5%     63.6% route_ak.rst
+AK    finish        +0.31 +0.11 +0.31 9.2%     64.0% route_ak.rst
+AL    global route  +0.31 -3.72 --    --       --    route_ak.rst
+AM    finish        +0.28 -0.31 +0.32 --       63.9% route_ak.rst
+AN    finish        +0.31 -0.64 +0.21 9.2%     63.4% route_ak.rst
+===== ============= ===== ===== ===== ======== ===== =============
+
 Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 4
 threads, with the slacks of global route. A trial of run O past the gate of global
 route reached the finish in 340 s from the clock tree, with +0.34 ns of setup, +0.15 ns
