@@ -158,3 +158,79 @@ of the frozen design.
 |     |          | keeps.                             | block in 1,500 cycles to leave the | model test of the estimate |
 |     |          |                                    | job its time.                      | error                      |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
+
+Review of the floorplan for the 125 MHz margin
+-----------------------------------------------
+
+The datapath groups, the 8.0 ns aim of the layout and the zoned reset tree changed the
+floorplan, and they were reviewed before the database was closed by working concrete
+cases on the plan, the scripts and the first placements and global routes of run AF.
+The review found no fault in the groups' boxes and member counts, the members' positions
+after legalization (at most 8 um outside their boxes), the distance from the products to
+the adders (at least 186 um), the density of the spine, the reset tree's coverage of all
+4,182 reset pins, or the periods that each stage reads.
+
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| No. | Severity | Failing case                       | Fix                                | Covered by                 |
++=====+==========+====================================+====================================+============================+
+| F1  | high     | The changed flow stopped at the    | Placement density 0.66, repair     | runs AF3, AF and AK        |
+|     |          | route stage's gate: run AF1 read   | rounds taken back when they lose,  | (``route_ak.rst``)         |
+|     |          | -2.74 ns at global route on        | and the estimator's product        |                            |
+|     |          | ``u_bin.cycle`` to bank 2's read   | grouped in band B. Run AK read     |                            |
+|     |          | address, through cells in bands B  | +0.11 ns at global route and +0.31 |                            |
+|     |          | and C.                             | ns routed.                         |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F2  | medium   | The global-route repair loop kept  | Each round runs as a trial and a   | runs AF and AK             |
+|     |          | its worst round: AF2 read -2.24,   | round that loses setup is taken    |                            |
+|     |          | -1.01, then -2.81 ns and was       | back with its wiring.              |                            |
+|     |          | judged on the last.                |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F3  | medium   | At 8.0 ns utilization leaves the   | Not fixed. Run AK ends at 64.0%;   | floorplan check on runs AJ |
+|     |          | 61 to 63% window: 64.11% at AF2's  | recovery, a lower price of area    | to AN                      |
+|     |          | global route.                      | and a 0.2 ns routed margin left    |                            |
+|     |          |                                    | 63.4% at best. Listed in           |                            |
+|     |          |                                    | ``signoff/pending``.               |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F4  | medium   | The ``dsp_rst_n`` pin's ``buf_8``  | Not fixed; the warning stands at   | run AK                     |
+|     |          | is replaced by later repair, down  | 0.63 in run AK and is listed with  |                            |
+|     |          | to a ``buf_1``, and the crosstalk  | the tree's in ``route_ak.rst``.    |                            |
+|     |          | estimate still warns on the pin's  |                                    |                            |
+|     |          | net (0.62 to 0.64).                |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F5  | low      | The plan's zone split came from    | The plan gives run AK's split and  | specification, section     |
+|     |          | run AE, and the root ``buf_16``    | describes the trunk's repeaters.   | Floorplan                  |
+|     |          | drives one repeater, with the      |                                    |                            |
+|     |          | zones' roots 6 to 9 repeaters down |                                    |                            |
+|     |          | a shared trunk.                    |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F6  | low      | The plan allowed 0.80 ns of driver | The plan budgets the driver with   | specification, section     |
+|     |          | and wire before the adders; the    | its load and gives the smaller     | Floorplan; sign-off slack  |
+|     |          | worst placed ``p`` register needs  | cushion.                           | of run AK                  |
+|     |          | 1.19 ns, which leaves about 0.2    |                                    |                            |
+|     |          | ns, not 0.6 ns.                    |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F7  | low      | The spine's 1,170 tracks are raw   | The plan gives the usable tracks   | global route of runs AF1   |
+|     |          | width; the straps' via stacks      | and the crossing count.            | and AF2 (no overflow in    |
+|     |          | leave about 1,080 on Metal4 and    |                                    | the spine)                 |
+|     |          | 865 on Metal2, and about 1,160     |                                    |                            |
+|     |          | nets cross there.                  |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F8  | low      | Branch 1's box overlaps            | Not changed; no site lies in the   | run AK floorplan           |
+|     |          | ``u_wmem1``'s strip by 0.1 um and  | overlap.                           |                            |
+|     |          | the sum's box the weight memories' |                                    |                            |
+|     |          | halos by 0.05 um.                  |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F9  | low      | The route stage's stamp missed     | Added to the stamp.                | Makefile                   |
+|     |          | ``flow/buffer_trees.tcl``, which   |                                    |                            |
+|     |          | it now sources.                    |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F10 | low      | The plan said that repair buffers  | The reason for releasing the       | specification, section     |
+|     |          | join no group; the strips' groups  | groups is their area, as the plan  | Floorplan                  |
+|     |          | hold repair buffers.               | now says.                          |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
+| F11 | low      | One reset leaf spanned 216 um with | The plan says the leaves are       | run AF1                    |
+|     |          | its driver, over the stated 150    | grouped within 150 um. The dropped |                            |
+|     |          | um, and the router dropped the     | rule is not checked.               |                            |
+|     |          | double spacing on one reset        |                                    |                            |
+|     |          | branch.                            |                                    |                            |
++-----+----------+------------------------------------+------------------------------------+----------------------------+
