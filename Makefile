@@ -461,7 +461,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: close power-sources
 	signoff run signoff/hamadan_fde.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
-	$(MAKE) check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report equivalence $(CLOSED_CHECKS) || status=1; \
+	$(MAKE) -k check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report equivalence $(CLOSED_CHECKS) || status=1; \
 	exit $$status
 
 FORCE:
