@@ -66,6 +66,44 @@ The rounds below ran sign-off with ``--only slack,electrical,frozen`` (about 9
 minutes). The layout part of a round takes 3 to 9 minutes, and its netlist is proved
 equal to run Z's by the equivalence checker in 3 to 4 s.
 
+Rounds on run AK
+----------------
+
+Run AK is the database built with the layout aimed at 8.0 ns and closed by the three
+rounds of ``make close`` at 8.0 ns on sign-off's SPEF (``route_ak.rst``). It is the
+frozen database of the stepping from here on: the ``[frozen]`` table's
+``build/close/round_3/final.def`` now holds run AK's closed DEF, and the base has 190,868
+instances without fill, decaps and taps, which allows 5,726 touched. ``make slack125``
+on sign-off's SPEF of it reads no failing endpoint at 8.0 ns (setup WNS +0.011 ns,
+hold +0.281 ns at the slow corner and +0.043 ns at the fast one), against run Z's
+-0.311 ns, -10.52 ns and 126 endpoints.
+
+Round K1 is attempt B's round (``make eco125 eco125-equivalence ROUND=1
+ECO125_SIZE_REGISTERS=1``). Its sizing aims 50 ps past the constraints, where the base
+reads -0.039 ns and TNS -0.058 ns, and it found no size that gains without a loss in
+hold or room, so it changed no instance. Its netlist is therefore run AK's, and the
+equivalence checker proved it equal to the frozen netlist.
+
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
+         WNS slow TNS slow WNS slow WNS fast in round in total of base
+         (ns)     (ns)     (ns)     (ns)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+start    +0.011   0        +0.281   +0.043   --       --       --       --          PASS at 8.333
+K1       +0.012   0        +0.281   +0.054   0        0        0.00%    equivalent  slack passes;
+                                                                                    frozen refused
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+
+The start row is the flow's timer on sign-off's SPEF, and round K1's row is sign-off's
+whole run of the stepping's configuration with ``--record`` (``make eco125-signoff-full
+ROUND=1 ECO125_SIZE_REGISTERS=1 SIGNOFF_FLAGS=--record``). Its slack check passed every
+item at 8.0 ns and failed only on the pending row of round B1's miss, which no longer
+fails and was removed. Its frozen check refused to run, because the round's layout is the
+frozen layout itself (``frozen.start is the final layout itself``): a stepping that needs
+no change cannot be compared with its start. That item stays open in
+``signoff/pending`` as a fault of the command, and the count of touched instances stands
+in for it (``TOUCHED PASS 0 of at most 5726``) together with the proof.
+
 Rounds on run Z
 ---------------
 
