@@ -102,7 +102,13 @@ fails and was removed. Its frozen check refused to run, because the round's layo
 frozen layout itself (``frozen.start is the final layout itself``): a stepping that needs
 no change cannot be compared with its start. That item stays open in
 ``signoff/pending`` as a fault of the command, and the count of touched instances stands
-in for it (``TOUCHED PASS 0 of at most 5726``) together with the proof.
+in for it (``TOUCHED PASS 0 of at most 5726``) together with the proof. A second whole
+run of the configuration, with those rows in place and no flags, read::
+
+    SIGNOFF OPEN hamadan_fde_eco125 (not signed off): 30 passed; open: frozen; not applicable: rebuilt, levels, faults
+
+and its record check passed on all 54 figures. ``make handoff`` then wrote the
+stepping's views from round K1, with sign-off's SPEF of that run.
 
 Rounds on run Z
 ---------------
