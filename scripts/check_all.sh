@@ -48,12 +48,14 @@ beside=$!
 
 # The layout checks judge the routed design before the 120 MHz closure rounds, whose
 # sign-off runs would double CI's time: slack is judged on the closed database by
-# `make signoff`.
+# `make signoff`. So is sign-off's routing check, which routes nine tiles of the die
+# again one after the other (about 1,070 s of the 1,150 s that the layout group took in a clean
+# run of make check), so that CI of the new flow took 2,311 s with it.
 step layout make gds
 step floorplan make check-floorplan check-floorplan-damaged
 step early make early
 step signoff-layout signoff run signoff/hamadan_fde.toml -D layout=build/finish \
-    --only placement,macros,grid,routing,antenna,electrical,sdc,constrained,exceptions \
+    --only placement,macros,grid,antenna,electrical,sdc,constrained,exceptions \
     --out build/signoff_layout
 step scan-shift make scan-shift scan-shift-broken
 step xcheck make xcheck-rtl xcheck-netlist xcheck-broken
