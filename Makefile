@@ -159,18 +159,33 @@ $(CLOSE_DIR)/signoff_$(1)/report.json: $(CLOSE_DIR)/signoff_$(1).sha256
 	python3 scripts/close_status.py $(CLOSE_DIR)/signoff_$(1)
 endef
 
+# Every round of the closure balances the clock taps again on the routed wires
+# (CLOSE_BALANCE=1, flow/timing_eco.tcl), which brought run AQ's skew to 0.553 ns from
+# run AK's 0.657. Two options stay off (runs/close_ao.rst). CLOSE_RESET_REPEATERS=1 gives
+# the reset tree's repeaters larger sizes in round 1, which took the crosstalk estimate's
+# worst branch net in run AO from 0.67 to only 0.65 of the supply. The rounds named in
+# CLOSE_RECOVER_ROUNDS give area back on paths with slack and size nothing for setup:
+# with rounds 1 and 2 recovering (run AO) the sizing of the later rounds had its nets
+# detoured by up to 267 um, and sign-off fell from +0.18 to -0.25 ns.
+CLOSE_BALANCE ?= 1
+CLOSE_RESET_REPEATERS ?= 0
+CLOSE_RECOVER_ROUNDS ?=
+close_options = BALANCE_TAPS=$(CLOSE_BALANCE) \
+    RESET_REPEATERS=$(if $(filter 1,$(1)),$(CLOSE_RESET_REPEATERS),0) \
+    RECOVER_AREA=$(if $(filter $(1),$(CLOSE_RECOVER_ROUNDS)),1,0)
+
 # $(1) round, $(2) the round before
 define close_round
 $(CLOSE_DIR)/round_$(1)/inputs.sha256: $(CLOSE_DIR)/signoff_$(2)/report.json FORCE
 	$$(call stamp,$$@,$(call close_layout,$(2))/final.odb $(CLOSE_DIR)/signoff_$(2).sha256 \
 	    flow/timing_eco.tcl flow/signoff_session.tcl $(FLOW_COMMON),SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT) \
-	    CLK_DSP_PERIOD=$(CLOSE_PERIOD))
+	    CLK_DSP_PERIOD=$(CLOSE_PERIOD) $(call close_options,$(1)))
 
 $(CLOSE_DIR)/round_$(1)/final.odb $(CLOSE_DIR)/round_$(1)/final.def $(CLOSE_DIR)/round_$(1)/final.v &: \
         $(CLOSE_DIR)/round_$(1)/inputs.sha256
 	IN_DB=$(call close_layout,$(2))/final.odb SPEF_DIR=$(CLOSE_DIR)/signoff_$(2)/parasitics \
 	    OUT_DIR=$(CLOSE_DIR)/round_$(1) SIZE_REGISTERS=1 SKEW_TAPS=1 ROUND_LIMIT=$(CLOSE_ROUND_LIMIT) \
-	    CLK_DSP_PERIOD=$(CLOSE_PERIOD) EXTRA_SDC=constraints/func_eco125.sdc \
+	    CLK_DSP_PERIOD=$(CLOSE_PERIOD) EXTRA_SDC=constraints/func_eco125.sdc $(call close_options,$(1)) \
 	    $(LAYOUT) flow/timing_eco.tcl > $(CLOSE_DIR)/round_$(1)/eco.log 2>&1 \
 	    || { tail -20 $(CLOSE_DIR)/round_$(1)/eco.log; false; }
 	grep -E '^(kept|sized|limits|changed)' $(CLOSE_DIR)/round_$(1)/eco.log

@@ -1,6 +1,9 @@
 # One round of a timing ECO on a routed hamadan_fde database, sized on sign-off's SPEF
 # of the round before. It serves the closure at 120 MHz, which may also resize
-# registers (SIZE_REGISTERS=1), and the 125 MHz stepping, which may not.
+# registers (SIZE_REGISTERS=1), delay clock taps for setup (SKEW_TAPS=1) and balance
+# them again (BALANCE_TAPS=1), and the 125 MHz stepping, which may do none of these.
+# Two more steps of the closure are options that the database does not use: larger
+# reset repeaters (RESET_REPEATERS=1) and area recovery (RECOVER_AREA=1).
 
 source flow/settings.tcl
 
@@ -10,6 +13,9 @@ source flow/signoff_session.tcl
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 set size_registers [expr {[info exists env(SIZE_REGISTERS)] && $env(SIZE_REGISTERS) eq "1"}]
+set balancing [expr {[info exists env(BALANCE_TAPS)] && $env(BALANCE_TAPS) eq "1"}]
+set reset_repeaters [expr {[info exists env(RESET_REPEATERS)] && $env(RESET_REPEATERS) eq "1"}]
+set recovering [expr {[info exists env(RECOVER_AREA)] && $env(RECOVER_AREA) eq "1"}]
 
 # The clock tree and the macros stay as they are, so every cell and net of the clock
 # network is kept from repair. Registers are kept from repair too unless they may be
@@ -87,12 +93,19 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew ca
 # Sizing a cell keeps its nets' extracted wires, so the sizing below is timed as sign-off
 # times it. Buffers and moved cells get new wires, which the next extraction reads, so
 # the repairs aim 50 ps past the target to leave room for them.
-set eco_setup_margin 0.05
+# A round of the 125 MHz stepping may aim further (SETUP_MARGIN).
+set eco_setup_margin [expr {[info exists env(SETUP_MARGIN)] ? $env(SETUP_MARGIN) : 0.05}]
 
 # A size is taken only while hold stays at 0.04 ns or more at both corners, near the
 # 0.05 ns that the 120 MHz database has at the fast corner. At 0.02 ns the third trial
 # round gave sign-off's fast corner exactly 0.020 ns of hold.
 set eco_hold_floor 0.04
+
+# The closure balances the taps again on the routed wires until clk_dsp's sinks, the SRAM
+# clock pins with their lead among them, spread over no more than this, as the project's
+# clock report reads them. It leaves 0.1 ns of the specification's 0.6 ns for the rounds
+# after and for steps that come out longer than clock_delay_step.
+set clock_routed_skew 0.5
 set round_limit $env(ROUND_LIMIT)
 set eco_sized {}
 
@@ -469,10 +482,9 @@ proc drives_clock {inst} {
     }
 }
 
-# the data pins of the sinks below a clock net, {inputs outputs}
-proc clock_sink_pins {net} {
-    set inputs {}
-    set outputs {}
+# the sinks below a clock net: registers, clock gates' loads and macros
+proc clock_sinks {net} {
+    set sinks {}
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
@@ -484,19 +496,29 @@ proc clock_sink_pins {net} {
             set below [drives_clock $inst]
             if {$below ne ""} {
                 lappend nets $below
+            } else {
+                lappend sinks $inst
+            }
+        }
+    }
+    return $sinks
+}
+
+# the data pins of the sinks below a clock net, {inputs outputs}
+proc clock_sink_pins {net} {
+    set inputs {}
+    set outputs {}
+    foreach inst [clock_sinks $net] {
+        foreach data [$inst getITerms] {
+            set data_net [$data getNet]
+            if {$data_net eq "NULL" || [$data_net getSigType] in {POWER GROUND CLOCK}} {
                 continue
             }
-            foreach data [$inst getITerms] {
-                set data_net [$data getNet]
-                if {$data_net eq "NULL" || [$data_net getSigType] in {POWER GROUND CLOCK}} {
-                    continue
-                }
-                set name [string map {[ \\[ ] \\]} [$inst getName]/[[$data getMTerm] getName]]
-                if {[$data isOutputSignal]} {
-                    lappend outputs [get_pins $name]
-                } else {
-                    lappend inputs [get_pins $name]
-                }
+            set name [string map {[ \\[ ] \\]} [$inst getName]/[[$data getMTerm] getName]]
+            if {[$data isOutputSignal]} {
+                lappend outputs [get_pins $name]
+            } else {
+                lappend inputs [get_pins $name]
             }
         }
     }
@@ -512,48 +534,316 @@ proc worst_through {direction pins side scene} {
 # mean clock arrival is 1.008 ns fast against 2.199 ns slow).
 set fast_stage_share 0.5
 
+# The tap that a clock pin of clk_dsp hangs from: the trunk buffer above its leaf
+# buffers, found by walking up the clock nets
+set tap_pattern {^clock_(free|gate[0-9]+)_band[0-9]+_(tap|early)[0-9]*$}
+set tap_of_net {}
+proc tap_of {pin} {
+    set net [$pin getNet]
+    set seen {}
+    while {$net ne "NULL"} {
+        set name [$net getName]
+        if {[dict exists $::tap_of_net $name]} {
+            set tap [dict get $::tap_of_net $name]
+            break
+        }
+        lappend seen $name
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set tap ""
+            break
+        }
+        set inst [$driver getInst]
+        if {[regexp $::tap_pattern [$inst getName]]} {
+            set tap [$inst getName]
+            break
+        }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+                set net [$input getNet]
+            }
+        }
+        set tap ""
+    }
+    foreach name $seen {
+        dict set ::tap_of_net $name $tap
+    }
+    return $tap
+}
+
+# Late arrival of every clk_dsp sink, register or SRAM clock pin, by tap: {tap {arrival ...}}
+proc sink_arrivals {} {
+    set by_tap {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk_dsp"} {
+            continue
+        }
+        dict lappend by_tap [tap_of [sta::sta_to_db_pin $pin]] [get_property $pin arrival_max_rise]
+    }
+    return $by_tap
+}
+
+proc clock_spread {by_tap} {
+    set all [concat {*}[dict values $by_tap]]
+    list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]
+}
+
+# The delay stages in front of a tap, the nearest first
+proc tap_stages {tap} {
+    set stages {}
+    set inst $tap
+    while 1 {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set stage [$driver getInst]
+        if {[[$stage getMaster] getName] ne $::clock_delay_buffer
+            || [string first [$tap getName]_ [$stage getName]] != 0} {
+            break
+        }
+        lappend stages $stage
+        set inst $stage
+    }
+    return $stages
+}
+
+# Takes a delay stage out of its chain: its load takes over its input net, whose wires
+# are laid anew.
+proc remove_stage {tap stage} {
+    set output [[$stage findITerm X] getNet]
+    set input [[$stage findITerm A] getNet]
+    set load [lindex [lmap pin [$output getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+    foreach object [list $stage [$load getInst] $output $input] {
+        $object setDoNotTouch 0
+    }
+    foreach net [list $output $input] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "clock balance: [$tap getName] loses [$stage getName]"
+    set index [lsearch -exact $::held $stage]
+    if {$index >= 0} {
+        set ::held [lreplace $::held $index $index]
+    }
+    $load disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    $load connect $input
+    [$load getInst] setDoNotTouch 1
+    $input setDoNotTouch 1
+}
+
+# A delay buffer at a tap's place and the clock net that it is to drive: {buffer net}
+proc new_stage {tap name} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_delay_buffer] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    $net setNonDefaultRule [$::block findNonDefaultRule clock_trunk]
+    $buffer setLocation {*}[$tap getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set ::skew_buffers $name 1
+    list $buffer $net
+}
+
+# Puts one more delay stage in front of a tap. The tap and its input net are kept from
+# repair, so they are opened for the edit.
+proc insert_stage {tap name} {
+    set pin [$tap findITerm A]
+    set input [$pin getNet]
+    lassign [new_stage $tap $name] buffer net
+    $tap setDoNotTouch 0
+    $input setDoNotTouch 0
+    [$buffer findITerm A] connect $input
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm X] connect $net
+    foreach object [list $tap $input $buffer $net] {
+        $object setDoNotTouch 1
+    }
+}
+
+# Whether every sink below a tap is an SRAM clock pin
+proc tap_has_only_macros {tap} {
+    foreach inst [clock_sinks [[$tap findITerm X] getNet]] {
+        if {![[$inst getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Puts a delay stage behind a tap of SRAMs, between it and their clock pins, so that the
+# band's shared net in front of the tap keeps its wires: only the tap's own short net and
+# the stage's new one are routed again. Stages in front of early taps, on the shared
+# nets, had those nets laid anew in run AO (band 1's 2,658 um came back 238 um longer),
+# which moved the other SRAMs of the bands and cost up to 0.10 ns of hold at their
+# inputs at the fast corner.
+proc insert_stage_after {tap name} {
+    set output [[$tap findITerm X] getNet]
+    lassign [new_stage $tap $name] buffer net
+    $output setDoNotTouch 0
+    if {[$output getWire] ne "NULL"} {
+        odb::dbWire_destroy [$output getWire]
+    }
+    foreach pin [$output getITerms] {
+        if {[$pin isInputSignal]} {
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    foreach object [list $output $buffer $net] {
+        $object setDoNotTouch 1
+    }
+}
+
+# Setup and hold of the paths that a tap's registers capture and launch:
+# {capture_setup launch_setup capture_hold_slow capture_hold_fast}
+proc tap_slacks {tap} {
+    lassign [clock_sink_pins [[$tap findITerm X] getNet]] inputs outputs
+    list [worst_through -to $inputs max slow] [worst_through -from $outputs max slow] \
+        [worst_through -to $inputs min slow] [worst_through -to $inputs min fast]
+}
+
+proc balance_taps {} {
+    # Balance of the taps on the routed wires. The tree's balance (flow/cts.tcl) is made
+    # on placement estimates, and on run AK's routed wires band 0's taps ended up to
+    # 0.15 ns earlier than those estimates and band 2's up to 0.15 ns later, so that
+    # clk_dsp's sinks spread over 0.657 ns, over the specification's 0.6. While they
+    # spread over clock_routed_skew, the tap of the latest sink loses one delay stage,
+    # which takes clock_delay_step off each of its sinks, or else the tap of the earliest
+    # sink gains one behind it if it clocks SRAMs alone; the reset synchronizer's early
+    # tap keeps its lead on the reset tree. The first stage of a chain, on the band's
+    # shared net, stays. A tap loses a stage only if the paths that its registers capture
+    # have the step to spare beyond the round's margin, and gains one only if the reads
+    # that its SRAMs launch have it to spare and their inputs meet hold with the later
+    # clock, counted in full at the fast corner too. The slacks are sign-off's, on its
+    # SPEF. The arrivals are read as the project's clock report reads them, on the flow's
+    # own extraction: sign-off's SPEF read run AO's SRAM clock pins 0.2 ns later than
+    # that and one gated tap of band 2 only 0.07 ns later, so that a balance on the SPEF
+    # foresaw 0.56 ns where the report then read 0.645 ns. The stages are counted on
+    # those arrivals, since the nets that an edit changes are timed on estimates until
+    # the next extraction. The hold repair at the end of the round mends the paths that
+    # an earlier clock shortens.
+    extract_parasitics -for_timing -ext_model_file $::extraction_rules
+    set by_tap [sink_arrivals]
+    read_parasitics
+    set moves {}
+    set slacks {}
+    set sram_taps {}
+    for {set step 0} {$step < 16} {incr step} {
+        lassign [clock_spread $by_tap] earliest latest
+        if {$latest - $earliest <= $::clock_routed_skew} {
+            break
+        }
+        set late_tap ""
+        set early_tap ""
+        dict for {tap arrivals} $by_tap {
+            if {[tcl::mathfunc::max {*}$arrivals] == $latest} {
+                set late_tap $tap
+            }
+            if {[tcl::mathfunc::min {*}$arrivals] == $earliest} {
+                set early_tap $tap
+            }
+        }
+        foreach tap [list $late_tap $early_tap] {
+            if {$tap ne "" && ![dict exists $slacks $tap]} {
+                dict set slacks $tap [tap_slacks [$::block findInst $tap]]
+                dict set moves $tap 0
+                dict set sram_taps $tap [tap_has_only_macros [$::block findInst $tap]]
+            }
+        }
+        set moved ""
+        if {$late_tap ne ""} {
+            set done [dict get $moves $late_tap]
+            lassign [dict get $slacks $late_tap] capture launch
+            if {$done >= 0 && [llength [tap_stages [$::block findInst $late_tap]]] > $done + 1
+                && $capture - ($done + 1) * $::clock_delay_step >= $::eco_setup_margin} {
+                dict set moves $late_tap [expr {$done + 1}]
+                dict set by_tap $late_tap [lmap arrival [dict get $by_tap $late_tap] {expr {$arrival - $::clock_delay_step}}]
+                set moved $late_tap
+            }
+        }
+        if {$moved eq "" && $early_tap ne "" && [dict get $sram_taps $early_tap]} {
+            set done [expr {-[dict get $moves $early_tap]}]
+            lassign [dict get $slacks $early_tap] capture launch hold_slow hold_fast
+            set later [expr {($done + 1) * $::clock_delay_step}]
+            if {$done >= 0 && $launch - $later >= $::eco_setup_margin
+                && $hold_slow - $later >= $::eco_hold_floor && $hold_fast - $later >= $::eco_hold_floor} {
+                dict set moves $early_tap [expr {-($done + 1)}]
+                dict set by_tap $early_tap [lmap arrival [dict get $by_tap $early_tap] {expr {$arrival + $::clock_delay_step}}]
+                set moved $early_tap
+            }
+        }
+        if {$moved eq ""} {
+            puts [format "clock balance: stops at %.3f ns below %s and %.3f ns below %s, which cannot move: %s and %s" \
+                $latest [expr {$late_tap eq "" ? "no tap" : $late_tap}] $earliest [expr {$early_tap eq "" ? "no tap" : $early_tap}] \
+                [expr {$late_tap eq "" ? "-" : [dict get $slacks $late_tap]}] [expr {$early_tap eq "" ? "-" : [dict get $slacks $early_tap]}]]
+            break
+        }
+    }
+    set out 0
+    set in 0
+    dict for {name count} $moves {
+        set tap [$::block findInst $name]
+        for {set i 0} {$i < $count} {incr i} {
+            remove_stage $tap [lindex [tap_stages $tap] 0]
+            incr out
+        }
+        for {set i 0} {$i < -$count} {incr i} {
+            insert_stage_after $tap ${name}_balance$i
+            puts "clock balance: $name gains ${name}_balance$i"
+            incr in
+        }
+    }
+    lassign [clock_spread $by_tap] earliest latest
+    puts [format "clock balance: %d delay stages taken out, %d put in; clk_dsp sinks foreseen from %.3f to %.3f ns, skew %.3f ns" \
+        $out $in $earliest $latest [expr {$latest - $earliest}]]
+
+    # the foreseen latest arrival of each tap's sinks, and of all
+    set ::tap_latest {}
+    dict for {tap arrivals} $by_tap {
+        dict set ::tap_latest $tap [tcl::mathfunc::max {*}$arrivals]
+    }
+    set ::latest_sink $latest
+}
+
 if {[info exists env(SKEW_TAPS)] && $env(SKEW_TAPS) eq "1"} {
+    set tap_latest {}
+    if {$balancing} {
+        balance_taps
+    }
+    # Useful skew below keeps within the balanced spread: a tap may end one stage later
+    # only if its sinks then still end before the latest sink. A stage can come out
+    # longer than clock_delay_step (0.2 ns in front of a gated tap of band 2 in run AO,
+    # whose new net was 114 um long); the next round's balance then sees it.
+
     set listing [open $reports/skew.txt w]
-    set rule [$block findNonDefaultRule clock_trunk]
+    set useful 0
     foreach tap [$block getInsts] {
         if {![regexp {_tap[0-9]+$} [$tap getName]] || [[$tap getMaster] getName] ne $clock_trunk_buffer} {
             continue
         }
-        lassign [clock_sink_pins [[$tap findITerm X] getNet]] inputs outputs
-        set capture_setup [worst_through -to $inputs max slow]
-        set launch_setup [worst_through -from $outputs max slow]
-        set hold_slow [worst_through -to $inputs min slow]
-        set hold_fast [worst_through -to $inputs min fast]
+        lassign [tap_slacks $tap] capture_setup launch_setup hold_slow hold_fast
+        set room_in_skew [expr {!$balancing || ([dict exists $tap_latest [$tap getName]]
+            && [dict get $tap_latest [$tap getName]] + $clock_delay_step <= $latest_sink)}]
         set taken [expr {$capture_setup < 0 && $launch_setup >= $clock_delay_step + $eco_setup_margin
-                         && $hold_slow >= $clock_delay_step && $hold_fast >= $clock_delay_step * $fast_stage_share}]
+                         && $hold_slow >= $clock_delay_step && $hold_fast >= $clock_delay_step * $fast_stage_share
+                         && $room_in_skew}]
         puts $listing [format "%-32s capture setup %+.3f launch setup %+.3f capture hold %+.3f slow %+.3f fast %s" \
             [$tap getName] $capture_setup $launch_setup $hold_slow $hold_fast [expr {$taken ? "one stage later" : ""}]]
-        if {!$taken} {
-            continue
+        if {$taken} {
+            insert_stage $tap [$tap getName]_skew
+            incr useful
         }
-        # the tap and its input net are kept from repair, so they are opened for the edit
-        set pin [$tap findITerm A]
-        set input [$pin getNet]
-        set name [$tap getName]_skew
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        $net setNonDefaultRule $rule
-        $buffer setLocation {*}[$tap getLocation]
-        $buffer setPlacementStatus PLACED
-        $tap setDoNotTouch 0
-        $input setDoNotTouch 0
-        [$buffer findITerm A] connect $input
-        $pin disconnect
-        $pin connect $net
-        [$buffer findITerm X] connect $net
-        foreach object [list $tap $input $buffer $net] {
-            $object setDoNotTouch 1
-        }
-        dict set skew_buffers $name 1
     }
     close $listing
-    puts "useful skew: [dict size $skew_buffers] taps one delay stage later"
+    puts "useful skew: $useful taps one delay stage later"
 }
 build_rows
 
@@ -599,19 +889,196 @@ proc mend_limits {} {
     }
     puts "limits: [llength [limit_violations]] drivers still over, [dict size $::eco_sized] cells sized"
 }
+
+# Area recovery (RECOVER_AREA=1, the first two closure rounds, which size nothing else). Placement and routing aim at
+# 8.0 ns with a margin for the wires to come, and leave cells sized for paths that then
+# gained slack: run AK ended at 64.0% of the core, over the floorplan's 63%, and the
+# layout tool's own recovery gave nothing back on a design that meets its target. On
+# sign-off's SPEF, each cell whose outputs have recover_slack of setup slack at the slow
+# corner or more takes the next smaller size of its function, all at once. The smaller
+# size is taken back on every path that then ends under recover_floor, on every path that
+# ends under the hold floor at either corner, and at every driver over a limit, until
+# none of these is left; a second pass then goes one size further. Registers, clock cells
+# and the drivers of long nets keep their sizes. A smaller cell keeps its pins' places
+# closely, so its wires stay as extracted. On run AK's routed design, at 0.5 and 0.15 ns
+# one pass gave 12,500 um2 back, at 0.3 and 0.1 ns 16,100 um2; run AO, routed with less
+# margin, gave 6,800 um2 at 0.3 and 0.1 ns. The next extraction, which times the nets
+# that the smaller cells changed, is the closure's next round, which recovers once more.
+set recover_slack 0.2
+set recover_floor 0.1
+set recovered {}
+
+# The worst setup slack at a cell's outputs
+proc output_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc cell_named {name} {
+    get_cells -quiet [string map {[ \\[ ] \\]} $name]
+}
+
+proc take_back {names} {
+    set count 0
+    foreach name $names {
+        if {[dict exists $::recovered $name]} {
+            replace_cell [cell_named $name] [dict get $::recovered $name]
+            dict unset ::recovered $name
+            incr count
+        }
+    }
+    return $count
+}
+
+# the cells along the worst path of each end under a slack
+proc cells_on_paths {side scene floor} {
+    set names {}
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $floor] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[string match */* [get_full_name $pin]]} {
+                lappend names [get_full_name [get_property $pin instance]]
+            }
+        }
+    }
+    return $names
+}
+
+proc recover_area {pass} {
+    lassign [timing_state] wns tns hold
+    set hold_floor [expr {min($::eco_hold_floor, $hold)}]
+    set area 0.0
+    set trial {}
+    foreach db_inst [$::block getInsts] {
+        set name [$db_inst getName]
+        if {[is_fill $db_inst] || [$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]
+            || [dict exists $::register_names $name] || [dict exists $::on_long_net $name]} {
+            continue
+        }
+        set inst [cell_named $name]
+        if {$inst eq "" || ![sizable $inst] || [output_slack $inst] < $::recover_slack} {
+            continue
+        }
+        set smaller [lindex [smaller_cells $inst] 0]
+        if {$smaller ne ""} {
+            dict set trial $name [get_name [get_property $inst liberty_cell]]
+            replace_cell $inst $smaller
+        }
+    }
+    puts "area recovery, pass $pass: [dict size $trial] cells one size smaller"
+    # what take_back undoes is this pass's step alone
+    set earlier $::recovered
+    set ::recovered $trial
+    for {set round 1} {$round <= 20} {incr round} {
+        set back [take_back [cells_on_paths max slow $::recover_floor]]
+        foreach scene {slow fast} {
+            incr back [take_back [cells_on_paths min $scene $hold_floor]]
+        }
+        incr back [take_back [limit_violations]]
+        puts "area recovery, pass $pass, round $round: $back taken back"
+        if {$back == 0} {
+            break
+        }
+    }
+    dict for {name original} $::recovered {
+        set inst [cell_named $name]
+        set cell [get_property $inst liberty_cell]
+        set area [expr {$area + [get_property [lindex [get_lib_cells */$original] 0] area] - [get_property $cell area]}]
+        take_room $inst [get_name $cell] shift
+        if {![dict exists $earlier $name]} {
+            dict set earlier $name $original
+        }
+    }
+    puts [format "area recovery, pass %d: %d cells kept smaller, %.0f um2; setup WNS %.4f TNS %.4f, hold %.4f" \
+        $pass [dict size $::recovered] $area {*}[timing_state]]
+    set ::recovered $earlier
+}
+if {$recovering} {
+    recover_area 1
+    recover_area 2
+}
+
+# Repeaters of the reset tree (RESET_REPEATERS=1). The layout tool's crosstalk estimate warned
+# on the reset branches of every routed run, and on run AO's routed design the nets that
+# it named were all branch nets behind a repeater that design repair had put in before the
+# branches were kept from repair: a buf_1 at the end of 208 to 235 um of wire (0.65 to
+# 0.67 of the supply), and a buf_4 at the end of 504 um (0.64). Each repeater on a
+# branch net (those with the reset's spacing rule) is given at least reset_repeater, and
+# reset_long_repeater where its net has over reset_long_wire of wire; the tree's own
+# buffers are sized by the tree.
+set reset_repeater sg13g2_buf_4
+set reset_long_repeater sg13g2_buf_8
+set reset_long_wire 400
+proc strengthen_reset_repeaters {} {
+    set rule [$::block findNonDefaultRule reset_spacing]
+    if {$rule eq "NULL"} {
+        error "no net has the reset's spacing rule"
+    }
+    set units [$::block getDbUnitsPerMicron]
+    set sized 0
+    set branches 0
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] ne $rule} {
+            continue
+        }
+        incr branches
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+            continue
+        }
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($units)}]
+        set want [expr {$length > $::reset_long_wire ? $::reset_long_repeater : $::reset_repeater}]
+        set inst [cell_named [[$driver getInst] getName]]
+        set cell [get_property $inst liberty_cell]
+        set target [lindex [get_lib_cells */$want] 0]
+        if {[get_property $cell area] >= [get_property $target area]} {
+            continue
+        }
+        set place [room $inst [cell_width $want]]
+        if {$place eq ""} {
+            puts "reset repeater: no room for $want at [get_full_name $inst]"
+            continue
+        }
+        replace_cell $inst $want
+        take_room $inst $want $place
+        dict set ::eco_sized [get_full_name $inst] $want
+        incr sized
+    }
+    puts "reset repeaters: $sized of the drivers of $branches branch nets made larger"
+}
+if {$reset_repeaters} {
+    strengthen_reset_repeaters
+}
+
 mend_limits
 
 # Setup by class, with the setup uncertainty raised by the margin while the cells are
 # sized: the read-back, the lane multipliers, SRAM reads, ports, then the rest. The
 # uncertainty returns to that of constraints/func_eco125.sdc after.
+#
+# A round that recovers area sizes nothing for setup: its recovery, and in round 1 the
+# reset repeaters and the tap balance, change some 2,000 cells and 4,300 nets, and in
+# run AO the sizing of such a round, timed on SPEF that those reroutes then made stale,
+# left sign-off 0.29 ns short at 8.0 ns on a lane multiplier that had missed by
+# 0.01 ns. Sizing starts once recovery is over, on the SPEF of the changed layout.
 set setup_uncertainty 0.25
-set_clock_uncertainty -setup [expr {$setup_uncertainty + $eco_setup_margin}] [get_clocks clk_dsp]
-foreach pass {1 2} {
-    foreach class {read-back multipliers "SRAM read" ports others} {
-        size_class $class
+if {!$recovering} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $eco_setup_margin}] [get_clocks clk_dsp]
+    foreach pass {1 2} {
+        foreach class {read-back multipliers "SRAM read" ports others} {
+            size_class $class
+        }
     }
+    set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
 }
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk_dsp]
 
 # Buffering (REPAIR_BUFFERS=1). Sizing leaves the long wires of the failing paths as
 # they are, so the layout's own repair may then split them and size further, with no
@@ -653,8 +1120,16 @@ foreach name [dict keys $start] {
         incr removed
     }
 }
-if {[dict size $changed] + $removed > $round_limit} {
-    error "the repairs changed [expr {[dict size $changed] + $removed}] instances, over the round's $round_limit"
+# The cells that the area recovery made smaller do not count against the round's limit.
+set repaired $removed
+dict for {name kind} $changed {
+    if {$kind ne "resized" || ![dict exists $recovered $name] || [dict exists $eco_sized [get_full_name [cell_named $name]]]} {
+        incr repaired
+    }
+}
+puts "round limit: $repaired instances counted, [dict size $recovered] made smaller besides"
+if {$repaired > $round_limit} {
+    error "the repairs changed $repaired instances, over the round's $round_limit"
 }
 
 # New and resized cells are legalized, and their neighbours give way within the room
