@@ -857,7 +857,31 @@ the 120 MHz stepping, its constraints and its hand-off views stay at 8.333 ns.
 The margin costs area. Run AK ended at 64.0% of the core outside the macros, over the
 61 to 63% that the floorplan check holds, because the repairs at 8.0 ns rebuilt and
 upsized more logic than those of run Z (147,000 um2 of rebuilt cones in run AM, which
-differs from AK only in the price of area, against 88,000 um2 in run Z).
+differs from AK only in the price of area, against 88,000 um2 in run Z). It can be
+closed on this base at the price of the stepping's slack (``runs/close_ao.rst``, run AO):
+routing with 0.2 ns of margin and giving area back in the closure's first two rounds
+(cells with 0.2 ns of slack at 8.0 ns take the next smaller size) brought utilization to
+63.0%, but the sizing of the later rounds then had its nets detoured by up to 267 um and
+ended at -0.25 ns at 8.333 ns. The 125 MHz stepping is the job of this base, so the
+utilization of 64.0% stays listed.
+
+Clock balance on the routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree balances its taps on placement estimates (``runs/clock_tree.rst``), with
+the SRAMs' and the reset synchronizer's taps 0.3 ns ahead of the latest register. On
+run AK's routed wires band 0's taps ended up to 0.15 ns earlier than estimated and band
+2's up to 0.15 ns later, so that the sinks spread over 0.657 ns, over the 0.6 ns asked.
+Every closure round therefore balances the taps again before it repairs anything. While
+the sinks, as the project's clock report reads them, spread over 0.5 ns, the tap of the
+latest sink loses a delay stage (0.11 ns at the slow corner) if the paths into its
+registers have that and 50 ps to spare on sign-off's SPEF, or else the tap of the
+earliest SRAMs gains one behind it if their reads have that to spare and their inputs
+still meet hold at both corners. The first stage of each chain and the synchronizer's
+tap stay, so that the bands' shared trunk nets keep their wires. The closure's useful
+skew may still delay a tap by one stage for setup, where its sinks then still end
+before the latest sink: in run AQ it delays lane 1's multiplier captures, as in run AK,
+and the skew comes to 0.553 ns.
 
 Reset tree
 ~~~~~~~~~~

@@ -66,13 +66,56 @@ The rounds below ran sign-off with ``--only slack,electrical,frozen`` (about 9
 minutes). The layout part of a round takes 3 to 9 minutes, and its netlist is proved
 equal to run Z's by the equivalence checker in 3 to 4 s.
 
+Rounds on run AQ
+----------------
+
+Run AQ is run AK's routed layout closed by the closure that balances the clock taps
+again on the routed wires (``close_ao.rst``), and the frozen database of the stepping
+from here on: ``build/close/round_3/final.def`` holds its closed DEF, and the base has
+190,871 instances without fill, decaps and taps, which allows 5,726 touched. ``make
+slack125`` on sign-off's SPEF of it reads no failing endpoint at 8.0 ns: setup WNS
++0.020 ns, hold +0.183 ns at the slow corner and +0.042 ns at the fast one.
+
+Round Q1 is the round that ``make signoff-125`` builds (``ROUND=1
+ECO125_SIZE_REGISTERS=1``). Its sizing aims 50 ps past the constraints, where the base
+reads -0.030 ns, found no size that gains, and changed no instance (``TOUCHED PASS 0 of
+at most 5726``). Its netlist is run AQ's, and the equivalence checker proved it equal to
+the frozen netlist (exit 0).
+
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
+         WNS slow TNS slow WNS slow WNS fast in round in total of base
+         (ns)     (ns)     (ns)     (ns)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+start    +0.020   0        +0.183   +0.042   --       --       --       --          PASS at 8.333
+Q1       +0.022   0        +0.182   +0.041   0        0        0.00%    equivalent  slack passes;
+                                                                                    frozen refused
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+
+The start row is the flow's timer on sign-off's SPEF, and round Q1's row is sign-off's
+whole run of the stepping's configuration with ``--record`` (``make eco125-signoff-full
+ROUND=1 ECO125_SIZE_REGISTERS=1 SIGNOFF_FLAGS=--record``), which read SIGNOFF OPEN, 29
+checks passed, open only on frozen; setup at the typical and fast corners +1.636 and
++2.502 ns. As on round K1, sign-off's
+frozen check cannot judge a round that equals its frozen database, and that item stays
+open in ``signoff/pending`` with the count of touched instances and the proof standing
+in.
+
+One more round was tried on run AK to give the frozen check a change to judge: round M1,
+the same sizing aimed at 0.1 ns past the constraints (``SETUP_MARGIN=0.1`` to
+``flow/timing_eco.tcl``). It resized 30 cells, moved 369 neighbours (399 touched, 0.21%),
+and sign-off's frozen check passed on it (8 of 8 items). Its slack check failed: the
+reroute of the resized cells' nets took lane 1's multiplier path from
+``u_twiddle_rom.wr[1]`` to ``u_multiplier.re_re[28]`` from +0.011 ns to -0.020 ns at
+8.0 ns (``signoff run ... --only slack,frozen``). Round M1 was dropped.
+
 Rounds on run AK
 ----------------
 
 Run AK is the database built with the layout aimed at 8.0 ns and closed by the three
-rounds of ``make close`` at 8.0 ns on sign-off's SPEF (``route_ak.rst``). It is the
-frozen database of the stepping from here on: the ``[frozen]`` table's
-``build/close/round_3/final.def`` now holds run AK's closed DEF, and the base has 190,868
+rounds of ``make close`` at 8.0 ns on sign-off's SPEF (``route_ak.rst``). It was the
+frozen database of the stepping until run AQ: the ``[frozen]`` table's
+``build/close/round_3/final.def`` then held run AK's closed DEF, and the base had 190,868
 instances without fill, decaps and taps, which allows 5,726 touched. ``make slack125``
 on sign-off's SPEF of it reads no failing endpoint at 8.0 ns (setup WNS +0.011 ns,
 hold +0.281 ns at the slow corner and +0.043 ns at the fast one), against run Z's

@@ -10,7 +10,8 @@ in every run, the same as run Z's. Slacks are at 8.0 ns from the flow's own esti
 extraction unless sign-off is named. Runs AG and AH ran on 4 threads, and their
 placement and global-route figures equalled those of the same settings on 8 threads.
 
-Run AK, the database that the closure takes, is the committed flow of commit 51a2afc.
+Run AK, the routed database that the closure takes, is the committed flow of commit
+51a2afc. Its closure with the taps balanced again is run AQ (``close_ao.rst``).
 
 Results
 -------
@@ -130,7 +131,9 @@ on top of run AK or AF: OpenROAD's ``repair_timing -recover_power`` after the gl
 rounds (AJ, AK) gave nothing back; letting repair spend slack for area (AL) lost the
 global route (-3.72 ns); a lower price of area in repair (AM) gave 0.1 points, and a
 routed repair margin of 0.2 ns (AN) 0.6 points, both still over 63%. The utilization
-stays listed as a miss.
+stays listed as a miss. Runs AO and AP, with less margin in routing and area given back
+in the closure, are in ``close_ao.rst``, and so is run AQ, which closes run AK's routed
+layout with the clock taps balanced again.
 
 Noise
 -----

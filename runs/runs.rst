@@ -51,8 +51,11 @@ floorplan were reused. ``place_e.png`` shows run E.
 
 Runs AA to AN build the 120 MHz database with the layout aimed at 8.0 ns, so their
 slacks are at 8.0 ns: placement's estimate, the global route that the route stage
-judged, and the routed repair's extraction (``route_ak.rst``). Run AK is the database
-that the closure takes.
+judged, and the routed repair's extraction (``route_ak.rst``). Run AK is the routed
+database that the closure takes. Runs AO and AP route it again with less margin and
+close it with area recovery, and run AQ closes run AK's routed layout with the clock taps
+balanced again (``close_ao.rst``); their utilization is that of the closed layout. Run
+AQ is the 120 MHz database.
 
 ===== ============= ===== ===== ===== ======== ===== =============
 Run   Stage reached Place GR    Route Over     Util. Record
@@ -75,6 +78,9 @@ AK    finish        +0.31 +0.11 +0.31 9.2%     64.0% route_ak.rst
 AL    global route  +0.31 -3.72 --    --       --    route_ak.rst
 AM    finish        +0.28 -0.31 +0.32 --       63.9% route_ak.rst
 AN    finish        +0.31 -0.64 +0.21 9.2%     63.4% route_ak.rst
+AO    closure       +0.31 -0.64 +0.22 9.2%     63.0% close_ao.rst
+AP    closure       +0.31 -0.18 +0.19 9.2%     --    close_ao.rst
+AQ    closure       +0.31 +0.11 +0.31 9.2%     64.0% close_ao.rst
 ===== ============= ===== ===== ===== ======== ===== =============
 
 Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 4
