@@ -187,6 +187,12 @@ proc build_tree {net prefix} {
     return $buffers
 }
 
+# a buffer that design repair put on a tree's net, as against the tree's own buffers
+proc repair_repeater {prefix inst} {
+    expr {![string match ${prefix}_* [$inst getName]]
+        && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
 # Every net of a tree above its leaves: the inputs of the tree's buffers and the nets
 # between them and the next tree buffer up, through any repeater that design repair
 # put there.
@@ -204,8 +210,7 @@ proc branch_nets {prefix} {
                 break
             }
             set driver [$driver getInst]
-            if {[string match ${prefix}_* [$driver getName]]
-                    || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            if {![repair_repeater $prefix $driver]} {
                 break
             }
             set net [[$driver findITerm A] getNet]
@@ -312,7 +317,8 @@ proc report_widest_leaves {} {
 
 # The trees' nets stay as built once design repair has put repeaters on their long
 # branches, so that setup and hold repair cannot turn them into chains. The repeaters
-# stay free.
+# stay free until the route stage sizes those of the reset tree
+# (strengthen_branch_repeaters).
 proc keep_tree_nets {} {
     foreach net $::tree_nets {
         $net setDoNotTouch 1
@@ -324,4 +330,33 @@ proc keep_tree_nets {} {
             lappend ::tree_branches $net
         }
     }
+}
+
+# Repeaters that design repair put on the branches of a tree (max_length and fanout
+# buffers) are free cells, and repair sized them down to buf_4 and buf_1 on branches of
+# 240 to 630 um. Each becomes the repeater size for its branch's length (half perimeter
+# of the net's pins) and is kept from repair from here on.
+proc strengthen_branch_repeaters {prefix} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set sized 0
+    foreach net [branch_nets $prefix] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![repair_repeater $prefix $inst]} {
+            continue
+        }
+        set items [lmap pin [$net getITerms] {list $pin {*}[pin_location $pin]}]
+        set length [expr {double([tcl::mathop::+ {*}[span $items]]) / $units}]
+        set want [expr {$length > $::reset_long_branch ? $::reset_long_repeater : $::reset_branch_repeater}]
+        if {[[$inst getMaster] getName] ne $want} {
+            replace_cell [$inst getName] $want
+            incr sized
+        }
+        $inst setDoNotTouch 1
+    }
+    puts "$prefix: $sized repeaters on the branches resized"
 }

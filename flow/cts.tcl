@@ -389,8 +389,9 @@ foreach inst $trunk_cells {
 
 # Leaves
 
+set_max_transition -clock_path $clock_sink_slew [all_clocks]
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
-    -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers -root_buf $clock_subtree_root_buffer \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
     -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew \
     -no_inverters -apply_ndr none

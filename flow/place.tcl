@@ -42,16 +42,94 @@ foreach name $datapath_regions {
     odb::dbRegion_destroy $region
 }
 
+# Tied SRAM pins
+#
+# Tie repair gives every tied-off SRAM input (BIST, write mask and delay pins) a tie cell
+# of its own: 3,049 of run AK's 4,330 ties, 22,100 um2 or 0.5% of the core outside the
+# macros. The pins of one macro and one level share a tie instead, up to
+# tie_share_fanout pins within tie_share_span along the pin edge. The shared nets are
+# kept from repair, whose hold repair gave each pin its own tie again when the closure
+# of run AO shared them (closure record AO).
+proc share_tie {group} {
+    set middle [lindex $group [expr {[llength $group] / 2}]]
+    set net [[lindex $middle 0] getNet]
+    foreach item $group {
+        if {$item eq $middle} {
+            continue
+        }
+        lassign $item pin tie
+        set old_net [$pin getNet]
+        $pin disconnect
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+        $pin connect $net
+    }
+    $net setDoNotTouch 1
+}
+
+proc share_macro_ties {} {
+    set block [ord::get_db_block]
+    set span [expr {round($::tie_share_span * [$block getDbUnitsPerMicron])}]
+    set pins 0
+    set ties 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach macro $macros {
+        # tied pins by tie master, each as {pin tie x}
+        set tied {}
+        foreach pin [$macro getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || ![$pin isInputSignal] || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$pin getAvgXY] found x y
+            dict lappend tied [[[$driver getInst] getMaster] getName] [list $pin [$driver getInst] $x]
+        }
+        dict for {master items} $tied {
+            set group {}
+            foreach item [lsort -integer -index 2 $items] {
+                if {[llength $group] == $::tie_share_fanout
+                        || ([llength $group] && [lindex $item 2] - [lindex $group 0 2] > $span)} {
+                    share_tie $group
+                    incr ties
+                    set group {}
+                }
+                lappend group $item
+                incr pins
+            }
+            share_tie $group
+            incr ties
+        }
+    }
+    puts "tied SRAM pins: $pins pins on $ties ties"
+}
+share_macro_ties
+
 source flow/scan_stitch.tcl
 
 buffer_ports
 
 # The reset pin's buffer drives the synchronizer and the test multiplexer across band C,
-# and as a buf_1 it left that net open to crosstalk (run AE).
-foreach pin [[[[ord::get_db_block] findBTerm dsp_rst_n] getNet] getITerms] {
+# and as a buf_1 it left that net open to crosstalk (run AE). Left free as a buf_8, it
+# was taken out by design repair, and in run AQ the pin's own wire ran 213 um behind
+# the specification's buf_2 driver to a repair buffer, at 0.63 of the supply on the
+# layout tool's crosstalk estimate after the clock tree. The buffer on the pin's net is
+# now a buf_16 and is kept from repair, together with that net.
+set reset_pin_net [[[ord::get_db_block] findBTerm dsp_rst_n] getNet]
+foreach pin [$reset_pin_net getITerms] {
     set inst [$pin getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        replace_cell [$inst getName] sg13g2_buf_8
+        replace_cell [$inst getName] $reset_pin_buffer
+        $inst setDoNotTouch 1
+        $reset_pin_net setDoNotTouch 1
     }
 }
 source flow/buffer_trees.tcl

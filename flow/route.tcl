@@ -28,6 +28,13 @@ foreach net $branches {
     assign_ndr -ndr reset_spacing -net [$net getName]
 }
 puts "reset branches with double spacing: [llength $branches]"
+
+# Double spacing alone left repair repeaters of buf_4 and buf_1 on branches of 238 to
+# 632 um at 0.62 to 0.64 of the supply (run AQ). On run AQ's routed wires, a buf_16 on
+# a branch of 502 um and a buf_8 on one of 238 um ended their warnings, so every
+# repeater on a branch is made at least a buf_8 before the branches are routed.
+strengthen_branch_repeaters dsp_reset_tree
+detailed_placement
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # setup and hold on the global routes, in rounds

@@ -99,6 +99,8 @@ set macro_strap_pitch 40.0
 # At 0.72 the placement of run AF left 9.5% of the die over what detailed routing can
 # fill, and its routes detoured by up to 2.8 ns at 8.0 ns; 0.66 left 5.5%.
 set place_density 0.66
+set tie_share_fanout 8
+set tie_share_span 40.0
 set scan_chains_dsp 15
 
 # A buf_1 slews about 6.2 ns/pF at the slow corner, and a signal wire adds 0.173 fF/um.
@@ -117,6 +119,13 @@ set tree_fanout 8
 set tree_leaf_span 150.0
 set tree_buffer_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# the reset's pin buffer, and the repeaters on the reset tree's branches: a buf_8, or a
+# buf_16 on a branch longer than reset_long_branch (flow/route.tcl)
+set reset_pin_buffer sg13g2_buf_16
+set reset_branch_repeater sg13g2_buf_8
+set reset_long_repeater sg13g2_buf_16
+set reset_long_branch 300.0
+
 # clock trunk: buffers at the root, the band nodes and the taps, gates that move to
 # the root, and the sinks of one band below a tap
 set clock_trunk_buffer sg13g2_buf_16
@@ -132,9 +141,16 @@ set clock_delay_step 0.11
 set clock_macro_lead 0.30
 
 # clock tree: leaves of 8 at the Liberty fanout limit, and a skew aim that leaves
-# room for routing under the specification's 0.6 ns
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# room for routing under the specification's 0.6 ns. With buf_16 on its list, the tree
+# builder made 565 of its cells buf_16 (84,400 um2 of tree cells in run AQ). Without it,
+# and with a clock slew limit of 0.25 ns at the registers (an aim of 167 ps in place of
+# the libraries' 84 ps), buf_2 and buf_4 took their place: 69,400 um2 in run AS, with
+# the latest register 0.05 ns later. buf_4 and buf_8 alone put it 0.37 ns later, and
+# buf_2 at the leaves 0.50 ns later (trials on run AK's placement, route record AS).
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
+set clock_subtree_root_buffer sg13g2_buf_8
+set clock_sink_slew 0.25
 set clock_leaf_size 8
 set clock_leaf_diameter 60
 set clock_buffer_distance 600
