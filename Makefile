@@ -334,10 +334,10 @@ eco125-round: eco125
 	$(MAKE) eco125-equivalence eco125-signoff ROUND=$(ROUND)
 
 # The 125 MHz stepping: round 1 of runs/eco125.rst (one sizing round with registers
-# resized in place; K1 on run AK, B1 on run Z) on the closed 120 MHz database, its proof
-# against the frozen netlist, and the whole sign-off of the stepping's configuration,
-# which judges the same layout checks as the 120 MHz run. SIGNOFF_FLAGS applies as for
-# make signoff.
+# resized in place; S1 on run AS, Q1 on run AQ, B1 on run Z) on the closed 120 MHz
+# database, its proof against the frozen netlist, and the whole sign-off of the
+# stepping's configuration, which judges the same layout checks as the 120 MHz run.
+# SIGNOFF_FLAGS applies as for make signoff.
 ECO125_RELEASE := ROUND=1 ECO125_SIZE_REGISTERS=1
 
 signoff-125: close power-sources

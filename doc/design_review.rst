@@ -185,17 +185,18 @@ the adders (at least 186 um), the density of the spine, the reset tree's coverag
 |     |          | -1.01, then -2.81 ns and was       | back with its wiring.              |                            |
 |     |          | judged on the last.                |                                    |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
-| F3  | medium   | At 8.0 ns utilization leaves the   | Not fixed. Run AK ends at 64.0%;   | floorplan check on runs AJ |
-|     |          | 61 to 63% window: 64.11% at AF2's  | recovery, a lower price of area    | to AN                      |
-|     |          | global route.                      | and a 0.2 ns routed margin left    |                            |
-|     |          |                                    | 63.4% at best. Listed in           |                            |
-|     |          |                                    | ``signoff/pending``.               |                            |
+| F3  | medium   | At 8.0 ns utilization leaves the   | Recovery, a lower price of area    | floorplan check on runs AJ |
+|     |          | 61 to 63% window: 64.11% at AF2's  | and a 0.2 ns routed margin left    | to AN and on run AS        |
+|     |          | global route.                      | 63.4% at best. Shared SRAM ties    | (``route_as.rst``)         |
+|     |          |                                    | and smaller clock tree cells bring |                            |
+|     |          |                                    | run AS to 62.4%.                   |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
-| F4  | medium   | The ``dsp_rst_n`` pin's ``buf_8``  | Not fixed; the warning stands at   | run AK                     |
-|     |          | is replaced by later repair, down  | 0.63 in run AK and is listed with  |                            |
-|     |          | to a ``buf_1``, and the crosstalk  | the tree's in ``route_ak.rst``.    |                            |
-|     |          | estimate still warns on the pin's  |                                    |                            |
-|     |          | net (0.62 to 0.64).                |                                    |                            |
+| F4  | medium   | The ``dsp_rst_n`` pin's ``buf_8``  | The pin's buffer is a ``buf_16``   | runs AK and AS             |
+|     |          | is replaced by later repair, down  | kept from repair with the pin's    | (``route_as.rst``)         |
+|     |          | to a ``buf_1``, and the crosstalk  | net, and the branches' repeaters   |                            |
+|     |          | estimate still warns on the pin's  | at least ``buf_8``. Run AK warned  |                            |
+|     |          | net (0.62 to 0.64).                | at 0.63; run AS warns on no reset  |                            |
+|     |          |                                    | net from global routing on.        |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | F5  | low      | The plan's zone split came from    | The plan gives run AK's split and  | specification, section     |
 |     |          | run AE, and the root ``buf_16``    | describes the trunk's repeaters.   | Floorplan                  |

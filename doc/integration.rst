@@ -20,13 +20,16 @@ The stream ports have no retiming registers. The front end and the trellis decod
 must therefore be clocked from the same point of the ``clk_dsp`` tree as the block and
 balanced to the block's mean clock arrival. Inside the block the insertion delay is at
 most 3.0 ns. The mean arrival at the block's registers, the point to balance the front
-end and the trellis decoder to, was measured by sign-off on run AQ, the 120 MHz
-database built with the 125 MHz stepping's margin, on run AK, its layout before the
-closure balanced the clock taps again, and on run Z, the database of release 1.1:
+end and the trellis decoder to, was measured by sign-off on run AS, the 120 MHz
+database built with the 125 MHz stepping's margin, on run AQ, its predecessor with the
+larger clock tree cells, on run AK, run AQ's layout before the closure balanced the
+clock taps again, and on run Z, the database of release 1.1:
 
 ===================== ============ =========== =========== ===========
 Clock                 Database     Slow        Typical     Fast
 ===================== ============ =========== =========== ===========
+``clk_dsp``           run AS       2.353 ns    1.523 ns    1.041 ns
+``hclk``              run AS       1.162 ns    0.744 ns    0.508 ns
 ``clk_dsp``           run AQ       2.307 ns    1.507 ns    1.044 ns
 ``hclk``              run AQ       1.219 ns    0.784 ns    0.534 ns
 ``clk_dsp``           run AK       2.310 ns    1.508 ns    1.045 ns
@@ -35,11 +38,15 @@ Clock                 Database     Slow        Typical     Fast
 ``hclk``              run Z        1.091 ns    0.705 ns    0.482 ns
 ===================== ============ =========== =========== ===========
 
-On run AQ the latest ``clk_dsp`` arrival is 2.462 ns at the slow corner with the 5%
+On run AS the latest ``clk_dsp`` arrival is 2.552 ns at the slow corner with the 5%
 late derate, and the skew over all 12,318 sinks, the 23 SRAM clock pins included, is
-0.553 ns (the project's clock report), within the 0.6 ns that the block aims at;
-sign-off reads 0.532 ns. On run AK they were 2.535 ns and 0.657 ns, and on run Z
-2.330 ns and 0.558 ns. Each database's timing views carry its own arrivals, so the chip
+0.553 ns (the project's clock report, on the layout's own extraction), within the 0.6 ns
+that the block aims at. Sign-off's own figure reads 0.694 ns: its extraction puts the
+2.1 mm trunk leg of ``clock_gate5`` to its band 2 tap, on the wide rule, 0.27 ns later
+than the layout's extraction, and the 1,456 registers at the stream ports within
+0.173 ns of each other. Sign-off's timing of every path uses its own extraction and
+passes. On run AQ the latest arrival and skew were 2.462 ns and 0.553 ns (sign-off
+0.532 ns), on run AK 2.535 ns and 0.657 ns, and on run Z 2.330 ns and 0.558 ns. Each database's timing views carry its own arrivals, so the chip
 balances to the views that it takes.
 
 Resets
@@ -227,14 +234,15 @@ Steppings and views
 
 The 120 MHz stepping is the database that ``make`` builds from the frozen RTL and
 scripts, including the three rounds of the timing closure (``build/close/round_3``).
-Release 1.1 hands over run Z, signed off. The flow of later commits builds run AQ,
-which passes sign-off at 120 MHz and the project's skew aim but misses its utilization
-aim (README). The 125 MHz stepping is a timing ECO on that closed database, made by
-resizing, buffering and legal moves in rounds (``make eco125-round ROUND=N``), with
-logic, macros and the clock tree unchanged. It is chosen by taking the views of its
-last signed-off round. On run AQ, round Q1 meets 8.0 ns without a change, and its
-sign-off stays open on the frozen check, which cannot judge a round that changed
-nothing (README), as round K1 did on run AK. On run Z the best round, B1, missed setup by 0.376 ns.
+Release 1.1 hands over run Z, signed off, and release 2.0 run AQ, which passes sign-off
+at 120 MHz but misses its utilization aim. The flow of later commits builds run AS,
+which passes sign-off at 120 MHz with utilization at 62.4% (README). The 125 MHz
+stepping is a timing ECO on that closed database, made by resizing, buffering and legal
+moves in rounds (``make eco125-round ROUND=N``), with logic, macros and the clock tree
+unchanged. It is chosen by taking the views of its last signed-off round. On run AS,
+round S1 resizes 10 cells and moves 3, and its sign-off passes at 8.0 ns with +0.050 ns
+of setup. On run AQ round Q1 met 8.0 ns without a change, and sign-off's frozen check
+could not judge it; on run Z the best round, B1, missed setup by 0.376 ns.
 
 ``make handoff`` writes the views of each stepping into ``build/handoff/120`` and
 ``build/handoff/125``: the GDS merged with the cells' and SRAMs' layouts, a LEF

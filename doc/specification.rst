@@ -857,13 +857,21 @@ the 120 MHz stepping, its constraints and its hand-off views stay at 8.333 ns.
 The margin costs area. Run AK ended at 64.0% of the core outside the macros, over the
 61 to 63% that the floorplan check holds, because the repairs at 8.0 ns rebuilt and
 upsized more logic than those of run Z (147,000 um2 of rebuilt cones in run AM, which
-differs from AK only in the price of area, against 88,000 um2 in run Z). It can be
-closed on this base at the price of the stepping's slack (``runs/close_ao.rst``, run AO):
-routing with 0.2 ns of margin and giving area back in the closure's first two rounds
-(cells with 0.2 ns of slack at 8.0 ns take the next smaller size) brought utilization to
-63.0%, but the sizing of the later rounds then had its nets detoured by up to 267 um and
-ended at -0.25 ns at 8.333 ns. The 125 MHz stepping is the job of this base, so the
-utilization of 64.0% stays listed.
+differs from AK only in the price of area, against 88,000 um2 in run Z). Giving area
+back in the closure (``runs/close_ao.rst``, run AO) reached 63.0% but cost the
+stepping's slack, because the sizing rounds after it had their nets detoured. The
+layout therefore takes the area back where it buys nothing (``runs/route_as.rst``):
+
+* Tied-off SRAM inputs (BIST, write mask and delay pins) got a tie cell each from tie
+  repair, 3,049 of the 4,330 ties. The pins of one macro and one level now share a tie,
+  up to eight pins (the Liberty fanout limit) within 40 um along the pin edge: 437 ties,
+  about 19,000 um2 less. Their nets are kept from repair, which would split them again.
+* The clock tree builder made 565 of its cells ``buf_16``. It now builds from
+  ``buf_2``, ``buf_4`` and ``buf_8`` under a clock slew limit of 0.25 ns at the
+  registers (an aim of 167 ps), 15,000 um2 less, with the latest register 0.05 ns later.
+
+Run AS, built so, closes at 62.4% with the same margin, and its repairs also needed
+27,000 um2 fewer repeaters than run AQ's.
 
 Clock balance on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -881,7 +889,9 @@ still meet hold at both corners. The first stage of each chain and the synchroni
 tap stay, so that the bands' shared trunk nets keep their wires. The closure's useful
 skew may still delay a tap by one stage for setup, where its sinks then still end
 before the latest sink: in run AQ it delays lane 1's multiplier captures, as in run AK,
-and the skew comes to 0.553 ns.
+and the skew comes to 0.553 ns. In run AS the balance takes one stage out of band 2's
+free tap in the first round, useful skew delays no tap, and the skew also comes to
+0.553 ns.
 
 Reset tree
 ~~~~~~~~~~
@@ -897,5 +907,10 @@ grouped within 150 um, ``buf_8`` and ``buf_16`` above them, and one ``buf_16`` b
 the synchronizer for the three zones' roots. Design repair then puts repeaters on the
 long trunks from that buffer to the roots, after which every net of the tree is locked
 so that later repairs cannot string more buffers onto it, and the branches above the
-leaves are routed with twice the spacing. The scan_en tree is built the same way. The
-buffer of the ``dsp_rst_n`` pin starts as a ``buf_8``, but repair may change it.
+leaves are routed with twice the spacing. The scan_en tree is built the same way.
+Before the branches are routed, every repeater that design repair put on them becomes a
+``buf_8``, or a ``buf_16`` where the branch's pins span more than 300 um, and is kept
+from repair, and the buffer on the ``dsp_rst_n`` pin's net is a ``buf_16`` kept from
+repair with that net. In run AQ the layout's crosstalk estimate still named such
+repeaters (``buf_4`` and ``buf_1`` on branches of 238 to 632 um) at 0.62 to 0.64 of the
+supply; in run AS it warns on no net ahead of a reset pin from global routing on.

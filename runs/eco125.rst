@@ -66,12 +66,52 @@ The rounds below ran sign-off with ``--only slack,electrical,frozen`` (about 9
 minutes). The layout part of a round takes 3 to 9 minutes, and its netlist is proved
 equal to run Z's by the equivalence checker in 3 to 4 s.
 
+Rounds on run AS
+----------------
+
+Run AS is the 120 MHz database that closes at 62.4% (``route_as.rst``), and the frozen
+database of the stepping from here on: ``build/close/round_3/final.def`` holds its
+closed DEF, and the base has 186,629 instances without fill, decaps and taps, which
+allows 5,598 touched. ``make slack125`` on the SPEF that the closure's last sign-off
+extracted from it reads five failing endpoints at 8.0 ns, all from lane 1's multiplier 3
+(``u_twiddle_rom.wr[2]`` to ``u_multiplier.re_re[19]`` and four more bits): setup WNS
+-0.022 ns, TNS -0.048 ns, hold +0.314 ns at the slow corner and +0.046 ns at the fast
+one. By class, all five are multipliers; the SRAM reads, read-back, ports and the rest
+have none.
+
+Round S1 is the round that ``make signoff-125`` builds (``ROUND=1
+ECO125_SIZE_REGISTERS=1``). Its sizing, 50 ps past the constraints, resized 8 cells on
+the multiplier paths in its first pass and 2 more in its second, reaching +0.001 ns on
+its own timing with the margin, and moved 3 neighbours to make room: 13 instances
+touched (``TOUCHED PASS 13 of at most 5598``), 33 nets routed again. The equivalence
+checker proved its netlist equal to the frozen netlist (exit 0, 3 s).
+
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
+         WNS slow TNS slow WNS slow WNS fast in round in total of base
+         (ns)     (ns)     (ns)     (ns)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+start    -0.022   -0.048   +0.314   +0.046   --       --       --       --          PASS at 8.333
+S1       +0.050   0        +0.314   +0.045   13       13       0.01%    equivalent  PASS
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+
+The start row is the flow's timer on sign-off's SPEF, and round S1's row is sign-off's
+reading of ``make eco125-signoff ROUND=1`` (timing, frozen, placement, routing and
+antennas, all passed; ``make eco125-row`` prints the row). The whole sign-off of the
+stepping's configuration on round S1, ``make signoff-125 SIGNOFF_FLAGS=--record``, which
+rebuilt the round with the same 13 instances touched and proved it again, read SIGNOFF
+PASS, 30 checks passed, the frozen check among them (8 of 8 items: no change of logic,
+clock tree, placement, ports, pins, pin order or outline beyond the listed moves), and
+renewed the stepping's rows of ``signoff.csv``: setup +0.050, +1.951 and +2.744 ns at the
+slow, typical and fast corners, hold +0.314, +0.154 and +0.045 ns, recovery +3.450 ns,
+power 88.7 mW at 8.0 ns. One round was enough, so no second attempt was made.
+
 Rounds on run AQ
 ----------------
 
 Run AQ is run AK's routed layout closed by the closure that balances the clock taps
-again on the routed wires (``close_ao.rst``), and the frozen database of the stepping
-from here on: ``build/close/round_3/final.def`` holds its closed DEF, and the base has
+again on the routed wires (``close_ao.rst``), and was the frozen database of the stepping
+until run AS: ``build/close/round_3/final.def`` held its closed DEF, and the base has
 190,871 instances without fill, decaps and taps, which allows 5,726 touched. ``make
 slack125`` on sign-off's SPEF of it reads no failing endpoint at 8.0 ns: setup WNS
 +0.020 ns, hold +0.183 ns at the slow corner and +0.042 ns at the fast one.

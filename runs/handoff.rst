@@ -50,3 +50,19 @@ sees that input without it.
 Not checked: the GDS against the abstract, the models against a flat timing of the
 netlist and SPEF at the chip's level, and the scan shift mode, which has constraints but
 no model.
+
+Views of run AS and round S1
+----------------------------
+
+``make handoff`` wrote the views of the 120 MHz stepping from run AS's closed database
+and the SPEF of the closure's last sign-off, and those of the 125 MHz stepping from
+round S1 and the SPEF of its sign-off (``eco125.rst``, section Rounds on run AS), in 67
+s. ``make handoff-read`` read both again: the layout tool found 202 pins in each
+abstract (200 signals and the two supplies) and 200 pins in each model, and the static
+timer 209. The clock-to-output of ``m_axis_tvalid`` (rise, smallest load and slew)
+reads 3.26 ns slow, 2.09 ns typical and 1.42 ns fast in both steppings' models, since
+round S1 changed no cell near that port. The mean clock arrival at the registers, from
+sign-off of run AS, is 2.35 ns slow, 1.52 ns typical and 1.04 ns fast
+(``doc/integration.rst``, section Clocks). The abstract's outline, pins, pin shapes and
+layers equal those of run AQ's views line for line; only the pins' antenna areas
+differ.

@@ -54,8 +54,10 @@ slacks are at 8.0 ns: placement's estimate, the global route that the route stag
 judged, and the routed repair's extraction (``route_ak.rst``). Run AK is the routed
 database that the closure takes. Runs AO and AP route it again with less margin and
 close it with area recovery, and run AQ closes run AK's routed layout with the clock taps
-balanced again (``close_ao.rst``); their utilization is that of the closed layout. Run
-AQ is the 120 MHz database.
+balanced again (``close_ao.rst``); their utilization is that of the closed layout. Runs
+AR to AT take area back for the floorplan's 63%: shared SRAM ties, smaller clock tree
+cells and stronger reset repeaters (``route_as.rst``). Run AS, closed in three rounds, is
+the 120 MHz database. Run AS ran on 6 threads.
 
 ===== ============= ===== ===== ===== ======== ===== =============
 Run   Stage reached Place GR    Route Over     Util. Record
@@ -81,6 +83,10 @@ AN    finish        +0.31 -0.64 +0.21 9.2%     63.4% route_ak.rst
 AO    closure       +0.31 -0.64 +0.22 9.2%     63.0% close_ao.rst
 AP    closure       +0.31 -0.18 +0.19 9.2%     --    close_ao.rst
 AQ    closure       +0.31 +0.11 +0.31 9.2%     64.0% close_ao.rst
+AR    global route  +0.32 -1.09 --    6.4%     --    route_as.rst
+AR2   global route  +0.34 -1.07 --    8.8%     --    route_as.rst
+AS    closure       +0.28 -0.36 +0.32 9.2%     62.4% route_as.rst
+AT    global route  +0.30 -1.03 --    9.2%     --    route_as.rst
 ===== ============= ===== ===== ===== ======== ===== =============
 
 Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 4
