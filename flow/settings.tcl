@@ -101,6 +101,7 @@ set macro_strap_pitch 40.0
 set place_density 0.66
 set tie_share_fanout 8
 set tie_share_span 40.0
+set tie_return_wire 100.0
 set scan_chains_dsp 15
 
 # A buf_1 slews about 6.2 ns/pF at the slow corner, and a signal wire adds 0.173 fF/um.
