@@ -186,17 +186,17 @@ the adders (at least 186 um), the density of the spine, the reset tree's coverag
 |     |          | judged on the last.                |                                    |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | F3  | medium   | At 8.0 ns utilization leaves the   | Recovery, a lower price of area    | floorplan check on runs AJ |
-|     |          | 61 to 63% window: 64.11% at AF2's  | and a 0.2 ns routed margin left    | to AN and on run AS        |
+|     |          | 61 to 63% window: 64.11% at AF2's  | and a 0.2 ns routed margin left    | to AN and on runs AS, AU   |
 |     |          | global route.                      | 63.4% at best. Shared SRAM ties    | (``route_as.rst``)         |
 |     |          |                                    | and smaller clock tree cells bring |                            |
-|     |          |                                    | run AS to 62.4%.                   |                            |
+|     |          |                                    | runs AS and AU to 62.4%.           |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
-| F4  | medium   | The ``dsp_rst_n`` pin's ``buf_8``  | The pin's buffer is a ``buf_16``   | runs AK and AS             |
+| F4  | medium   | The ``dsp_rst_n`` pin's ``buf_8``  | The pin's buffer is a ``buf_16``   | runs AK, AS and AU         |
 |     |          | is replaced by later repair, down  | kept from repair with the pin's    | (``route_as.rst``)         |
 |     |          | to a ``buf_1``, and the crosstalk  | net, and the branches' repeaters   |                            |
 |     |          | estimate still warns on the pin's  | at least ``buf_8``. Run AK warned  |                            |
-|     |          | net (0.62 to 0.64).                | at 0.63; run AS warns on no reset  |                            |
-|     |          |                                    | net from global routing on.        |                            |
+|     |          | net (0.62 to 0.64).                | at 0.63; runs AS and AU warn on no |                            |
+|     |          |                                    | reset net from global routing on.  |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | F5  | low      | The plan's zone split came from    | The plan gives run AK's split and  | specification, section     |
 |     |          | run AE, and the root ``buf_16``    | describes the trunk's repeaters.   | Floorplan                  |

@@ -866,12 +866,16 @@ layout therefore takes the area back where it buys nothing (``runs/route_as.rst`
   repair, 3,049 of the 4,330 ties. The pins of one macro and one level now share a tie,
   up to eight pins (the Liberty fanout limit) within 40 um along the pin edge: 437 ties,
   about 19,000 um2 less. Their nets are kept from repair, which would split them again.
+  Global placement can leave the tie that a group keeps far from its pins (1,371 um of
+  wire in run AS, which put eight BIST inputs' slew over the SRAM's limit before the
+  closure), so after routing every shared tie whose net runs over 100 um moves to the
+  middle of its pins and its net is routed again (run AU: at most 249 um).
 * The clock tree builder made 565 of its cells ``buf_16``. It now builds from
   ``buf_2``, ``buf_4`` and ``buf_8`` under a clock slew limit of 0.25 ns at the
   registers (an aim of 167 ps), 15,000 um2 less, with the latest register 0.05 ns later.
 
-Run AS, built so, closes at 62.4% with the same margin, and its repairs also needed
-27,000 um2 fewer repeaters than run AQ's.
+Runs AS and AU, built so, close at 62.4% with the same margin, and their repairs also
+needed 27,000 um2 fewer repeaters than run AQ's.
 
 Clock balance on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,7 +895,7 @@ skew may still delay a tap by one stage for setup, where its sinks then still en
 before the latest sink: in run AQ it delays lane 1's multiplier captures, as in run AK,
 and the skew comes to 0.553 ns. In run AS the balance takes one stage out of band 2's
 free tap in the first round, useful skew delays no tap, and the skew also comes to
-0.553 ns.
+0.553 ns, and to 0.554 ns in run AU.
 
 Reset tree
 ~~~~~~~~~~

@@ -66,18 +66,54 @@ The rounds below ran sign-off with ``--only slack,electrical,frozen`` (about 9
 minutes). The layout part of a round takes 3 to 9 minutes, and its netlist is proved
 equal to run Z's by the equivalence checker in 3 to 4 s.
 
+Rounds on run AU
+----------------
+
+Run AU is run AS with its shared SRAM ties moved back to their pins after routing
+(``route_as.rst``), and the frozen database of the stepping from here on:
+``build/close/round_3/final.def`` holds its closed DEF, and the base has 186,633
+instances without fill, decaps and taps, which allows 5,598 touched. ``make slack125``
+on the SPEF of the closure's last sign-off reads one failing endpoint at 8.0 ns,
+``u_input.sample_count[1]`` to ``u_input.opened`` in the class of the rest: setup WNS
+-0.005 ns, TNS -0.005 ns, hold +0.312 ns at the slow corner and +0.044 ns at the fast
+one.
+
+Round U1 is the round that ``make signoff-125`` builds (``ROUND=1
+ECO125_SIZE_REGISTERS=1``). Its sizing, 50 ps past the constraints, where the base
+reads -0.055 ns, resized one cell on a lane multiplier path and two others, reached
+-0.000 ns on its own timing with that margin, and moved one neighbour: 4 instances
+touched (``TOUCHED PASS 4 of at most 5598``), 10 nets routed again. The equivalence
+checker proved its netlist equal to the frozen netlist (exit 0, 3 s).
+
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
+         WNS slow TNS slow WNS slow WNS fast in round in total of base
+         (ns)     (ns)     (ns)     (ns)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+start    -0.005   -0.005   +0.312   +0.044   --       --       --       --          PASS at 8.333
+U1       +0.036   0        +0.312   +0.044   4        4        0.00%    equivalent  PASS
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+
+The start row is the flow's timer on sign-off's SPEF, and round U1's row is sign-off's
+whole run of the stepping's configuration with ``--record`` (``make signoff-125
+SIGNOFF_FLAGS=--record``). It read SIGNOFF PASS, 30 passed, the frozen check among them,
+and renewed the stepping's rows of ``signoff.csv``: setup +0.036, +1.945 and +2.739 ns
+at the slow, typical and fast corners, hold +0.312, +0.152 and +0.044 ns, recovery
++3.451 ns, power 88.7 mW at 8.0 ns. Its first run was lost when the disk filled, and it
+was run again.
+
 Rounds on run AS
 ----------------
 
-Run AS is the 120 MHz database that closes at 62.4% (``route_as.rst``), and the frozen
-database of the stepping from here on: ``build/close/round_3/final.def`` holds its
-closed DEF, and the base has 186,629 instances without fill, decaps and taps, which
-allows 5,598 touched. ``make slack125`` on the SPEF that the closure's last sign-off
-extracted from it reads five failing endpoints at 8.0 ns, all from lane 1's multiplier 3
-(``u_twiddle_rom.wr[2]`` to ``u_multiplier.re_re[19]`` and four more bits): setup WNS
--0.022 ns, TNS -0.048 ns, hold +0.314 ns at the slow corner and +0.046 ns at the fast
-one. By class, all five are multipliers; the SRAM reads, read-back, ports and the rest
-have none.
+Run AS is the 120 MHz database of release 2.1, which closes at 62.4% (``route_as.rst``),
+and was the frozen database of the stepping until run AU:
+``build/close/round_3/final.def`` held its closed DEF, and the base has 186,629
+instances without fill, decaps and taps, which allows 5,598 touched. ``make slack125``
+on the SPEF that the closure's last sign-off extracted from it reads five failing
+endpoints at 8.0 ns, all from lane 1's multiplier 3 (``u_twiddle_rom.wr[2]`` to
+``u_multiplier.re_re[19]`` and four more bits): setup WNS -0.022 ns, TNS -0.048 ns, hold
++0.314 ns at the slow corner and +0.046 ns at the fast one. By class, all five are
+multipliers; the SRAM reads, read-back, ports and the rest have none.
 
 Round S1 is the round that ``make signoff-125`` builds (``ROUND=1
 ECO125_SIZE_REGISTERS=1``). Its sizing, 50 ps past the constraints, resized 8 cells on

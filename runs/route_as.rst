@@ -1,9 +1,10 @@
-Runs AR to AT: cell area for the floorplan's 63%
+Runs AR to AU: cell area for the floorplan's 63%
 ================================================
 
 Run AQ closed at 64.0% of the core outside the macros (2.613 mm2 of cells), over the
 specification's 61 to 63%. These runs take the area back where the layout spends it
-without need, and build the new 120 MHz database, run AS. The netlist is the synthesis
+without need, and build the new 120 MHz databases, run AS and then run AU, which is run
+AS with its shared ties returned to their pins after routing. The netlist is the synthesis
 of the RTL freeze 044229f, unchanged (SHA-256 66e22c01...7aa1). Slacks are at 8.0 ns
 from the flow's own estimate or extraction unless sign-off is named.
 
@@ -113,7 +114,12 @@ slack check at 8.333 ns read, round by round (``close_status.py --summary``)::
     signoff_3              0.313      3.783      0.314      0.045  0
 
 The rounds changed 111, 53 and 33 instances. Each round's tap balance foresaw a skew of
-0.553 to 0.554 ns over the clk_dsp sinks.
+0.553 to 0.554 ns over the clk_dsp sinks; the balance of round 1 took one delay stage
+out of band 2's free tap, and useful skew delayed no tap. The nets that the rounds
+routed again grew by at most 151 um (each round's ``reports/rerouted.txt``): round 1
+moved the hold cell ``hold124454`` by about 105 um, and its net to ``u_group0.u_bank3``'s
+``A_ADDR[4]`` grew from 69 to 220 um. That is the SRAM input whose slew the crosstalk
+estimate names (section Noise). No reroute detoured a net by 0.5 mm or more.
 
 ``make signoff SIGNOFF_FLAGS=--record`` on round 3 read SIGNOFF PASS, 29 passed
 (frozen, rebuilt, levels, faults and record not applicable), and renewed run AS's rows
@@ -231,6 +237,67 @@ The layout tool's repair reports 430 of the shared ties as holding too many pins
 much wire for its own taste and leaves them as they are, since their nets are kept
 (``tools/logs/route_as.txt``). Each drives at most 8 SRAM inputs, within the Liberty
 fanout limit, and sign-off's electrical check passed on them.
+
+Run AU: the shared ties back at their pins
+------------------------------------------
+
+``make check`` on commit 5953eaf, which builds run AS, failed one step: sign-off's
+electrical check of the routed design before the closure read::
+
+    fail slew/func/fast_1p32V_m40C: 8 pins over; worst u_wmem1.u_macro/A_BIST_ADDR[5] 0.3845 ns (at most 0.38), u_wmem1.u_macro/A_BIST_ADDR[2] 0.3845 ns (at most 0.38)
+
+The eight pins share one tie, which stood where global placement had put the tie of one
+of them, 456 um below their pin edge across rows 2 and 3, on 1,371 um of wire. Of run
+AS's 437 shared tie nets, 368 ran over 100 um and 75 over 200 um after routing, where
+run AQ's single ties had run at most 155 um. On run AS's closed database the closure's
+reroutes had taken that net 16 um shorter, and sign-off's check passed.
+
+From run AU on, the stage after routing moves every shared tie whose net runs over
+100 um to the middle of its pins and legalizes it with every other cell held, and the
+router lays those nets again before the routed repair. In run AU that took the 368 ties
+up to 201 um from their pins' middle, to the nearest free site, since the rows beside the
+pin edges are full (``tools/logs/route_as.txt``), and the longest shared tie net came to
+249 um. Detailed routing ended with no violation, the routed repair at +0.316 ns of
+setup and +0.120 ns of hold, and sign-off's checks of the routed design that
+``make check`` runs passed, electrical 19 of 19. Run AU shares run AS's databases up to
+routing, and its ECO stage gave the same database on 4 and on 6 threads.
+
+The closure's rounds changed 102, 98 and 18 instances. Sign-off's slack check at
+8.333 ns read::
+
+    run                    setup  recovery  hold slow  hold fast  misses
+    signoff_0              0.219      3.785      0.223     -0.009  2
+    signoff_1              0.248      3.785      0.312      0.044  0
+    signoff_2              0.353      3.784      0.312      0.044  0
+    signoff_3              0.329      3.784      0.312      0.044  0
+
+Round 3 took 0.024 ns of setup back from round 2, and the closure hands over its last
+round. At 8.0 ns the flow's timer on the SPEF of the closure's last sign-off finds one
+failing endpoint, ``u_input.sample_count[1]`` to ``u_input.opened``, at -0.005 ns
+(TNS -0.005 ns), against run AS's five at -0.022 ns. The cell area is 2,549,361 um2,
+62.4% of the core outside the macros.
+
+``make signoff SIGNOFF_FLAGS=--record`` on round 3 read SIGNOFF PASS, 29 passed, and
+renewed the rows of ``signoff.csv``:
+
+============================ ========== ========== ==========
+Check                        Slow       Typical    Fast
+============================ ========== ========== ==========
+setup, functional            +0.329 ns  +2.145 ns  +2.939 ns
+hold, functional             +0.312 ns  +0.152 ns  +0.044 ns
+recovery, functional         +3.785 ns  +5.331 ns  +6.190 ns
+setup, scan shift            +6.393 ns  +7.068 ns  +7.435 ns
+hold, scan shift             +0.312 ns  +0.152 ns  +0.044 ns
+============================ ========== ========== ==========
+
+Router violations 0, DRC 0, LVS clean, IR drop 0.14% on VDD and 0.12% on VSS, power
+85.2 mW, wire 11.10 m, sign-off's clock figures 2.353 ns mean latency and 0.677 ns skew.
+The project's checks beside it passed: the floorplan check at 62.4%, scan shift, the
+four-state runs, the clock report (insertion 2.553 ns, skew 0.554 ns) and both proofs.
+Hold cells by class: 1,625 at SRAM inputs (861 endpoints), 2,277 on scan shift paths
+(1,772), 271 others (224), none on a crossing; 4,173 cells, 43,602 um2. The first
+attempt at this record run was stopped by the machine's memory limit while it ran beside
+``make check``; it was run again alone.
 
 Not run
 -------

@@ -55,9 +55,10 @@ judged, and the routed repair's extraction (``route_ak.rst``). Run AK is the rou
 database that the closure takes. Runs AO and AP route it again with less margin and
 close it with area recovery, and run AQ closes run AK's routed layout with the clock taps
 balanced again (``close_ao.rst``); their utilization is that of the closed layout. Runs
-AR to AT take area back for the floorplan's 63%: shared SRAM ties, smaller clock tree
+AR to AU take area back for the floorplan's 63%: shared SRAM ties, smaller clock tree
 cells and stronger reset repeaters (``route_as.rst``). Run AS, closed in three rounds, is
-the 120 MHz database. Run AS ran on 6 threads.
+the database of release 2.1, and run AU, run AS with its shared ties returned to their
+pins after routing, is the 120 MHz database. Runs AS and AU ran on 6 threads.
 
 ===== ============= ===== ===== ===== ======== ===== =============
 Run   Stage reached Place GR    Route Over     Util. Record
@@ -87,6 +88,7 @@ AR    global route  +0.32 -1.09 --    6.4%     --    route_as.rst
 AR2   global route  +0.34 -1.07 --    8.8%     --    route_as.rst
 AS    closure       +0.28 -0.36 +0.32 9.2%     62.4% route_as.rst
 AT    global route  +0.30 -1.03 --    9.2%     --    route_as.rst
+AU    closure       +0.28 -0.36 +0.32 9.2%     62.4% route_as.rst
 ===== ============= ===== ===== ===== ======== ===== =============
 
 Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 4
