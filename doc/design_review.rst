@@ -44,10 +44,15 @@ First review
 |     |          | times a fill.                      | 570-cycle budget.                  |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | R7  | medium   | Segments straddled windows, a      | Blocks are shortened ahead of an   | ``training`` (cases        |
-|     |          | segment in the overlap was used    | expected segment, each segment is  | straddle, two_marks,       |
-|     |          | twice, and two marks in a window   | used once in the first window that | overlap)                   |
-|     |          | had no rule.                       | holds it, and the earliest mark    |                            |
-|     |          |                                    | that can still fit is kept.        |                            |
+|     |          | segment in the overlap was used    | expected segment, and each segment | straddle, two_marks,       |
+|     |          | twice, and two marks in a window   | is used once in the first window   | overlap)                   |
+|     |          | had no rule.                       | that holds it. The earliest mark   |                            |
+|     |          |                                    | is kept until the window being     |                            |
+|     |          |                                    | filled starts after it, even where |                            |
+|     |          |                                    | it can no longer fit, and a later  |                            |
+|     |          |                                    | mark is ignored meanwhile. A mark  |                            |
+|     |          |                                    | on the last sample of a window     |                            |
+|     |          |                                    | belongs to that window.            |                            |
 +-----+----------+------------------------------------+------------------------------------+----------------------------+
 | R8  | medium   | With ``SIGMA2`` at 0 a weight      | ``SIGMA2`` has a floor of 2^20 in  | ``bounds`` (cases          |
 |     |          | overflowed and an all-zero         | use and ``Z`` saturates.           | sigma_floor, sigma_max,    |

@@ -158,10 +158,11 @@ cycles a transfer (interface specification, section AHB-Lite transfers) that is 
 for it or delays its start by one access, about ten cycles (interface specification,
 section Requests that meet), which the idle time of each block absorbs. The blocks
 that the engine processes meanwhile use weights that may be partly old and partly new,
-which is a short transient. A
-segment that arrives while the bit is clear is skipped and counted, so the update must
-end before the next segment. A field's period leaves ample time. A mobile training
-period of a few blocks does not, and for segments that short the window gains little.
+which is a short transient. A segment whose job falls due while the bit is clear is
+not estimated unless the bit is set again by window point 748 of its window, and it is
+not counted while the bit stays clear, so the update must end before the next segment.
+A field's period leaves ample time. A mobile training period of a few blocks does not,
+and for segments that short the window gains little.
 
 The settings that go with it are a regularized reference,
 ``R[k] = 2^(13 + RS) conj(S[k]) / (|S[k]|^2 + P / 10)`` with ``P`` the mean of

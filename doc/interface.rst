@@ -61,17 +61,24 @@ Address Name           Type  Reset          Fields
 A write of ``LEVEL.SHIFT`` outside 4 to 9 stores the nearest bound. ``irq`` is high
 while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 
-``JOB_BUSY`` is high from the start of an estimation job's fill until the job ends,
-with its estimator pass or where that pass is dropped. ``SKIP_COUNT`` counts, modulo
-256, the estimation jobs that did not produce an estimate although ``EST_ENABLE`` was
-set: jobs not started because too little of the training window remained, and jobs
-dropped because ``EST_ENABLE`` was clear when they reached their estimator pass. The
-specification gives both rules in section Estimation job. ``BLOCK_COUNT`` and
-``SKIP_COUNT`` return to 0 with ``dsp_rst_n`` and wrap. ``IRQ_STATUS.TRAIN_DONE`` is
-set when a job's estimator pass ends and ``BLOCK_DONE`` when a block's canceller pass
-ends. A job that ran can be seen from outside by ``JOB_BUSY`` and ``EST_BUSY``, by
-``TRAIN_DONE``, and by the estimates and weights read through the EMEM and WMEM
-windows, and a job that was skipped by ``SKIP_COUNT``.
+``INIT_BUSY``, ``EST_BUSY``, ``BIN_BUSY`` and ``DFE_BUSY`` are high while that pass
+runs. ``EST_BUSY`` is also high in the initialization pass, whose weights and
+estimates the estimator writes, and ``DFE_BUSY`` stays high until the block's last
+symbol has been taken. ``JOB_BUSY`` is high from the start of an estimation job's fill
+until the job ends, with its estimator pass or where that pass is dropped.
+``SKIP_COUNT`` counts, modulo 256, the estimation jobs that did not produce an estimate
+although ``EST_ENABLE`` was set: jobs not started because too little of the training
+window remained, and jobs dropped because ``EST_ENABLE`` was clear when they reached
+their estimator pass. The specification gives both rules in section Estimation job.
+
+``IRQ_STATUS.TRAIN_DONE`` is set when a job's estimator pass ends and ``BLOCK_DONE``
+when the canceller has read a block's last point, while up to six of its symbols may
+still wait for the sink. ``BLOCK_COUNT`` counts the ``BLOCK_DONE`` events, and
+``INIT_DONE`` is set when the initialization pass ends, as ``s_axis_tready`` rises.
+``BLOCK_COUNT`` and ``SKIP_COUNT`` return to 0 with ``dsp_rst_n`` and wrap. A job that
+ran can be seen from outside by ``JOB_BUSY`` and ``EST_BUSY``, by ``TRAIN_DONE``, and
+by the estimates and weights read through the EMEM and WMEM windows, and a job that was
+skipped by ``SKIP_COUNT``.
 
 Training bounds
 ~~~~~~~~~~~~~~~
@@ -245,7 +252,12 @@ Field                             Taken
 ================================= ==============================================================
 ``CTRL.EST_ENABLE``               by the sequencer while it checks a job's start, and again when
                                   the job reaches its estimator pass
-``CTRL.DFE_ADAPT``, ``LEVEL``     by the canceller in every cycle, so also within a block
+``CTRL.DFE_ADAPT``, ``LEVEL``     by the canceller in every cycle, so also within a block,
+                                  and around a write, one symbol may be sliced with the old
+                                  ``SHIFT`` and update the taps with the new ``STEP`` and
+                                  ``DFE_ADAPT``, because the canceller slices a symbol one
+                                  pipeline step before it decides it, and a sink stall holds
+                                  it between the two
 ``TRAIN``, ``TRAIN_PERIOD``       by the sequencer at each window end, and ``TRAIN`` also while
                                   it checks a job's start
 ``DELAY``                         ``D`` and ``GUARD`` by the sequencer while it checks a job's

@@ -280,7 +280,8 @@ The pass writes ``E_b`` to ``u_emem0`` and ``u_emem1`` and ``W_b`` to ``u_wmem0`
 memories take one bin a cycle and the pass takes 1,052 cycles (bench run workload on
 the RTL of commit c810c3f). The new weights take effect in the next bin pass, which
 is that of the training block. Software may rewrite both memories through their
-windows between jobs, and the next pass then smooths from what software wrote.
+windows between jobs, and the next pass, unless it is the first after reset, then
+smooths from what software wrote.
 
 Estimation job
 --------------
@@ -489,16 +490,17 @@ is skipped, because its span ends after window point 747. Software therefore kee
 not enforce this, and the reset values (``O + L = 642``) meet it.
 
 The sequencer keeps one pending mark. A new mark replaces the pending one only if
-there is none or if the pending one can no longer lie whole in a window, that is if
-its position is below the start of the window now being filled. So of several marks
-in one window, the earliest that can still fit is kept. While the window fills, the
+there is none or if the pending mark's position is below the start of the window now
+being filled. So the earliest mark is kept until the window being filled starts after
+it, even where it can no longer fit, and a later mark is ignored meanwhile. A mark on
+the last sample of a window belongs to that window. While the window fills, the
 pending mark can make an estimation job due (see Estimation job). At each window end
 ``E``:
 
 * If the pending mark ``t`` satisfies ``0 <= t - (E - 1024) <= 1024 - L``, the block
   is a training block with offset ``o = t - (E - 1024)``. The mark is used and
   cleared, and when ``P`` is not zero the sequencer expects the next segment at
-  ``t + P``.
+  ``t + P``, and when ``P`` is zero it expects none.
 * If ``t - (E - 1024) < 0``, the mark is dropped.
 * Otherwise the mark stays pending for a later window.
 
