@@ -1729,6 +1729,137 @@ module hamadan_fde_tb;
                  side_name(dsp_side), transfer_name(write), length, points, answered_error, performed);
     endtask
 
+    function automatic logic [31:0] initial_word(input logic [15:0] address);
+        return address[15:12] == BASE_WMEM0[15:12] ? 32'h0000_2000 : 32'd0;
+    endfunction
+
+    // Both resets at their minimum lengths, with dsp_rst_n released lead_ns before the hclk
+    // edge that releases hresetn (after it for a negative lead). A window write is taken
+    // in the first cycle after hresetn, with a SIGMA2 read right behind it. Each hclk cycle
+    // of phase moves that edge by 3.3 ns against clk_dsp.
+    task automatic window_write_at_release(input real lead_ns, input int phase, input logic [15:0] address,
+                                           input logic [31:0] value, output logic made, output logic answered_error);
+        string what;
+        string side;
+        logic aborted;
+        logic [31:0] word;
+        logic [31:0] expected;
+        logic [31:0] read_data;
+        logic read_error;
+        int write_waits;
+        int read_waits;
+        int edges;
+        real dsp_length_ns;
+        realtime edge_ns;
+        realtime release_ns;
+        realtime dsp_edge_ns;
+        realtime read_after_ns;
+
+        dsp_length_ns = 16.0 * dsp_period_ns + 1.0;
+        edges = 8 + phase;
+        u_ahb.clear();
+        u_ahb.add_write(address, value);
+        u_ahb.add_read(ADDR_SIGMA2);
+        @(posedge hclk);
+        fork
+            begin
+                #(edges * hclk_period_ns - lead_ns - dsp_length_ns);
+                dsp_reset_begin();
+                #(dsp_length_ns);
+                dsp_rst_n = 1'b1;
+                release_ns = $realtime;
+                shadow_reset();
+                @(posedge clk_dsp);
+                dsp_edge_ns = $realtime;
+                repeat (2) @(posedge clk_dsp);
+                dsp_checks_on();
+            end
+            begin
+                repeat (edges - 4) @(posedge hclk);
+                #1.0;
+                ahb_reset_begin();
+                repeat (4) @(posedge hclk);
+                edge_ns = $realtime;
+                #1.0;
+                hresetn = 1'b1;
+                ahb_checks = 1'b1;
+                u_ahb.checking = 1'b1;
+                u_ahb.start_now = 1'b1;
+                u_ahb.run(aborted);
+                u_ahb.start_now = 1'b0;
+            end
+        join
+        answered_error = u_ahb.response_error[0];
+        write_waits = u_ahb.response_waits[0];
+        read_error = u_ahb.response_error[1];
+        read_waits = u_ahb.response_waits[1];
+        read_data = u_ahb.response_rdata[1];
+
+        // the read's address phase is taken at the edge that ends the write
+        read_after_ns = edge_ns + (2 + write_waits) * hclk_period_ns - release_ns;
+
+        // word after the initialization pass
+        repeat (4) @(posedge hclk);
+        wait_init_done();
+        u_ahb.read(address, word);
+
+        side = lead_ns < 0.0 ? "after" : "before";
+        what = $sformatf("dsp_rst_n %0.2f ns %s the hclk edge of hresetn and %0.2f ns before a clk_dsp edge",
+                         lead_ns < 0.0 ? -lead_ns : lead_ns, side, dsp_edge_ns - release_ns);
+        $display("%s: write of 0x%04h %s after %0d wait states, reads 0x%08h, SIGMA2 read %s after %0d", what,
+                 address, response_name(answered_error), write_waits, word, response_name(read_error), read_waits);
+        made = word === value;
+        if (aborted) begin
+            fail({what, ": transfers aborted"});
+            return;
+        end
+        expected = answered_error ? initial_word(address) : value;
+        if (word !== expected) begin
+            fail($sformatf("%s: write of 0x%04h answered %s, yet the word reads 0x%08h, expected 0x%08h", what,
+                           address, response_name(answered_error), word, expected));
+        end
+        if (read_error && read_after_ns >= 4.0 * hclk_period_ns) begin
+            fail($sformatf("%s: SIGMA2 read %0.1f ns after dsp_rst_n rose answered ERROR", what, read_after_ns));
+        end
+        if (!read_error && (read_waits < 6 || read_waits > 9)) begin
+            fail($sformatf("%s: SIGMA2 read behind the write took %0d wait states, outside 6 to 9", what, read_waits));
+        end
+        if (!read_error && read_data !== shadow[ADDR_SIGMA2[5:2]]) begin
+            fail($sformatf("%s: SIGMA2 reads 0x%08h after the resets", what, read_data));
+        end
+    endtask
+
+    // The lead steps by 0.5 ns from 4.25 ns before edge 0 to two hclk cycles after it, each
+    // at three phases of clk_dsp, and the word moves through EMEM0, EMEM1, WMEM0 and WMEM1.
+    task automatic release_sweep();
+        logic [15:0] windows [4];
+        logic [15:0] address;
+        logic [31:0] value;
+        logic made;
+        logic answered_error;
+        real lead_ns;
+        int points;
+        int errors_answered;
+        int writes_made;
+        windows = '{BASE_EMEM0, BASE_EMEM1, BASE_WMEM0, BASE_WMEM1};
+        points = 0;
+        errors_answered = 0;
+        writes_made = 0;
+        for (int step = 0; step < 88; step++) begin
+            lead_ns = 4.25 - 0.5 * step;
+            for (int phase = 0; phase < 3; phase++) begin
+                address = windows[points % 4] + 16'h047C;
+                value = {8'hC5, 8'(points), 16'h3A5C};
+                window_write_at_release(lead_ns, phase, address, value, made, answered_error);
+                points++;
+                errors_answered += int'(answered_error);
+                writes_made += int'(made);
+            end
+        end
+        $display("both resets released around a window write: %0d points, %0d writes answered ERROR, %0d made",
+                 points, errors_answered, writes_made);
+    endtask
+
     task automatic set_register_values();
         write_register(ADDR_CTRL, 32'h2);
         write_register(ADDR_TRAIN, 32'h0080_0123);
@@ -1800,6 +1931,10 @@ module hamadan_fde_tb;
         join
         wait_init_done();
         check_registers("after both resets", ADDR_DELAY, 32'h33);
+
+        // both released in either order, a window write at once
+        release_sweep();
+        check_registers("after the release sweep", 16'hFFFF, 32'd0);
 
         // each reset in each phase of an estimation job, on the short case whose only job
         // serves block 0
