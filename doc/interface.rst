@@ -341,7 +341,9 @@ After a ``clk_dsp`` reset the initialization pass runs for about 512 cycles, so 
 and WMEM accesses wait for it while registers, REF and TAPS are served at once. After
 an ``hresetn`` the ``clk_dsp`` side may still be completing the caught access, for
 example one that waits for a busy memory, and the first new transfer then waits behind
-it.
+it. The port also holds a transfer until its synchronizers carry samples of the
+``clk_dsp`` side, two ``hclk`` edges after ``hresetn`` rises, so a transfer taken in
+the first cycle after the release may take one wait state more.
 
 Each reset must last at least as long as the table gives, so that the other side sees
 it through its synchronizer and the handshake is idle when the reset ends. Both clocks

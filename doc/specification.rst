@@ -599,7 +599,10 @@ the SRAM pins have no reset. ``clk_dsp`` must run while ``dsp_rst_n`` is low.
 
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and resets
 the ``hclk`` domain directly, with recovery and removal timed from the port. The
-first transfer after its release is therefore taken.
+first transfer after its release is therefore taken. The synchronizers into ``hclk``
+show their reset values for two edges after the release, so the bridge starts no
+request and answers no ERROR until they carry samples of the ``clk_dsp`` side. Both
+resets can then be released in either order, at any distance.
 
 A reset of one domain alone leaves the other running. An access to the ``clk_dsp``
 domain while it is in reset ends with an ERROR response. An access caught by a reset

@@ -47,11 +47,27 @@ module fde_reg_bridge (
     } host_state_t;
 
     host_state_t host_state;
+    logic [1:0]  since_release;
+    logic        synced_valid;
     logic        host_start;
     logic        host_finish;
 
-    assign host_start  = (host_state == HOST_IDLE) && h_req && !in_reset_synced && !acknowledge_synced;
-    assign host_finish = (host_state == HOST_WAIT) && acknowledge_synced;
+    // For two edges after hresetn rises the synchronizers into hclk show their reset
+    // values, whatever the clk_dsp side's state. A transfer waits for real samples, to
+    // avoid raising a request that a late in_reset would answer ERROR while the clk_dsp
+    // side still makes it.
+    always_ff @(posedge hclk or negedge hresetn) begin
+        if (!hresetn) begin
+            since_release <= 2'b00;
+        end else begin
+            since_release <= {since_release[0], 1'b1};
+        end
+    end
+
+    assign synced_valid = since_release[1];
+    assign host_start   = (host_state == HOST_IDLE) && h_req && synced_valid && !in_reset_synced
+                          && !acknowledge_synced;
+    assign host_finish  = (host_state == HOST_WAIT) && acknowledge_synced;
 
     always_ff @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
@@ -64,7 +80,7 @@ module fde_reg_bridge (
             h_error <= 1'b0;
             case (host_state)
                 HOST_IDLE: begin
-                    if (h_req && in_reset_synced) begin
+                    if (h_req && synced_valid && in_reset_synced) begin
                         h_error    <= 1'b1;
                         host_state <= HOST_DONE;
                     end else if (host_start) begin
@@ -200,8 +216,6 @@ module fde_reg_bridge (
         .q     (acknowledge_synced)
     );
 
-    // Reset to 0 with hclk, so the first transfer after hresetn is taken at once and a
-    // clk_dsp domain still in reset shows up two edges later.
     fde_sync u_in_reset_sync (
         .clk   (hclk),
         .rst_n (hresetn),
