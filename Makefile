@@ -29,8 +29,8 @@ FINAL_GDS := $(FINISH_DIR)/hamadan_fde.gds
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON = flow/settings.tcl constraints/func.sdc constraints/func_eco125.sdc tools/flow.mk $(LAYOUT_HOOKS)
 
-.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged \
-        signoff-slack correlation eco125 eco125-equivalence eco125-signoff eco125-round eco125-row eco125-touched-damaged \
+.PHONY: all check signoff power-sources synth floorplan pdn place cts route eco finish gds early picture check-floorplan check-floorplan-damaged route-report-damaged \
+        listed-figures-test signoff-slack correlation eco125 eco125-equivalence eco125-signoff eco125-round eco125-row eco125-touched-damaged \
         eco125-period-binds signoff-125 eco125-signoff-full slack125 handoff handoff-120 handoff-125 handoff-read close close-status-test eco125-bench FORCE
 .DELETE_ON_ERROR:
 
@@ -97,7 +97,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 	    || { tail -20 $(CTS_DIR)/cts.log; false; }
 
 $(ROUTE_DIR)/inputs.sha256: $(CTS_DB) FORCE
-	$(call stamp,$@,$(CTS_DB) flow/route.tcl flow/buffer_trees.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(CTS_DB) flow/route.tcl flow/route_reports.tcl flow/buffer_trees.tcl $(FLOW_COMMON))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	IN_DB=$(CTS_DB) OUT_DIR=$(ROUTE_DIR) $(LAYOUT) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
@@ -105,14 +105,14 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 
 # the last hold misses, mended on the routed database
 $(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(ROUTE_DB) flow/eco.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(ROUTE_DB) flow/eco.tcl flow/route_reports.tcl $(FLOW_COMMON))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	IN_DB=$(ROUTE_DB) OUT_DIR=$(ECO_DIR) $(LAYOUT) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco.log; false; }
 
 $(FINISH_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	$(call stamp,$@,$(ECO_DB) flow/finish.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(ECO_DB) flow/finish.tcl flow/route_reports.tcl $(FLOW_COMMON))
 
 $(FINAL_DB) $(FINAL_DEF) &: $(FINISH_DIR)/inputs.sha256
 	IN_DB=$(ECO_DB) OUT_DIR=$(FINISH_DIR) $(LAYOUT) flow/finish.tcl > $(FINISH_DIR)/finish.log 2>&1 \
@@ -210,6 +210,27 @@ close-status-test:
 	if python3 scripts/close_status.py tests/cases/close_status/no_recovery; then \
 	    echo "a report without its recovery item passed"; false; fi
 
+# The judge of the listed skew passes a clock report whose skew lies at its row's figure,
+# and fails on copies with the skew 1 ps over, an insertion delay fault, unclocked
+# register pins, and a report that stopped before its end.
+LISTED_CASES := tests/cases/listed_figures
+LISTED_DIR := $(BUILD)/listed_figures
+listed_figures = python3 scripts/listed_figures.py --pending $(LISTED_CASES)/pending
+
+listed-figures-test:
+	@rm -rf $(LISTED_DIR) && mkdir -p $(LISTED_DIR)
+	$(listed_figures) $(LISTED_CASES)/clock.log 1
+	sed 's/skew 0.650 ns is above/skew 0.651 ns is above/' $(LISTED_CASES)/clock.log > $(LISTED_DIR)/over.log
+	sed -e '/^FAULT/a FAULT clk_dsp insertion delay 3.001 ns is above 3.000 ns' -e 's/: 1 faults/: 2 faults/' \
+	    $(LISTED_CASES)/clock.log > $(LISTED_DIR)/insertion.log
+	sed -e '/^FAULT/a FAULT 12 register clock pins have no clock' -e 's/: 1 faults/: 2 faults/' \
+	    $(LISTED_CASES)/clock.log > $(LISTED_DIR)/unclocked.log
+	sed '$$d' $(LISTED_CASES)/clock.log > $(LISTED_DIR)/stopped.log
+	$(call expect_failure,$(listed_figures) $(LISTED_DIR)/over.log 1,$(LISTED_DIR)/over.out,skew 0.651 ns is above .*over the listed 0.650 ns)
+	$(call expect_failure,$(listed_figures) $(LISTED_DIR)/insertion.log 1,$(LISTED_DIR)/insertion.out,insertion delay 3.001 ns is above)
+	$(call expect_failure,$(listed_figures) $(LISTED_DIR)/unclocked.log 1,$(LISTED_DIR)/unclocked.out,12 register clock pins have no clock)
+	$(call expect_failure,$(listed_figures) $(LISTED_DIR)/stopped.log 1,$(LISTED_DIR)/stopped.out,did not run to its end)
+
 # supply feed points of the IR drop analysis, from the routed straps
 power-sources: $(CLOSED_DEF) scripts/power_sources.py
 	python3 scripts/power_sources.py $(CLOSED_DEF) signoff/hamadan_fde.power.toml
@@ -232,6 +253,24 @@ check-floorplan-damaged: $(FLOORPLAN_DEF)
 	    echo "the damaged layout passed the floorplan check"; false; fi
 	grep 'u_ring0.u_macro is placed E' $(BUILD)/damaged.log
 	grep -E 'utilization [0-9.]+% is below 90.0%' $(BUILD)/damaged.log
+
+# The reader that stops the route, ECO and finish stages on the router's report passes
+# the finished layout's report and fails on damaged copies: a short added, its entry cut
+# short, a count of the router's that the report does not show, and no report.
+ROUTE_REPORTS_DIR ?= $(FINISH_DIR)/reports
+DAMAGED_REPORTS_DIR := $(BUILD)/damaged_reports
+read_route_report = tclsh scripts/read_route_report.tcl
+
+route-report-damaged:
+	@rm -rf $(DAMAGED_REPORTS_DIR) && mkdir -p $(DAMAGED_REPORTS_DIR)
+	$(read_route_report) router $(ROUTE_REPORTS_DIR)/drc.rpt 0
+	{ cat $(ROUTE_REPORTS_DIR)/drc.rpt; printf 'violation type: Short\n\tsrcs: net:n1 net:n2\n\tbbox = ( 100.0, 20.0 ) - ( 100.2, 20.2 ) on Layer Metal2\n'; } \
+	    > $(DAMAGED_REPORTS_DIR)/short.rpt
+	sed '$$d' $(DAMAGED_REPORTS_DIR)/short.rpt > $(DAMAGED_REPORTS_DIR)/cut.rpt
+	$(call expect_failure,$(read_route_report) router $(DAMAGED_REPORTS_DIR)/short.rpt 1,$(DAMAGED_REPORTS_DIR)/short.log,^router violations: 1 .1 listed .*the first Short on Metal2)
+	$(call expect_failure,$(read_route_report) router $(DAMAGED_REPORTS_DIR)/cut.rpt 1,$(DAMAGED_REPORTS_DIR)/cut.log,cut.rpt ends inside an entry)
+	$(call expect_failure,$(read_route_report) router $(ROUTE_REPORTS_DIR)/drc.rpt 1,$(DAMAGED_REPORTS_DIR)/uncounted.log,^router violations: 1 .0 listed)
+	$(call expect_failure,$(read_route_report) router $(DAMAGED_REPORTS_DIR)/missing.rpt 0,$(DAMAGED_REPORTS_DIR)/missing.log,missing.rpt can.t be read)
 
 # layout picture of the placed design
 picture: $(PLACE_DIR)/place.png
@@ -469,15 +508,17 @@ check:
 
 # The whole sign-off of the closed 120 MHz database, and the project's own checks on the
 # same database beside it. Both run even if the other fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release judges the release bars.
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release judges the release bars. The clock report
+# reads the SPEF of the slow corner that the closure's last sign-off run extracted.
 CLOSED_CHECKS := FLOORPLAN_DEF=$(CLOSED_DEF) CHECK_NETLIST=$(CLOSED_NETLIST) CHECK_LAYOUT=$(CLOSED_DB) \
-                 EQ_LAYOUT_NETLIST=$(CLOSED_NETLIST)
+                 CHECK_SPEF=$(CLOSED_SIGNOFF)/parasitics/slow_1p08V_125C.spef EQ_LAYOUT_NETLIST=$(CLOSED_NETLIST)
 
 SIGNOFF_FLAGS ?=
 
 signoff: close power-sources
 	signoff run signoff/hamadan_fde.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_full; status=$$?; \
-	$(MAKE) -k check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report equivalence $(CLOSED_CHECKS) || status=1; \
+	$(MAKE) -k check-floorplan scan-shift xcheck-rtl xcheck-netlist clock-report clock-report-spef-broken clock-report-own equivalence \
+	    $(CLOSED_CHECKS) || status=1; \
 	exit $$status
 
 FORCE:

@@ -2,6 +2,7 @@
 # more round of the routed repair
 
 source flow/settings.tcl
+source flow/route_reports.tcl
 
 read_corner_libraries
 read_db $env(IN_DB)
@@ -71,6 +72,7 @@ global_route -start_incremental
 return_ties
 global_route -end_incremental
 detailed_route -output_drc $reports/tie_route_drc.rpt -verbose 1
+check_router_report $reports/tie_route_drc.rpt [detailed_route_num_drvs]
 
 # One more round of the routed repair, with the margins of the route stage, takes up
 # what routing the last repair's cells left short and routes the new cells.

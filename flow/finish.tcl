@@ -1,6 +1,7 @@
 # Fill, supplies and the final database of hamadan_fde
 
 source flow/settings.tcl
+source flow/route_reports.tcl
 
 read_corner_libraries
 read_db $env(IN_DB)
@@ -19,10 +20,14 @@ write_db $env(OUT_DIR)/final.odb
 write_def $env(OUT_DIR)/final.def
 write_verilog $env(OUT_DIR)/final.v
 
-# router checks and extracted timing
+# Router and wiring checks. A violation or an open net stops the stage, and make then
+# deletes the database and the DEF written above.
 detailed_route -check_only -output_drc $reports/drc.rpt
+check_router_report $reports/drc.rpt [detailed_route_num_drvs]
 source $env(HOOKS)/wiring_check.tcl
 check_antennas -report_file $reports/antennas.txt
+
+# extracted timing
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_clock_skew > $reports/skew.txt
 report_worst_slack -max > $reports/wns.txt

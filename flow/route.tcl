@@ -1,6 +1,7 @@
 # Global route, antenna repair and detailed route of hamadan_fde
 
 source flow/settings.tcl
+source flow/route_reports.tcl
 
 read_corner_libraries
 read_db $env(IN_DB)
@@ -65,6 +66,7 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 check_placement
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_router_report $reports/route_drc.rpt [detailed_route_num_drvs]
 
 # setup, hold, slew and load on extracted wires
 source $env(HOOKS)/route_repair.tcl

@@ -57,6 +57,13 @@ proc read_constraints {{period ""}} {
         read_sdc constraints/func_eco125.sdc
     }
     source $::platform/setRC.tcl
+
+    # The platform gives each cut a tenth of the resistance that the kit's technology LEF
+    # and sign-off's extraction give it, which read a long clock trunk leg with a hundred
+    # cuts 0.26 ns early, so the cuts take the LEF's values (ohms).
+    foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    }
     set_max_transition $::max_transition [current_design]
     set_dont_use {
         sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_*

@@ -102,10 +102,15 @@ set eco_setup_margin [expr {[info exists env(SETUP_MARGIN)] ? $env(SETUP_MARGIN)
 set eco_hold_floor 0.04
 
 # The closure balances the taps again on the routed wires until clk_dsp's sinks, the SRAM
-# clock pins with their lead among them, spread over no more than this, as the project's
-# clock report reads them. It leaves 0.1 ns of the specification's 0.6 ns for the rounds
-# after and for steps that come out longer than clock_delay_step.
+# clock pins with their lead among them, spread over no more than this on sign-off's SPEF.
+# It leaves 0.1 ns of the specification's 0.6 ns for the rounds after and for steps that
+# come out longer than clock_delay_step.
 set clock_routed_skew 0.5
+
+# The kit's Liberty gives sg13g2_buf_2 about 0.55 of its slow delay at the fast corner,
+# so a delay stage that takes clock_delay_step at the slow corner takes about 0.06 ns
+# there.
+set clock_delay_step_fast 0.07
 set round_limit $env(ROUND_LIMIT)
 set eco_sized {}
 
@@ -666,17 +671,7 @@ proc insert_stage {tap name} {
     }
 }
 
-# Whether every sink below a tap is an SRAM clock pin
-proc tap_has_only_macros {tap} {
-    foreach inst [clock_sinks [[$tap findITerm X] getNet]] {
-        if {![[$inst getMaster] isBlock]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# Puts a delay stage behind a tap of SRAMs, between it and their clock pins, so that the
+# Puts a delay stage behind a tap, between it and its sinks' clock pins, so that the
 # band's shared net in front of the tap keeps its wires: only the tap's own short net and
 # the stage's new one are routed again. Stages in front of early taps, on the shared
 # nets, had those nets laid anew in run AO (band 1's 2,658 um came back 238 um longer),
@@ -717,25 +712,20 @@ proc balance_taps {} {
     # clk_dsp's sinks spread over 0.657 ns, over the specification's 0.6. While they
     # spread over clock_routed_skew, the tap of the latest sink loses one delay stage,
     # which takes clock_delay_step off each of its sinks, or else the tap of the earliest
-    # sink gains one behind it if it clocks SRAMs alone; the reset synchronizer's early
-    # tap keeps its lead on the reset tree. The first stage of a chain, on the band's
-    # shared net, stays. A tap loses a stage only if the paths that its registers capture
-    # have the step to spare beyond the round's margin, and gains one only if the reads
-    # that its SRAMs launch have it to spare and their inputs meet hold with the later
-    # clock, counted in full at the fast corner too. The slacks are sign-off's, on its
-    # SPEF. The arrivals are read as the project's clock report reads them, on the flow's
-    # own extraction: sign-off's SPEF read run AO's SRAM clock pins 0.2 ns later than
-    # that and one gated tap of band 2 only 0.07 ns later, so that a balance on the SPEF
-    # foresaw 0.56 ns where the report then read 0.645 ns. The stages are counted on
-    # those arrivals, since the nets that an edit changes are timed on estimates until
+    # sink gains one behind it. The first stage of a chain, on the band's shared net,
+    # stays. A tap loses a stage only if the paths that its sinks capture have the step
+    # to spare beyond the round's margin, and gains one only if the paths that its sinks
+    # launch have it to spare and those they capture meet hold with the later clock, at
+    # each corner with that corner's step. The reset synchronizer's early tap may so
+    # give up its lead, since the reset tree's recovery has over 4 ns to spare. Slacks
+    # and arrivals are both read on sign-off's SPEF of the round before, as the project's
+    # clock report reads the closed database. The stages are counted on the arrivals
+    # before any edit, since the nets that an edit changes are timed on estimates until
     # the next extraction. The hold repair at the end of the round mends the paths that
     # an earlier clock shortens.
-    extract_parasitics -for_timing -ext_model_file $::extraction_rules
     set by_tap [sink_arrivals]
-    read_parasitics
     set moves {}
     set slacks {}
-    set sram_taps {}
     for {set step 0} {$step < 16} {incr step} {
         lassign [clock_spread $by_tap] earliest latest
         if {$latest - $earliest <= $::clock_routed_skew} {
@@ -755,7 +745,6 @@ proc balance_taps {} {
             if {$tap ne "" && ![dict exists $slacks $tap]} {
                 dict set slacks $tap [tap_slacks [$::block findInst $tap]]
                 dict set moves $tap 0
-                dict set sram_taps $tap [tap_has_only_macros [$::block findInst $tap]]
             }
         }
         set moved ""
@@ -769,12 +758,13 @@ proc balance_taps {} {
                 set moved $late_tap
             }
         }
-        if {$moved eq "" && $early_tap ne "" && [dict get $sram_taps $early_tap]} {
+        if {$moved eq "" && $early_tap ne ""} {
             set done [expr {-[dict get $moves $early_tap]}]
             lassign [dict get $slacks $early_tap] capture launch hold_slow hold_fast
             set later [expr {($done + 1) * $::clock_delay_step}]
+            set later_fast [expr {($done + 1) * $::clock_delay_step_fast}]
             if {$done >= 0 && $launch - $later >= $::eco_setup_margin
-                && $hold_slow - $later >= $::eco_hold_floor && $hold_fast - $later >= $::eco_hold_floor} {
+                && $hold_slow - $later >= $::eco_hold_floor && $hold_fast - $later_fast >= $::eco_hold_floor} {
                 dict set moves $early_tap [expr {-($done + 1)}]
                 dict set by_tap $early_tap [lmap arrival [dict get $by_tap $early_tap] {expr {$arrival + $::clock_delay_step}}]
                 set moved $early_tap
@@ -795,8 +785,10 @@ proc balance_taps {} {
             remove_stage $tap [lindex [tap_stages $tap] 0]
             incr out
         }
+        set last $tap
         for {set i 0} {$i < -$count} {incr i} {
-            insert_stage_after $tap ${name}_balance$i
+            insert_stage_after $last ${name}_balance$i
+            set last [$::block findInst ${name}_balance$i]
             puts "clock balance: $name gains ${name}_balance$i"
             incr in
         }

@@ -152,8 +152,11 @@ the way. What each attempt showed, in the order they ran:
   later than the flow's own extraction, which the project's clock report reads, and
   a gated tap of band 2 only 0.07 ns later. A balance that foresaw 0.56 ns on the SPEF
   read 0.645 ns on the report, the more so as useful skew then put a stage in front of
-  that tap, which came out 0.2 ns long. The arrivals are now the flow's extraction's,
-  and useful skew keeps a tap below the latest sink.
+  that tap, which came out 0.2 ns long. The report read the flow's extraction, whose
+  cuts have a tenth of the kit's resistance, so the two readings could not agree
+  (route record AS, section The trunk leg of band 2). The balance and the report on the
+  closed database now both read sign-off's SPEF, and useful skew keeps a tap below the
+  latest sink.
 * The layout tool's own recovery. ``repair_timing -recover_power 100`` and setup repair
   with ``set_opt_config -spend_slack 1`` changed nothing on run AK's closed database,
   which met its target (setup +0.011 ns at 8.0 ns).

@@ -151,8 +151,8 @@ brings the tap's first delay stage its clock 0.27 ns later on sign-off's SPEF th
 the flow's own extraction (1.316 against 1.045 ns with the late derate). The two give
 the wire nearly the same capacitance (0.28 and 0.30 pF), but sign-off's SPEF of the
 slow corner sums its resistance to 3,106 ohm in 76 pieces, and the flow's extraction to
-696 ohm in 16. Why they differ by that much on a wide-rule wire was not traced. Sign-off
-times every path on its own SPEF and passes.
+696 ohm in 16. Sign-off times every path on its own SPEF and passes. The section The
+trunk leg of band 2 below traces the difference.
 
 The clock report that ``make check`` runs on the routed design before the closure reads
 0.650 ns of skew (insertion 2.649 ns), over 0.6 ns, as run AQ's did at 0.656 ns, since
@@ -298,6 +298,126 @@ Hold cells by class: 1,625 at SRAM inputs (861 endpoints), 2,277 on scan shift p
 (1,772), 271 others (224), none on a crossing; 4,173 cells, 43,602 um2. The first
 attempt at this record run was stopped by the machine's memory limit while it ran beside
 ``make check``; it was run again alone.
+
+The trunk leg of band 2
+-----------------------
+
+We traced the leg on run AU as the flow of commit 027b69a builds it again: the routed
+design before the closure (``build/finish``), the closed round 3, and sign-off's
+``--only slack,electrical`` runs on both (``build/close/signoff_0`` and ``signoff_3``).
+The closure does not touch the leg, and sign-off's SPEF still sums it to 3,106.03 ohm in
+76 pieces.
+
+``clock_gate5_band2_net`` runs from the band 2 node of ``clock_gate5`` at (935, 1785) um
+to the first delay stage of ``clock_gate5_band2_tap0`` at (2830, 1646) um, with no
+branch. In the DEF it carries ``NONDEFAULTRULE clock_trunk``, which the NONDEFAULTRULES
+section gives as the tree stage creates it (``create_ndr -width {Metal4:Metal5 *2}
+-spacing {Metal4:Metal5 *2}``): 0.4 um wide at 0.42 um spacing on Metal4 and Metal5, the
+default 0.2 um on Metal2 and Metal3, and the kit's single-cut vias.
+
+========== ========== =========== ========
+Layer      Width (um) Length (um) Squares
+========== ========== =========== ========
+Metal5     0.4        1,821.9     4,555
+Metal4     0.4        212.0       530
+Metal3     0.2        75.3        376
+tapers     0.2        0.9         5
+========== ========== =========== ========
+
+Every piece lies on the way to the tap, and so do its 108 cuts: 72 Via4, 32 Via3, two
+Via2 and two Via1. The Metal5 run along y = 1646.4 um leaves its track for Metal4 or
+Metal3 at every Via4 landing of another net that lies within the rule's 0.42 um spacing,
+mostly for 1 to 20 um, and twice for 52 and 90 um on a nearby track. Each jog takes four
+cuts, so 100 of the 108 cuts are jogs and 8 climb from the pins to Metal5 and back. The
+other trunk legs of 2.1 to 2.7 mm have 50 to 68 cuts.
+
+The two extractions and a hand count read the leg as follows. The rules hold 0.44 ohm/um
+at 0.2 um on Metal2 to Metal5, 0.088 ohm a square, and the kit's max rules 0.104:
+
+====================================== ======== ======= ======= ======= ======= ======
+Reading                                Width    Ohms a  Wire    Cuts    Total   Pieces
+                                       taken    cut     (ohm)   (ohm)   (ohm)
+====================================== ======== ======= ======= ======= ======= ======
+Flow's extraction (report, balance)    drawn    2       480     216     696     16
+Sign-off's SPEF, all three corners     0.2 um   20      946     2,160   3,106   76
+By hand, nominal sheet                 drawn    20      481     2,160   2,641   --
+By hand, max sheet                     drawn    20      568     2,160   2,728   --
+====================================== ======== ======= ======= ======= ======= ======
+
+The wire columns of the two extractions are their totals less the cuts. With its cut
+layers at 20 ohm the flow's extraction sums the leg to 2,639.6 ohm, within 0.1% of the
+hand count. The two differ in two ways:
+
+* Cuts. The platform's RC script, which ``read_constraints`` sources at every stage,
+  sets ``set_layer_rc -via Via1 -resistance 2.0E-3`` and the like, 2 ohm in the
+  libraries' kilohms, and the databases keep that value, which the flow's extraction
+  takes. The kit's technology LEF gives every cut layer and every via 20 ohm, and
+  sign-off sets those on the cut layers before it extracts. The kit's typical
+  interconnect file gives 9 ohm.
+* Width. Sign-off's extraction takes the rules' 0.44 ohm/um whatever the drawn width: a
+  95.3 um piece of Metal4 at 0.4 um reads 42.3 ohm, and the leg with its
+  ``NONDEFAULTRULE`` taken out of the DEF reads 3,098 ohm against 3,106. The flow's
+  extraction scales to the drawn width.
+
+Sign-off's three SPEFs hold the same resistances and differ only in ``*C_UNIT`` (1.12 PF
+in ``slow_1p08V_125C.spef``, 1 in ``typ_1p20V_25C.spef``, 0.88 in
+``fast_1p32V_m40C.spef``), so its slow corner keeps the nominal sheet. The flow's
+extraction is nominal at every corner. By hand, sign-off's reading is 14% over the leg
+at the max sheet and the flow's 74% under it.
+
+Arrivals at the slow corner with the late derate, on the closed round 3. The third row
+swaps the leg in sign-off's SPEF for the flow's extraction of it at 20 ohm a cut, scaled
+to sign-off's capacitance, on the routed design before the closure:
+
+=============================================== ========== ======== ======== ==========
+Reading                                         First      Its slew Tap      Latest
+                                                stage (ns) (ns)     (ns)     sink (ns)
+=============================================== ========== ======== ======== ==========
+Flow's extraction                               1.041      0.225    1.914    2.433
+Flow's extraction, cuts at 20 ohm               1.278      0.671    2.280    2.808
+Sign-off's SPEF, leg at the drawn width         1.258      0.635    2.251    --
+Sign-off's SPEF                                 1.303      0.722    2.313    2.839
+=============================================== ========== ======== ======== ==========
+
+Of the 0.26 ns at the first stage, the cuts give 0.22 ns and sign-off's width 0.05 ns.
+Sign-off's reading holds in the main, and the flow's extraction reads the leg short by
+its cuts. Sign-off's width is a fault of its extraction, listed as a ``tool:`` row in
+``signoff/pending``.
+
+The project's clock report gives the insertion delay and skew of clk_dsp as follows
+(``make clock-report``, with ``CHECK_SPEF`` naming sign-off's SPEF of the slow corner
+for the second row, and the same script with the cut layers at 20 ohm for the third):
+
+=========================== ========================== ==========================
+Reading                     Routed, before the closure Closed, round 3
+=========================== ========================== ==========================
+Flow's extraction           2.649 ns, skew 0.650 ns    2.553 ns, skew 0.554 ns
+Sign-off's SPEF             2.839 ns, skew 0.818 ns    2.839 ns, skew 0.819 ns
+Flow's, cuts at 20 ohm      2.807 ns, skew 0.794 ns    2.808 ns, skew 0.794 ns
+=========================== ========================== ==========================
+
+On sign-off's SPEF the leg's tap holds the latest sinks and ``clock_free_band1_early4``
+(an SRAM) the earliest. Sign-off's own skew figure of run AU, 0.677 ns, leaves the SRAM
+clock pins out.
+
+The balance on sign-off's SPEF that the closure record of runs AO to AQ keeps (0.56 ns
+foreseen, 0.645 ns on the report) was judged by a report on the flow's extraction, which
+reads the SRAM clock pins up to 0.25 ns and this tap 0.40 ns earlier than sign-off's
+SPEF, so the two could not agree. The closure now takes the balance's arrivals from
+sign-off's SPEF, and the report judges the closed database on the SPEF of the closure's
+last sign-off run. To see what that balance does, its decisions were run on sign-off's
+SPEF of the routed design at 8.0 ns, with no edit. On the flow's extraction they repeat
+round 1 exactly (one stage out of ``clock_free_band2_tap0``, 0.554 ns foreseen). On
+sign-off's SPEF they take two stages out of the leg's tap and one each out of
+``clock_free_band2_tap0`` and ``_tap1``, put one behind ``clock_free_band1_early4`` and
+``_early3``, and stop at 2.660 ns below ``clock_gate3_band0_tap2``, whose one delay
+stage is the first of its chain and stays, and 2.123 ns below
+``clock_free_band0_early2``, whose SRAM inputs keep 0.139 ns of hold at the fast corner:
+0.537 ns foreseen, insertion 2.660 ns.
+
+The 0.537 ns is a forecast: each stage counts 0.11 ns, and the round's sizing and hold
+repair come after it. The closure that took the change, with the cuts at the LEF's
+resistances in the flow too, is run AW (``route_aw.rst``), which closed at 0.560 ns.
 
 Not run
 -------

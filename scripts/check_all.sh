@@ -4,7 +4,8 @@
 # A step that fails is still a failure unless signoff/pending lists its key (a row whose
 # key has no colon names one of the project's own checks). A listed miss is printed as
 # such and does not fail the run; an unlisted one does. The sign-off command reads the
-# rows with colons itself and ends OPEN when all that fails is listed.
+# rows with colons itself and ends OPEN when all that fails is listed. The clock report's
+# skew is listed with its figure, and a worse skew fails.
 #
 # The steps that need only the RTL or the synthesized netlist (the model, sign-off's
 # function checks, the proof of synthesis) run beside the layout flow, which takes
@@ -41,33 +42,40 @@ make synth > "$log_dir/synth.log" 2>&1
 {
     step model python3 model/test_model.py
     step close-status make close-status-test
-    step function signoff run signoff/hamadan_fde.toml --only lock,design,bench,mutants --out build/signoff_function
+    step listed-figures make listed-figures-test
+    step function signoff run signoff/hamadan_fde.toml --only lock,design,bench,mutants,coverage \
+        --out build/signoff_function
     step equivalence-synth make equivalence-synth
 } &
 beside=$!
 
 # The layout checks judge the routed design before the 120 MHz closure rounds, whose
-# sign-off runs would double CI's time: slack is judged on the closed database by
-# `make signoff`. So is sign-off's routing check, which routes nine tiles of the die
-# again one after the other (about 1,070 s of the 1,150 s that the layout group took in a clean
-# run of make check), so that CI of the new flow took 2,311 s with it.
+# sign-off runs would double CI's time. Sign-off's slack check reads the same timing
+# sessions as its electrical check and adds seconds, and the clock report reads the SPEF
+# that sign-off extracted there. Sign-off's routing check routes nine tiles of the die
+# again one after the other (about 1,070 s of a clean run of make check) and is left to
+# `make signoff`; the flow itself stops on any violation or open net that the router or
+# the wiring check counts.
+routed_spef=build/signoff_layout/parasitics/slow_1p08V_125C.spef
+
 step layout make gds
 step floorplan make check-floorplan check-floorplan-damaged
+step route-reports make route-report-damaged wiring-report-damaged
 step early make early
 step signoff-layout signoff run signoff/hamadan_fde.toml -D layout=build/finish \
-    --only placement,macros,grid,antenna,electrical,sdc,constrained,exceptions \
+    --only placement,macros,grid,antenna,electrical,sdc,constrained,exceptions,slack \
     --out build/signoff_layout
 step scan-shift make scan-shift scan-shift-broken
 step xcheck make xcheck-rtl xcheck-netlist xcheck-broken
-step clock-report make clock-report clock-report-tight
+step clock-report make -k clock-report clock-report-tight clock-report-spef-broken CHECK_SPEF=$routed_spef
 step equivalence-layout make equivalence-layout equivalence-layout-broken EQ_BUDGET_S=1200 EQ_THREADS=8
 wait $beside
 
 passed=0
 failed=0
 listed=0
-for key in model close-status function equivalence-synth layout floorplan early signoff-layout \
-           scan-shift xcheck clock-report equivalence-layout; do
+for key in model close-status listed-figures function equivalence-synth layout floorplan route-reports \
+           early signoff-layout scan-shift xcheck clock-report equivalence-layout; do
     if [ ! -f "$log_dir/$key.result" ]; then
         echo "FAIL    $key (no result)"
         failed=$((failed + 1))

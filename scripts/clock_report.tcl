@@ -23,8 +23,9 @@ if {[file extension $layout] eq ".def"} {
 read_constraints
 set_propagated_clock [all_clocks]
 
-# a routed layout is extracted, a globally routed one estimated from its routes, and a
-# placed one from the placement
+# A routed layout is read on sign-off's SPEF of the slow corner where SPEF_IN names it,
+# else extracted. A globally routed one is estimated from its routes, and a placed one
+# from the placement.
 set block [ord::get_db_block]
 set routed 0
 set guided 0
@@ -37,7 +38,38 @@ foreach net [$block getNets] {
         set guided 1
     }
 }
-if {$routed} {
+set spef [expr {[info exists env(SPEF_IN)] ? $env(SPEF_IN) : ""}]
+if {$spef ne "" && !$routed} {
+    error "$layout is not routed, so sign-off's SPEF $spef cannot be of it"
+}
+if {$spef ne ""} {
+    read_spef $spef
+    puts "parasitics: sign-off's SPEF $spef"
+
+    # A SPEF of another database leaves routed nets without parasitics. Drivers of
+    # unconnected outputs have none either way.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set bare 0
+    foreach name [split $annotation \n] {
+        set name [string trim $name]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } else {
+            set port [$block findBTerm [string map {\\ {}} $name]]
+            set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        lappend faults "$bare routed nets have no parasitics in $spef"
+    }
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
     puts "parasitics: extracted"
 } elseif {$guided} {
@@ -126,6 +158,7 @@ foreach fault $faults {
     puts "FAULT $fault"
 }
 if {[llength $faults]} {
+    puts "clock and utilization report: [llength $faults] faults"
     exit 1
 }
 puts "clock and utilization report passed"
