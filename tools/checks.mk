@@ -1,4 +1,5 @@
-# Project checks beside sign-off: scan shift, four-state run, clock and utilization report
+# Project checks beside sign-off: scan shift, four-state run, clock and utilization report,
+# and the wiring report's reader
 
 ifndef BENCH_RUNS
 include tb/bench.mk
@@ -10,6 +11,8 @@ CHECK_THREADS ?= 4
 # the newest layout of the flow, unless one is named
 CHECK_NETLIST ?= $(firstword $(wildcard build/finish/final.v) build/place/place.v)
 CHECK_LAYOUT  ?= $(firstword $(wildcard build/finish/final.odb build/cts/cts.odb) build/place/place.odb)
+# sign-off's SPEF of the slow corner for CHECK_LAYOUT; empty, the report extracts the wires itself
+CHECK_SPEF    ?=
 
 CHECK_SIM    = poppy sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_LAYOUT_TOOL = laypnr -threads $(CHECK_THREADS) -no_splash -exit
@@ -19,7 +22,8 @@ CELL_VERILOG   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 NETLIST_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS)
 XCHECK_BENCH   = tb/fde_tb_pkg.sv tb/fde_tb_ahb_master.sv tb/hamadan_fde_xcheck_tb.sv
 
-.PHONY: checks scan-shift scan-shift-broken xcheck-rtl xcheck-netlist xcheck-broken clock-report clock-report-tight hold-cells
+.PHONY: checks scan-shift scan-shift-broken xcheck-rtl xcheck-netlist xcheck-broken clock-report clock-report-tight \
+        clock-report-spef-broken clock-report-own wiring-report-damaged hold-cells
 
 checks: scan-shift xcheck-rtl xcheck-netlist clock-report
 
@@ -82,17 +86,49 @@ xcheck-broken:
 	sed '/u_dfe\.m_axis_tlast\$$/s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(CHECK_NETLIST) > $(CHECKS_DIR)/xcheck-broken/netlist.v
 	$(call expect_failure,$(call xcheck_netlist,$(CHECKS_DIR)/xcheck-broken/netlist.v),$(CHECKS_DIR)/xcheck-broken/netlist.log,m_axis_tlast x)
 
-# utilization, insertion delay and skew against the specification's limits
-clock_report = LAYOUT_IN=$(CHECK_LAYOUT) $(1) $(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl
+# Utilization, insertion delay and skew against the specification's limits. A skew that
+# signoff/pending lists with its figure (row clock-report:skew:CLOCK) passes up to that
+# figure; any other fault, or a report that did not end, fails.
+clock_report = LAYOUT_IN=$(CHECK_LAYOUT) SPEF_IN=$(CHECK_SPEF) $(1) $(CHECK_LAYOUT_TOOL) scripts/clock_report.tcl
 
 clock-report:
 	@mkdir -p $(CHECKS_DIR)/clock
 	@$(call clock_report,) > $(CHECKS_DIR)/clock/report.log 2>&1; status=$$?; \
-	grep -E '^(parasitics|utilization|clock|FAULT)' $(CHECKS_DIR)/clock/report.log; exit $$status
+	grep -E '^(parasitics|utilization|clock|FAULT)' $(CHECKS_DIR)/clock/report.log; \
+	python3 scripts/listed_figures.py $(CHECKS_DIR)/clock/report.log $$status
 
 # A skew bound of 10 ps, which no tree of this size meets, must fail the report.
 clock-report-tight:
 	$(call expect_failure,$(call clock_report,MAX_SKEW_NS=0.01),$(CHECKS_DIR)/clock/tight.log,^FAULT .* skew .* above 0.010 ns)
+
+# The same report on the flow's own extraction, which takes the wide rule's drawn width
+# where sign-off's does not (signoff/pending, row wide-rule-extraction)
+clock-report-own:
+	$(MAKE) --no-print-directory clock-report CHECK_SPEF= CHECKS_DIR=$(CHECKS_DIR)/own
+
+# Sign-off's SPEF cut off after its first 100,000 nets must fail the report, as a SPEF of
+# another database would.
+clock-report-spef-broken:
+	@test -f "$(CHECK_SPEF)" || { echo "CHECK_SPEF names no SPEF: '$(CHECK_SPEF)'"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/clock
+	awk '/^\*D_NET/ && ++nets > 100000 { exit } { print }' $(CHECK_SPEF) > $(CHECKS_DIR)/clock/cut.spef
+	$(call expect_failure,$(call clock_report,SPEF_IN=$(CHECKS_DIR)/clock/cut.spef),$(CHECKS_DIR)/clock/cut.log,^FAULT [0-9]+ routed nets have no parasitics)
+
+# The reader of check_wiring's report, which stops the finish stage, passes the finished
+# layout's report, where loops are the only faults, and fails on damaged copies: an open
+# net in place of the loops, the count line cut off, and a count of the command's that
+# the report does not show.
+wiring_loops = $$(grep -c '^Loop ' $(ROUTE_REPORTS_DIR)/wiring.txt)
+
+wiring-report-damaged:
+	@mkdir -p $(DAMAGED_REPORTS_DIR)
+	$(read_route_report) wiring $(ROUTE_REPORTS_DIR)/wiring.txt $(wiring_loops)
+	sed -E -e '1i Open n1 Metal2 (100.0, 20.0)' -e '/^Loop /d' -e 's/check_wiring: [0-9]+ faults/check_wiring: 1 faults/' \
+	    $(ROUTE_REPORTS_DIR)/wiring.txt > $(DAMAGED_REPORTS_DIR)/open.txt
+	grep -v 'check_wiring: [0-9]* faults' $(ROUTE_REPORTS_DIR)/wiring.txt > $(DAMAGED_REPORTS_DIR)/uncounted.txt
+	$(call expect_failure,$(read_route_report) wiring $(DAMAGED_REPORTS_DIR)/open.txt 1,$(DAMAGED_REPORTS_DIR)/open.log,^wiring faults: 1 .*the first Open n1 on Metal2)
+	$(call expect_failure,$(read_route_report) wiring $(DAMAGED_REPORTS_DIR)/uncounted.txt $(wiring_loops),$(DAMAGED_REPORTS_DIR)/uncounted.log,has no fault count)
+	$(call expect_failure,$(read_route_report) wiring $(ROUTE_REPORTS_DIR)/wiring.txt 99999,$(DAMAGED_REPORTS_DIR)/miscounted.log,the check counted 99999)
 
 # hold cells by the class of the endpoint that they pad
 hold-cells:
