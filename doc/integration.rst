@@ -20,18 +20,17 @@ The stream ports have no retiming registers. The front end and the trellis decod
 must therefore be clocked from the same point of the ``clk_dsp`` tree as the block and
 balanced to the block's mean clock arrival. Inside the block the insertion delay is at
 most 3.0 ns. The mean arrival at the block's registers, the point to balance the front
-end and the trellis decoder to, was measured by sign-off on run AU, the 120 MHz
-database built with the 125 MHz stepping's margin, on run AS, the database of release
-2.1, which differs from run AU only in the ties of some SRAM inputs, on run AQ, the
-database of release 2.0 with the larger clock tree cells, on run AK, run AQ's layout
-before the closure balanced the clock taps again, and on run Z, the database of release
-1.1:
+end and the trellis decoder to, was measured by sign-off on run AW, the 120 MHz database
+of the mended register bridge built with the 125 MHz stepping's margin, on run AS, the
+database of release 2.1, on run AQ, the database of release 2.0 with the larger clock
+tree cells, on run AK, run AQ's layout before the closure balanced the clock taps again,
+and on run Z, the database of release 1.1:
 
 ===================== ============ =========== =========== ===========
 Clock                 Database     Slow        Typical     Fast
 ===================== ============ =========== =========== ===========
-``clk_dsp``           run AU       2.353 ns    1.523 ns    1.041 ns
-``hclk``              run AU       1.162 ns    0.744 ns    0.508 ns
+``clk_dsp``           run AW       2.257 ns    1.458 ns    0.994 ns
+``hclk``              run AW       1.033 ns    0.662 ns    0.452 ns
 ``clk_dsp``           run AS       2.353 ns    1.523 ns    1.041 ns
 ``hclk``              run AS       1.162 ns    0.744 ns    0.508 ns
 ``clk_dsp``           run AQ       2.307 ns    1.507 ns    1.044 ns
@@ -42,17 +41,16 @@ Clock                 Database     Slow        Typical     Fast
 ``hclk``              run Z        1.091 ns    0.705 ns    0.482 ns
 ===================== ============ =========== =========== ===========
 
-On run AU the latest ``clk_dsp`` arrival is 2.553 ns at the slow corner with the 5%
+On run AW the latest ``clk_dsp`` arrival is 2.653 ns at the slow corner with the 5%
 late derate, and the skew over all 12,318 sinks, the 23 SRAM clock pins included, is
-0.554 ns (the project's clock report, on the layout's own extraction), within the 0.6 ns
-that the block aims at; on run AS they are 2.552 and 0.553 ns. Sign-off's own figure
-reads 0.677 ns on run AU and 0.694 ns on run AS: its extraction puts the
-2.1 mm trunk leg of ``clock_gate5`` to its band 2 tap, on the wide rule, 0.27 ns later
-than the layout's extraction, and the 1,456 registers at the stream ports within
-0.173 ns of each other. Sign-off's timing of every path uses its own extraction and
-passes. On run AQ the latest arrival and skew were 2.462 ns and 0.553 ns (sign-off
-0.532 ns), on run AK 2.535 ns and 0.657 ns, and on run Z 2.330 ns and 0.558 ns. Each database's timing views carry its own arrivals, so the chip
-balances to the views that it takes.
+0.560 ns, within the 0.6 ns that the block aims at. Both figures are the project's clock
+report on sign-off's SPEF of the closed database, the extraction that the hand-off views
+carry; the layout's own extraction reads 0.555 ns. Sign-off's own skew figure, 0.425 ns,
+leaves the SRAM clock pins out. Earlier databases were balanced and reported on the
+layout's own extraction, whose cuts had a tenth of the kit's resistance: run AS read
+0.553 ns there, and run AU, run AS with its ties returned, 0.819 ns on sign-off's SPEF.
+Each database's timing views carry its own arrivals, so the chip balances to the views
+that it takes.
 
 Resets
 ------
@@ -241,17 +239,18 @@ Steppings and views
 The 120 MHz stepping is the database that ``make`` builds from the frozen RTL and
 scripts, including the three rounds of the timing closure (``build/close/round_3``).
 Release 1.1 hands over run Z, signed off, release 2.0 run AQ, which passes sign-off at
-120 MHz but misses its utilization aim, and release 2.1 run AS. From commit 51071bc on,
-the flow builds run AU, which is run AS with its shared SRAM ties moved back to their
-pins after routing; both pass sign-off at 120 MHz with utilization at 62.4% (README).
-The 125 MHz stepping is a timing ECO on that closed database, made by resizing,
-buffering and legal moves in rounds (``make eco125-round ROUND=N``), with logic, macros
-and the clock tree unchanged. It is chosen by taking the views of its last signed-off
-round. On run AU, round U1 resizes 3 cells and moves 1, and its sign-off passes at 8.0
-ns with +0.036 ns of setup. On run AS, round S1 resizes 10 cells and moves 3, and its
+120 MHz but misses its utilization aim, release 2.1 run AS and release 2.2 run AW. Run
+AW is built from the RTL of commit 52b0199, whose register bridge is mended for both
+resets ending close together, and passes sign-off at 120 MHz with utilization at 62.6%
+(README). The 125 MHz stepping is a timing ECO on that closed database, made by
+resizing, buffering and legal moves in rounds (``make eco125-round ROUND=N``), with
+logic, macros and the clock tree unchanged. It is chosen by taking the views of its
+last signed-off round. Run AW meets 8.0 ns with no change (+0.133 ns of setup on the
+layout's timer on sign-off's SPEF), so its round W1 touches nothing, and sign-off's
+frozen check cannot judge a round that equals its frozen database; every other check
+of the stepping passes on it. On run AS, round S1 resizes 10 cells and moves 3, and its
 sign-off passes at 8.0 ns with +0.050 ns of setup. On run AQ round Q1 met 8.0 ns without
-a change, and sign-off's frozen check could not judge it; on run Z the best round, B1,
-missed setup by 0.376 ns.
+a change, like round W1, and on run Z the best round, B1, missed setup by 0.376 ns.
 
 ``make handoff`` writes the views of each stepping into ``build/handoff/120`` and
 ``build/handoff/125``: the GDS merged with the cells' and SRAMs' layouts, a LEF

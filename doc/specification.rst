@@ -889,18 +889,27 @@ The clock tree balances its taps on placement estimates (``runs/clock_tree.rst``
 the SRAMs' and the reset synchronizer's taps 0.3 ns ahead of the latest register. On
 run AK's routed wires band 0's taps ended up to 0.15 ns earlier than estimated and band
 2's up to 0.15 ns later, so that the sinks spread over 0.657 ns, over the 0.6 ns asked.
-Every closure round therefore balances the taps again before it repairs anything. While
-the sinks, as the project's clock report reads them, spread over 0.5 ns, the tap of the
-latest sink loses a delay stage (0.11 ns at the slow corner) if the paths into its
-registers have that and 50 ps to spare on sign-off's SPEF, or else the tap of the
-earliest SRAMs gains one behind it if their reads have that to spare and their inputs
-still meet hold at both corners. The first stage of each chain and the synchronizer's
-tap stay, so that the bands' shared trunk nets keep their wires. The closure's useful
+Every closure round therefore balances the taps again before it repairs anything, on
+sign-off's SPEF of the round before, which the project's clock report also reads on the
+closed database. While the sinks spread over 0.5 ns, the tap of the latest sink loses a
+delay stage (0.11 ns at the slow corner) if the paths into its registers have that and
+50 ps to spare, or else the tap of the earliest sink gains one behind it if the paths
+from its sinks have that to spare and the paths into them still meet hold with 0.04 ns
+at both corners. A stage adds about 0.07 ns at the fast corner, where sg13g2_buf_2 takes
+about 0.55 of its slow delay. The first stage of each chain stays, so that the bands'
+shared trunk nets keep their wires. The reset synchronizer's early tap may give up its
+lead, because the reset tree's recovery has over 4 ns to spare. The closure's useful
 skew may still delay a tap by one stage for setup, where its sinks then still end
-before the latest sink: in run AQ it delays lane 1's multiplier captures, as in run AK,
-and the skew comes to 0.553 ns. In run AS the balance takes one stage out of band 2's
-free tap in the first round, useful skew delays no tap, and the skew also comes to
-0.553 ns, and to 0.554 ns in run AU.
+before the latest sink.
+
+The trunks run on the wide rule through many cuts, up to 108 in series on one 2.1 mm
+leg, and the tree builder sees none of them, so the cuts must carry the kit's
+resistance (20 ohm for Via1 to Via4) in every timing after routing. On run AW the
+balance put 12 stages behind early taps and took none out of late ones, and the sinks
+spread over 0.560 ns on sign-off's SPEF and 0.555 ns on the flow's extraction. The
+latest sinks lie below ``clock_gate3_band0_tap2``, whose one delay stage stays, and
+the earliest below ``clock_free_band0_early5``, whose SRAM inputs keep 0.103 ns of hold
+at the fast corner after two stages.
 
 Reset tree
 ~~~~~~~~~~

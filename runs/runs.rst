@@ -58,7 +58,11 @@ balanced again (``close_ao.rst``); their utilization is that of the closed layou
 AR to AU take area back for the floorplan's 63%: shared SRAM ties, smaller clock tree
 cells and stronger reset repeaters (``route_as.rst``). Run AS, closed in three rounds, is
 the database of release 2.1, and run AU, run AS with its shared ties returned to their
-pins after routing, is the 120 MHz database. Runs AS and AU ran on 6 threads.
+pins after routing, was the 120 MHz database until run AW. Runs AS and AU ran on 6
+threads. Runs AV and AW build the mended register bridge of commit 52b0199: run AV on
+run AU's flow, and run AW, the 120 MHz database, with the cuts at the kit's resistances
+and the clock taps balanced on sign-off's SPEF (``route_aw.rst``). Run AV ran on 6
+threads and run AW on 8.
 
 ===== ============= ===== ===== ===== ======== ===== =============
 Run   Stage reached Place GR    Route Over     Util. Record
@@ -89,6 +93,8 @@ AR2   global route  +0.34 -1.07 --    8.8%     --    route_as.rst
 AS    closure       +0.28 -0.36 +0.32 9.2%     62.4% route_as.rst
 AT    global route  +0.30 -1.03 --    9.2%     --    route_as.rst
 AU    closure       +0.28 -0.36 +0.32 9.2%     62.4% route_as.rst
+AV    closure       +0.36 -0.57 +0.34 9%       62.6% route_aw.rst
+AW    closure       +0.35 -0.74 +0.38 7%       62.6% route_aw.rst
 ===== ============= ===== ===== ===== ======== ===== =============
 
 Runs M to Q are on the outline of the RTL freeze (2,913 by 2,081 um) and ran on 4

@@ -38,19 +38,19 @@ hamadan_fde,bench_miss_rate_enabled_unexpected_skip,24.7
 hamadan_fde,bench_miss_rate_enabled_workload,53.4
 hamadan_fde,bench_workload_from_ns,206129
 hamadan_fde,bench_workload_to_ns,810052
-hamadan_fde,cell_area_um2,2.54936e+06
+hamadan_fde,cell_area_um2,2.55454e+06
 hamadan_fde,core_area_um2,5.90436e+06
 hamadan_fde,die_area_um2,6.06195e+06
 hamadan_fde,excepted_endpoints,334
 hamadan_fde,exceptions,12
-hamadan_fde,hold_slack_ns,0.043862
+hamadan_fde,hold_slack_ns,0.046797
 hamadan_fde,max_delays_ns,8
 hamadan_fde,period_ns,8.333
-hamadan_fde,power_mw,85.1563
-hamadan_fde,setup_slack_ns,0.328508
-hamadan_fde,synth_cells,156709
-hamadan_fde,timed_endpoints,59622
-hamadan_fde,wire_length_um,1.11005e+07
+hamadan_fde,power_mw,84.615
+hamadan_fde,setup_slack_ns,0.466992
+hamadan_fde,synth_cells,157749
+hamadan_fde,timed_endpoints,59612
+hamadan_fde,wire_length_um,1.10159e+07
 hamadan_fde_eco125,bench_block_cycles,8084
 hamadan_fde_eco125,bench_estimate_error_db_guard_echo,0.6
 hamadan_fde_eco125,bench_estimate_error_db_guard_loss,-29.9
