@@ -66,6 +66,45 @@ The rounds below ran sign-off with ``--only slack,electrical,frozen`` (about 9
 minutes). The layout part of a round takes 3 to 9 minutes, and its netlist is proved
 equal to run Z's by the equivalence checker in 3 to 4 s.
 
+Rounds on run AW
+----------------
+
+Run AW is the 120 MHz database built from the mended register bridge, with the cuts at
+the kit's resistances and the clock taps balanced on sign-off's SPEF (``route_aw.rst``),
+and the frozen database of the stepping from here on. The base has 186,933 instances
+without fill, decaps and taps, which allows 5,607 touched. ``make slack125`` on the SPEF
+of the closure's last sign-off reads no failing endpoint at 8.0 ns: setup WNS
++0.133 ns, hold +0.182 ns at the slow corner and +0.047 ns at the fast one. The closure
+sizes at 8.0 ns with 50 ps of margin, and on run AW it left that much to spare.
+
+Round W1 is the round that ``make signoff-125`` builds (``ROUND=1
+ECO125_SIZE_REGISTERS=1``). It sized nothing and moved nothing (``TOUCHED PASS 0 of at
+most 5607``), and a trial aimed 0.1 ns past the constraints (``SETUP_MARGIN=0.1``) sized
+nothing either. The equivalence checker proved its netlist equal to the frozen netlist
+(exit 0). Sign-off's frozen check stops on a round that equals its frozen database
+(``frozen.start is the final layout itself``), as it did on round Q1, so the item stays
+open in ``signoff/pending`` as a ``tool:`` row, with the count and the proof standing in.
+
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+Round    Setup    Setup    Hold     Hold     Changed  Changed  Share    Equivalence Sign-off
+         WNS slow TNS slow WNS slow WNS fast in round in total of base
+         (ns)     (ns)     (ns)     (ns)
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+start    +0.133   0        +0.182   +0.047   --       --       --       --          PASS at 8.333
+W1       +0.134   0        +0.182   +0.047   0        0        0.00%    equivalent  OPEN on frozen
+======== ======== ======== ======== ======== ======== ======== ======== =========== ==============
+
+The start row is the flow's timer on sign-off's SPEF, and round W1's row is sign-off's
+whole run of the stepping's configuration with ``--record`` (``make signoff-125
+SIGNOFF_FLAGS=--record``). It read SIGNOFF OPEN, 29 checks passed and only frozen open,
+and renewed the stepping's rows of ``signoff.csv``: setup +0.134, +2.089 and +2.842 ns
+at the slow, typical and fast corners, recovery +3.938 ns, power 88.1 mW::
+
+    OPEN  frozen       0 of 1 items passed, 42 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    SIGNOFF OPEN hamadan_fde_eco125 (not signed off): 29 passed; open: frozen; not
+    applicable: rebuilt, levels, faults, record
+
 Rounds on run AU
 ----------------
 

@@ -66,3 +66,20 @@ sign-off of run AS, is 2.35 ns slow, 1.52 ns typical and 1.04 ns fast
 (``doc/integration.rst``, section Clocks). The abstract's outline, pins, pin shapes and
 layers equal those of run AQ's views line for line; only the pins' antenna areas
 differ.
+
+Views of run AW and round W1
+----------------------------
+
+``make handoff HANDOFF_125_SPEF=build/eco125/signoff_full/parasitics`` wrote the views of
+the 120 MHz stepping from run AW's closed database and the SPEF of the closure's last
+sign-off, and those of the 125 MHz stepping from round W1, which equals run AW's layout,
+and the SPEF of the stepping's whole sign-off run (``eco125.rst``, section Rounds on run
+AW). Each corner's model was written in a session of its own, with only that corner's
+libraries loaded. ``make handoff-read`` read both: the layout tool found 202 pins in each
+abstract and 200 pins in each model, and the static timer 209. The clock-to-output of
+``m_axis_tvalid`` (rise, smallest load and slew) reads 3.10 ns slow, 1.98 ns typical
+and 1.33 ns fast in both steppings' models. The mean clock arrival at the registers,
+from sign-off of run AW, is 2.26 ns slow, 1.46 ns typical and 0.99 ns fast
+(``doc/integration.rst``, section Clocks). Round W1 changed nothing and the models carry
+no period, so the models of the two steppings are equal but for one table entry of the
+typical corner, 0.16125 against 0.16124 ns.

@@ -1,5 +1,5 @@
 Runs AV and AW: the mended register bridge, and the clock taps balanced on sign-off's SPEF
-=========================================================================================
+==========================================================================================
 
 Both runs build the 120 MHz database from the RTL of commit 52b0199, whose register
 bridge holds a transfer until its synchronizers into ``hclk`` carry samples taken after

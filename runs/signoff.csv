@@ -90,16 +90,16 @@ hamadan_fde_eco125,bench_miss_rate_enabled_unexpected_skip,24.7
 hamadan_fde_eco125,bench_miss_rate_enabled_workload,53.4
 hamadan_fde_eco125,bench_workload_from_ns,206124
 hamadan_fde_eco125,bench_workload_to_ns,785844
-hamadan_fde_eco125,cell_area_um2,2.54937e+06
+hamadan_fde_eco125,cell_area_um2,2.55454e+06
 hamadan_fde_eco125,core_area_um2,5.90436e+06
 hamadan_fde_eco125,die_area_um2,6.06195e+06
 hamadan_fde_eco125,excepted_endpoints,334
 hamadan_fde_eco125,exceptions,12
-hamadan_fde_eco125,hold_slack_ns,0.043864
+hamadan_fde_eco125,hold_slack_ns,0.046797
 hamadan_fde_eco125,max_delays_ns,8
 hamadan_fde_eco125,period_ns,8
-hamadan_fde_eco125,power_mw,88.6954
-hamadan_fde_eco125,setup_slack_ns,0.035894
-hamadan_fde_eco125,synth_cells,156709
-hamadan_fde_eco125,timed_endpoints,59622
-hamadan_fde_eco125,wire_length_um,1.11005e+07
+hamadan_fde_eco125,power_mw,88.1326
+hamadan_fde_eco125,setup_slack_ns,0.133991
+hamadan_fde_eco125,synth_cells,157749
+hamadan_fde_eco125,timed_endpoints,59612
+hamadan_fde_eco125,wire_length_um,1.10159e+07
