@@ -239,8 +239,8 @@ Steppings and views
 The 120 MHz stepping is the database that ``make`` builds from the frozen RTL and
 scripts, including the three rounds of the timing closure (``build/close/round_3``).
 Release 1.1 hands over run Z, signed off, release 2.0 run AQ, which passes sign-off at
-120 MHz but misses its utilization aim, and release 2.1 run AS. The flow now builds run
-AW from the RTL of commit 52b0199, whose register bridge is mended for both resets
+120 MHz but misses its utilization aim, release 2.1 run AS and release 2.2 run AW. The
+flow builds run AW from the RTL of commit 52b0199, whose register bridge is mended for both resets
 ending close together, and run AW passes sign-off at 120 MHz with utilization at 62.6%
 (README). The 125 MHz stepping is a timing ECO on that closed database, made by
 resizing, buffering and legal moves in rounds (``make eco125-round ROUND=N``), with

@@ -894,8 +894,8 @@ sign-off's SPEF of the round before, which the project's clock report also reads
 closed database. While the sinks spread over 0.5 ns, the tap of the latest sink loses a
 delay stage (0.11 ns at the slow corner) if the paths into its registers have that and
 50 ps to spare, or else the tap of the earliest sink gains one behind it if the paths
-from its sinks have that to spare and the paths into them still meet hold with 0.04 ns
-at both corners. A stage adds about 0.07 ns at the fast corner, where sg13g2_buf_2 takes
+from its sinks have that and 50 ps to spare and the paths into them still meet hold
+with 0.04 ns at both corners. A stage adds about 0.07 ns at the fast corner, where sg13g2_buf_2 takes
 about 0.55 of its slow delay. The first stage of each chain stays, so that the bands'
 shared trunk nets keep their wires. The reset synchronizer's early tap may give up its
 lead, because the reset tree's recovery has over 4 ns to spare. The closure's useful
